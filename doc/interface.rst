@@ -165,10 +165,10 @@ input register at the next edge.
      - out
      - 1, 48, 12, 9, 13
      - Lookup request
-   * - `lkp_rsp`, `lkp_ndest`
+   * - `lkp_rsp`, `lkp_mask`
      - in
-     - 1, 2
-     - Lookup response
+     - 1, 4
+     - Lookup response, destination ports
    * - `dq_valid`, `dq_head`, `dq_src`, `dq_tag`
      - in
      - 1, 9, 2, 13
@@ -189,18 +189,19 @@ input register at the next edge.
      - in
      - 1
      - The free list is empty
-   * - `seg_link_req`, `seg_link_prev`, `seg_link_next`, `seg_link_count`
+   * - `seg_link_req`, `seg_link_prev`, `seg_link_next`, `seg_link_mask`
      - out
-     - 1, 9, 9, 2
+     - 1, 9, 9, 4
      - Link message
    * - `seg_link_ack`
      - in
      - 1
      - Link message done
-   * - `seg_dec_req`, `seg_dec_id`
+   * - `seg_dec_req`, `seg_dec_id`, `seg_dec_head`
      - out
-     - 1, 9
-     - Reference count decrement
+     - 1, 9, 1
+     - Reference count decrement, `seg_dec_head` for the ingress's own
+       reference on a head segment
    * - `seg_dec_ack`
      - in
      - 1
@@ -264,7 +265,8 @@ Bank read
 Lookup
   A partition sends at most one `lkp_req` per frame and none while a
   response is outstanding. The top answers each request with one
-  `lkp_rsp` carrying `ndest`, after it has sent the descriptors.
+  `lkp_rsp` carrying the mask of destinations that got a descriptor, after
+  it has sent the descriptors. `ndest` is the number of ones in the mask.
 
 Descriptor queue
   The top keeps the number of descriptors held for each partition. It
@@ -279,8 +281,9 @@ Segment allocation
 
 Link message
   The top writes `seg_link_next` into the link RAM entry of `seg_link_prev`,
-  sets the reference count of `seg_link_next` to `seg_link_count`, and then
-  pulses `seg_link_ack`. A partition has at most one link message
+  sets the reference count of `seg_link_next` to the number of ones in
+  `seg_link_mask` (the frame's `lkp_mask`), adds the segment to the share of
+  each destination in the mask, and then pulses `seg_link_ack`. A partition has at most one link message
   outstanding.
 
 Decrement

@@ -272,9 +272,11 @@ The lookup reads the entry at the index. It hits when the entry's MAC equals
 DA, its VLAN ID equals the frame's, and its mask is not zero. A hit gives the
 entry's mask. A miss, and every DA with the group bit set (broadcast and
 multicast), floods to `FLOOD_MASK`. The source port is always removed. Each
-destination whose descriptor queue holds fewer than 256 descriptors gets one
-descriptor. Each destination that is refused counts in `DESC_DROPS`. The
-number of destinations left, `ndest` (0 to 3), is returned to the ingress.
+destination gets one descriptor if its descriptor queue holds fewer than 256
+descriptors and its share of the buffer is below `SEG_LIMIT` (see "Buffer
+share"). Each destination that is refused counts in `DESC_DROPS`. The mask
+of destinations left is returned to the ingress, and the number of ones in
+it is `ndest` (0 to 3).
 With `ndest` = 0 the frame is dropped (counted in `RX_DROPS`), and its head
 segment is used again for the next frame.
 
@@ -423,6 +425,18 @@ consecutive cycles are never lost. A set from the forwarding decision has
 priority over every other operation, so it is applied before any egress can
 receive the descriptor.
 
+Buffer share
+^^^^^^^^^^^^
+
+The top counts, for each destination port E, the segments held for E: one
+for each segment of a frame whose mask holds E, from the decision (the
+head) or the link message (later segments) until E's egress decrements it.
+The ingress's own reference on a head segment is not counted. A decision
+refuses E while its count is at `SEG_LIMIT` = 192 or more. Frames already
+admitted can still grow, by at most 4 x 24 segments, so one congested
+output holds at most 288 segments and leaves at least 224 for traffic to
+the other ports. Only traffic to the congested port is then lost.
+
 Ingress
 ^^^^^^^
 
@@ -430,7 +444,7 @@ The ingress keeps one free segment in hand. At a frame start it takes that
 segment as the head and asks for another (`seg_alloc_req`). If none is in
 hand, the frame is dropped. When the frame needs its next segment, the
 ingress waits until the lookup has answered (it needs `ndest`), takes the
-segment in hand and sends the link message {previous, next, `ndest`}. If no
+segment in hand and sends the link message {previous, next, mask}. If no
 segment is in hand and the top reports the free list empty
 (`seg_free_empty`), the frame is cut short: the ingress publishes the end
 record with the error flag and drops the rest of the frame. A frame is also
@@ -590,6 +604,11 @@ two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored.
      - RO
      - 0
      - [8:0] descriptors queued for port N
+   * - 0x0030 + 4N
+     - SEG_HELD0 to 3
+     - RO
+     - 0
+     - [9:0] segments held for port N
    * - 0x1000 + 0x100 N
      - Port N block
      - 

@@ -14,6 +14,7 @@ module swc_dec_merge
 
   output logic             seg_dec_req,
   output logic [SEG_W-1:0] seg_dec_id,
+  output logic             seg_dec_head,
   input  logic             seg_dec_ack
 );
 
@@ -43,6 +44,7 @@ module swc_dec_merge
   always_ff @(posedge clk) begin
     if (send) begin
       seg_dec_id <= ingress_valid ? ingress_id : egress_id;
+      seg_dec_head <= ingress_valid;
     end
   end
 

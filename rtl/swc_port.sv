@@ -35,7 +35,7 @@ module swc_port
   output logic [SEG_W-1:0]        lkp_head,
   output logic [TAG_W-1:0]        lkp_tag,
   input  logic                    lkp_rsp,
-  input  logic [NDEST_W-1:0]      lkp_ndest,
+  input  logic [3:0]              lkp_mask,
 
   // Descriptor enqueue
   input  logic                    dq_valid,
@@ -52,10 +52,11 @@ module swc_port
   output logic                    seg_link_req,
   output logic [SEG_W-1:0]        seg_link_prev,
   output logic [SEG_W-1:0]        seg_link_next,
-  output logic [NDEST_W-1:0]      seg_link_count,
+  output logic [3:0]              seg_link_mask,
   input  logic                    seg_link_ack,
   output logic                    seg_dec_req,
   output logic [SEG_W-1:0]        seg_dec_id,
+  output logic                    seg_dec_head,
   input  logic                    seg_dec_ack,
   output logic                    seg_next_req,
   output logic [SEG_W-1:0]        seg_next_id,
@@ -119,6 +120,13 @@ module swc_port
   logic [SEG_W-1:0]        egress_dec_id;
   logic                    egress_dec_ready;
 
+  logic                    queue_write;
+  logic [7:0]              queue_waddr;
+  logic [31:0]             queue_wdata;
+  logic                    queue_read;
+  logic [7:0]              queue_raddr;
+  logic [31:0]             queue_rdata;
+
   // Receive path
   swc_rx_path u_rx_path (
     .core_clk,
@@ -139,7 +147,7 @@ module swc_port
     .lkp_head,
     .lkp_tag,
     .lkp_rsp,
-    .lkp_ndest,
+    .lkp_mask,
     .seg_alloc_req,
     .seg_alloc_valid,
     .seg_alloc_id,
@@ -147,7 +155,7 @@ module swc_port
     .seg_link_req,
     .seg_link_prev,
     .seg_link_next,
-    .seg_link_count,
+    .seg_link_mask,
     .seg_link_ack,
     .dec_valid(ingress_dec_valid),
     .dec_id(ingress_dec_id),
@@ -189,6 +197,12 @@ module swc_port
     .dq_src,
     .dq_tag,
     .dq_deq,
+    .queue_write,
+    .queue_waddr,
+    .queue_wdata,
+    .queue_read,
+    .queue_raddr,
+    .queue_rdata,
     .seg_next_req,
     .seg_next_id,
     .seg_next_valid,
@@ -211,6 +225,17 @@ module swc_port
     .tx_frame_length
   );
 
+  // Descriptor queue memory
+  swc_sram_2p256x32 u_desc_queue (
+    .clk(core_clk),
+    .write(queue_write),
+    .waddr(queue_waddr),
+    .wdata(queue_wdata),
+    .read(queue_read),
+    .raddr(queue_raddr),
+    .rdata(queue_rdata)
+  );
+
   // Decrements of both paths
   swc_dec_merge u_dec_merge (
     .clk(core_clk),
@@ -223,6 +248,7 @@ module swc_port
     .egress_ready(egress_dec_ready),
     .seg_dec_req,
     .seg_dec_id,
+    .seg_dec_head,
     .seg_dec_ack
   );
 
