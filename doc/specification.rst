@@ -168,6 +168,9 @@ or any control character other than Terminate inside the frame, a preamble
 that differs from the one above, and a frame of fewer than 64 bytes. A frame
 longer than 1536 bytes is cut after 1536 bytes and is errored. A Start
 while a frame is open ends the open frame as errored and begins a new one.
+A column whose lane 0 holds a control character other than Start or
+Terminate (an Idle, Error or fault column) ends the open frame as errored,
+so a link that fails in mid-frame never holds its destinations.
 Sequence columns and Idle between frames are ignored.
 
 Words

@@ -93,9 +93,7 @@ module swc_rx_decoder
   assign start_bad = (column_c != 4'b0001) || (column_d[31:8] != {3{CHAR_PREAMBLE}});
   assign sfd_bad = (column_c != 4'b0000) || (column_d != {CHAR_SFD, {3{CHAR_PREAMBLE}}});
 
-  // Any control character ahead of the terminate is an error. Idle and
-  // sequence columns inside a frame stay frame bytes, so a source that goes
-  // quiet without a terminate is cut at the length limit
+  // Flag control characters ahead of the terminate
   always_comb begin
     column_err = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -172,6 +170,17 @@ module swc_rx_decoder
           released.err = 1'b1;
           state_next = PREAMBLE;
           frame_err_next = start_bad;
+        end else if (column_c[0] && !has_terminate) begin
+          // End the frame as errored at an idle, fault or error column, so
+          // that a link lost in mid-frame does not hold its destinations
+          release_word = low_filled || high_filled;
+          released.nbytes = high_filled ? 4'd8 : 4'd4;
+          released.dbytes = high_filled ? 4'd4 : 4'd0;
+          released.eof = 1'b1;
+          released.err = 1'b1;
+          state_next = IDLE;
+          low_filled_next = 1'b0;
+          high_filled_next = 1'b0;
         end else if (!has_terminate) begin
           frame_err_next = frame_err || column_err;
           if (high_filled) begin
