@@ -98,6 +98,9 @@ module swc_port
   output logic [3:0]              scan_out
 );
 
+  logic                    core_reset_q_n;
+  logic                    core_reset_n;
+
   logic                    rx_enable;
   logic                    drop_untagged;
   logic [11:0]             pvid;
@@ -127,10 +130,18 @@ module swc_port
   logic [7:0]              queue_raddr;
   logic [31:0]             queue_rdata;
 
+  // Register the core reset like every other input, so that partition and
+  // top registers leave reset in the same cycle
+  always_ff @(posedge core_clk) begin
+    core_reset_q_n <= core_rst_n;
+  end
+
+  assign core_reset_n = test_mode ? core_rst_n : core_reset_q_n;
+
   // Receive path
   swc_rx_path u_rx_path (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n(core_reset_n),
     .test_mode,
     .scan_en,
     .rx_clk,
@@ -181,7 +192,7 @@ module swc_port
   // Transmit path
   swc_tx_path u_tx_path (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n(core_reset_n),
     .test_mode,
     .scan_en,
     .tx_clk,
@@ -239,7 +250,7 @@ module swc_port
   // Decrements of both paths
   swc_dec_merge u_dec_merge (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .ingress_valid(ingress_dec_valid),
     .ingress_id(ingress_dec_id),
     .ingress_ready(ingress_dec_ready),
@@ -255,7 +266,7 @@ module swc_port
   // Port registers and counters
   swc_port_regs u_regs (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .reg_req,
     .reg_write,
     .reg_addr,
