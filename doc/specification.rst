@@ -496,7 +496,7 @@ A frame's words leave the stomp stage in order, with `sof` on word 0 and
 Transmit FIFO and encoder
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each port has a 16-entry asynchronous FIFO from `core_clk` to `tx_clk`. The
+Each port has an eight-entry asynchronous FIFO from `core_clk` to `tx_clk`. The
 encoder sends each word as two columns, adds the preamble, the terminate and
 idle, and starts a frame only when `START_LEVEL` = 6 words or the frame's last
 word are in the FIFO.

@@ -11,7 +11,7 @@ package swc_pkg;
   localparam int REFCOUNT_W = 3;
   localparam int QUEUE_DEPTH = 256;
   localparam int MAX_FRAME_BYTES = 1536;
-  localparam int PREFETCH_DEPTH = 16;
+  localparam int PREFETCH_DEPTH = 8;
 
   // Frame status of one ingress
   localparam int FS_W = TAG_W + COUNT_W + SEG_W + 1 + LENGTH_W + 1 + 1 + 32;

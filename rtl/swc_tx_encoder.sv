@@ -11,7 +11,7 @@ module swc_tx_encoder
   // Transmit FIFO read side
   input  logic [69:0] fifo_data,
   input  logic        fifo_empty,
-  input  logic [4:0]  fifo_level,
+  input  logic [3:0]  fifo_level,
   input  logic        fifo_reset,
   input  logic        frame_ready,
   output logic        fifo_read,
@@ -77,7 +77,7 @@ module swc_tx_encoder
   assign head_eof = fifo_data[69];
 
   // Start only with START_LEVEL words or the whole frame in the FIFO
-  assign level_ready = (fifo_level >= 5'(START_LEVEL));
+  assign level_ready = (fifo_level >= 4'(START_LEVEL));
   assign ready = !fifo_empty && head_sof && (level_ready || frame_ready);
   assign start_normal = ready && (gap >= gap_target);
   assign start_short = ready && level_ready && (gap >= 5'd8 + 5'(excess));

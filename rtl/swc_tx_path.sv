@@ -111,7 +111,7 @@ module swc_tx_path
   logic                    fifo_read;
   logic [FIFO_W-1:0]       fifo_rdata;
   logic                    fifo_empty;
-  logic [4:0]              fifo_rlevel;
+  logic [3:0]              fifo_rlevel;
   logic                    fifo_rreset;
   logic                    frame_ready;
 
@@ -268,7 +268,7 @@ module swc_tx_path
   // Transmit FIFO
   swc_async_fifo #(
     .WIDTH(FIFO_W),
-    .ADDR_W(4)
+    .ADDR_W(3)
   ) u_tx_fifo (
     .test_mode,
     .wclk(core_clk),
