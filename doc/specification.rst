@@ -476,12 +476,21 @@ tag with the source's published `fs_tag`.
 
 The egress reads positions in its own slots into the prefetch buffer of
 `PREFETCH_DEPTH` words. It needs the segment of index k before it reads
-positions 8k to 8k+7. Index 0 is the head. For k > 0, when the source's
-committed position `fs_count` lies in segment index k of an open frame,
-`fs_seg` gives the segment directly. Otherwise the egress reads the link
-RAM entry of segment k - 1, which is written before any word of segment k
-is committed. It does this for every frame, so a frame dequeued late can
-still reach every segment.
+positions 8k to 8k+7. Index 0 is the head. For k > 0 of an open frame, the
+last committed position `fs_count` lies in segment index `fs_count` div 8.
+When that index is k, `fs_seg` gives the segment directly. When it is
+greater than k, the egress reads the link RAM entry of segment k - 1, which
+was written before any word of segment k was committed. When it is less
+than k, the egress waits, because the link entry may not be written yet. For
+a stored frame, and once the end record is known, the egress reads the link
+entry whenever it needs it. It walks the link RAM in this way for every
+frame, so a frame dequeued late can still reach every segment.
+
+The egress decrements a segment only after the last read that it makes in
+that segment has returned and it holds the next segment of the frame, or
+knows that the frame ends in that segment. A segment decremented earlier
+could be freed and linked into another frame before the egress has read its
+link entry.
 
 The stomp stage releases data word i to the transmit FIFO only when the
 source has committed word i + 2 or the end record is known. Only then is it

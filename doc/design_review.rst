@@ -1,0 +1,173 @@
+Design review
+=============
+
+The review of the plan found the cases R1 to R12, and a second review the
+cases S1 to S5. Each case has a fix in the specification or the physical
+plan, and a test or run that covers it. Bench runs are named by their
+`+test` option. The verification models are described in Verification
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The head segment returns to the free list when the last egress
+       leaves it, before the ingress has written the end record into
+       position 0, so the end record lands in another frame's segment.
+     - Serious
+     - The ingress holds its own reference on the head until the end
+       record is written. The 3-bit count starts at the number of
+       destinations plus one.
+     - `+test=exhaust` (long cut-through frames with the buffer nearly
+       exhausted) and the segment model (ownership)
+     - Bench: test written, result pending. Segment model: passes, and
+       fails as it must without the ingress's reference.
+   * - R2
+     - The reference count pipeline loses a decrement when several egresses
+       leave one segment in consecutive cycles, so the segment is never
+       freed.
+     - Serious
+     - The pipeline forwards the pending count to the next operation on
+       the same segment.
+     - `+test=broadcast_free`, which must end with all 512 segments free,
+       and the pipeline model
+     - Bench: test written, result pending. Pipeline model: passes, and
+       fails as it must without forwarding.
+   * - R3
+     - A core reset leaves the far side of every asynchronous FIFO running.
+     - Serious
+     - A reset of either side resets both sides. An encoder cut in the
+       middle of a frame sends an error column and a terminate.
+     - `+test=reset_core`
+     - Test written, result pending
+   * - R4
+     - A resynchronized `hresetn` loses the first AHB transfers after reset.
+     - Serious
+     - `hresetn` is used directly and timed as an AHB input.
+     - `+test=reset_ahb` (a write and a read in the first cycle after
+       `hresetn`) and the `hresetn` port budget in the locked limits
+     - Test written, result pending
+   * - R5
+     - A descriptor can reach the egress before the source's tag has
+       advanced past the previous frame, which a two-way compare takes as
+       a stored frame.
+     - Serious
+     - Three-way tag compare (equal open, one ahead wait, otherwise
+       stored).
+     - `+test=back_to_back` and the segment model (order)
+     - Bench: test written, result pending. Segment model: passes, and
+       fails as it must with a two-way compare.
+   * - R6
+     - An open frame that is dequeued late cannot reach its middle
+       segments, because `fs_seg` only names the current one.
+     - Serious
+     - The egress walks the link RAM for every frame. It takes the end
+       record from the status bus, and the ingress holds the status until
+       the end record is written.
+     - `+test=back_to_back` (a long frame behind a long frame) and the
+       segment model
+     - Bench: test written, result pending. Segment model: passes, and
+       deadlocks as it must without the link RAM walk.
+   * - R7
+     - The shared register columns between bank pairs are too small and
+       too crowded to route.
+     - Serious
+     - One column of at most 30 um for each bank, holding only its output
+       registers, ties and hold buffers.
+     - A global route of the top floorplan with no overflow, with a run
+       record and its congestion map
+     - Not yet run
+   * - R8
+     - An SRAM clock can arrive after the clock of its output register and
+       fail the read path.
+     - Serious
+     - Each SRAM clock leads its registers by 0.2 to 0.5 ns from the same
+       leaf buffer.
+     - The clock-tree script's SRAM-to-register arrival report and flat
+       timing
+     - Not yet built
+   * - R9
+     - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
+       pin.
+     - Minor
+     - Data and address registers on the crossing and at SRAM pins have no
+       reset, only their valid and enable bits. The core reset is
+       synchronized in both edges, so its assertion is timed as well.
+     - `+test=reset_ahb` and `+test=reset_core`
+     - Test written, result pending
+   * - R10
+     - Slot jitter can let the transmit FIFO run empty inside a frame.
+     - Minor
+     - The encoder starts a frame at `START_LEVEL` words or at the frame's
+       last word, with `START_LEVEL` derived in the specification.
+     - The RTL assertion that the encoder never runs empty inside a frame,
+       active in every bench run
+     - Test written, result pending
+   * - R11
+     - Partition and top registers leave the core reset in different
+       cycles.
+     - Minor
+     - The top releases its own registers through one more register.
+     - `+test=reset_core`, with traffic and an AHB access in the first
+       cycle after the core reset
+     - Test written, result pending
+   * - R12
+     - The skew budgets let port registers drift beyond the 300 ps window
+       of sign-off.
+     - Serious
+     - `tx_clk` is balanced at the pins of the four partitions, and port
+       registers are budgeted within 0.25 ns of their mean at every
+       corner.
+     - The clock-tree script's port-register spread for each clock and
+       corner, and sign-off's clock check
+     - Not yet built
+   * - S1
+     - A frame that never gets its terminate holds its destinations
+       without end.
+     - Serious
+     - The ingress ends an open frame as errored after 64 core cycles
+       without a word and drops input until the next start. An encoder
+       that runs empty sends an error column and a terminate and discards
+       the rest of the frame.
+     - `+test=unplug`
+     - Test written, result pending
+   * - S2
+     - Asynchronous reset assertion is sampled across the unsynchronized
+       `hclk` to `core_clk` crossing.
+     - Serious
+     - `core_rst_n` is synchronized in both edges at the top, so its
+       assertion is timed. `hresetn` is a timed input and resets the
+       `hclk` domain.
+     - `+test=reset_ahb`, `+test=reset_core`, and recovery and removal
+       timing
+     - Test written, result pending
+   * - S3
+     - Without a rule for shortening idle gaps the encoder cannot keep up
+       with line rate.
+     - Serious
+     - A deficit idle count, and an 8-byte minimum gap when the next frame
+       is already waiting.
+     - The offset-clock part of `+test=unplug` with 65-byte frames, and
+       `+test=workload`
+     - Test written, result pending
+   * - S4
+     - A descriptor queue can overflow because the top sees its room too
+       late.
+     - Serious
+     - The top counts the occupancy of each queue, up at the decision and
+       down on `dq_deq`.
+     - `+test=exhaust`
+     - Test written, result pending
+   * - S5
+     - One congested output takes the whole shared buffer.
+     - Serious
+     - A buffer share for each destination with `SEG_LIMIT` = 192.
+     - `+test=exhaust`
+     - Test written, result pending
