@@ -138,6 +138,8 @@ module swc_egress
   logic                  seg_ready;
   logic [SEG_W-1:0]      read_seg;
   logic                  leave_read;
+  logic                  ends_in_current;
+  logic                  leave_allowed;
   logic                  room;
   logic                  credit;
   logic                  issue_record;
@@ -208,13 +210,18 @@ module swc_egress
   assign seg_ready = in_current || (in_next && next_valid);
   assign read_seg = in_current ? run_current_seg : next_seg;
 
+  // Leave a segment only with the next one in hand or at the frame's end,
+  // because a freed segment can be linked again before its link entry is read
+  assign ends_in_current = end_known && (word_count[COUNT_W-1:3] == seg_index);
+  assign leave_allowed = !leave_read || next_valid || ends_in_current;
+
   // Issue one read in the slot of the position's bank
   assign read_bank = slot_bank ^ 3'b100;
   assign leave_read = (data_position[2:0] == 3'd7);
   assign room = (reserved < RESERVE_W'(PREFETCH_DEPTH));
   assign credit = leave_read ? (dec_pending <= 3'd2) : (dec_pending <= 3'd3);
   assign issue_record = record_read && (read_bank == 3'd0);
-  assign issue_data = !record_read && data_allowed && (data_position[2:0] == read_bank) && room;
+  assign issue_data = !record_read && data_allowed && (data_position[2:0] == read_bank) && room && leave_allowed;
   assign issue = run && seg_ready && credit && (issue_record || issue_data);
   assign issue_word = issue && !record_read;
   assign issue_leave = issue && leave_read;
