@@ -168,9 +168,9 @@ or any control character other than Terminate inside the frame, a preamble
 that differs from the one above, and a frame of fewer than 64 bytes. A frame
 longer than 1536 bytes is cut after 1536 bytes and is errored. A Start
 while a frame is open ends the open frame as errored and begins a new one.
-A column whose lane 0 holds a control character other than Start or
-Terminate (an Idle, Error or fault column) ends the open frame as errored,
-so a link that fails in mid-frame never holds its destinations.
+A column whose lane 0 holds an Idle or a Sequence character (an idle or
+fault column) ends the open frame as errored, so a link that fails in
+mid-frame never holds its destinations.
 Sequence columns and Idle between frames are ignored.
 
 Words
@@ -529,8 +529,11 @@ behind its input, even with `rx_clk` at +100 ppm and `tx_clk` at -100 ppm.
 
 If the FIFO runs empty inside a frame, the encoder sends an Error column and
 a terminate column, discards the rest of that frame from the FIFO, and
-counts it in `TX_DISCARDS`. This never happens in normal operation, and an
-RTL assertion reports it.
+counts it in `TX_DISCARDS`. This happens only when a source stops in
+mid-frame (its clock stops and the ingress cuts the frame after its
+timeout) or a reset cuts the frame. The testbench checks every transmit port
+in every run for an Error column inside a frame, and accepts one only where
+one of these causes applies.
 
 Latency
 -------

@@ -57,6 +57,7 @@ module swc_rx_decoder
   logic        start_bad;
   logic        sfd_bad;
   logic        column_err;
+  logic        idle_or_fault;
   logic        runt;
   logic        at_limit;
   logic        overflow;
@@ -92,6 +93,9 @@ module swc_rx_decoder
   assign is_start = column_c[0] && (column_d[7:0] == CHAR_START);
   assign start_bad = (column_c != 4'b0001) || (column_d[31:8] != {3{CHAR_PREAMBLE}});
   assign sfd_bad = (column_c != 4'b0000) || (column_d != {CHAR_SFD, {3{CHAR_PREAMBLE}}});
+
+  // Idle or ordered set in lane 0
+  assign idle_or_fault = column_c[0] && ((column_d[7:0] == CHAR_IDLE) || (column_d[7:0] == CHAR_SEQUENCE));
 
   // Flag control characters ahead of the terminate
   always_comb begin
@@ -170,9 +174,9 @@ module swc_rx_decoder
           released.err = 1'b1;
           state_next = PREAMBLE;
           frame_err_next = start_bad;
-        end else if (column_c[0] && !has_terminate) begin
-          // End the frame as errored at an idle, fault or error column, so
-          // that a link lost in mid-frame does not hold its destinations
+        end else if (idle_or_fault && !has_terminate) begin
+          // End the frame as errored at an idle or fault column, so that a
+          // link lost in mid-frame does not hold its destinations
           release_word = low_filled || high_filled;
           released.nbytes = high_filled ? 4'd8 : 4'd4;
           released.dbytes = high_filled ? 4'd4 : 4'd0;

@@ -12,7 +12,6 @@ module swc_tx_encoder
   input  logic [69:0] fifo_data,
   input  logic        fifo_empty,
   input  logic [3:0]  fifo_level,
-  input  logic        fifo_reset,
   input  logic        frame_ready,
   output logic        fifo_read,
 
@@ -246,9 +245,5 @@ module swc_tx_encoder
       discard_toggle <= !discard_toggle;
     end
   end
-
-  // The FIFO runs empty inside a frame only when it is reset
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(underrun && !fifo_reset));
 
 endmodule

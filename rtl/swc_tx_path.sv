@@ -304,7 +304,6 @@ module swc_tx_path
     .fifo_data(fifo_rdata),
     .fifo_empty,
     .fifo_level(fifo_rlevel),
-    .fifo_reset(fifo_rreset),
     .frame_ready,
     .fifo_read,
     .pcs_tx_d,
