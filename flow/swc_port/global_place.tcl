@@ -1,0 +1,9 @@
+# Scan chains and checks after global placement
+source $::env(PROJECT_DIR)/flow/common/checks.tcl
+source $::env(PROJECT_DIR)/flow/common/scan.tcl
+
+# Stitch four chains by location, receive domain first
+scan_stitch -chains 4 -domains {rx_clk core_clk tx_clk}
+
+check_macros {R270}
+check_constraints global_place {rx_rst_n tx_rst_n scan_in* scan_out*}

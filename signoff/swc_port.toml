@@ -1,0 +1,80 @@
+include = "signoff/swc_port.limits.toml"
+design = "designs/swc_port.json"
+
+[vars]
+flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
+
+[files]
+synth = "$flow/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/swc_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swc_port.shift.sdc"]
+
+# Core buses: 3.0 ns inside the partition, 5.5 ns for the top
+[[timing.port]]
+name = ["slot_bank", "br_data", "lkp_rsp", "lkp_mask", "dq_valid", "dq_head", "dq_src", "dq_tag",
+        "seg_alloc_valid", "seg_alloc_id", "seg_free_empty", "seg_link_ack", "seg_dec_ack",
+        "seg_next_valid", "seg_next_data", "fsi_*", "reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["func"]
+input_ns = [0.1, 5.5]
+against = "mean"
+
+[[timing.port]]
+name = ["bw_*", "br_valid", "br_addr", "lkp_req", "lkp_da", "lkp_vid", "lkp_head", "lkp_tag", "dq_deq",
+        "seg_alloc_req", "seg_link_req", "seg_link_prev", "seg_link_next", "seg_link_mask",
+        "seg_dec_req", "seg_dec_id", "seg_dec_head", "seg_next_req", "seg_next_id", "fs_*",
+        "reg_ack", "reg_rdata"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+against = "mean"
+
+# Core reset, registered at the top beside the partition's pin
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.1, 3.5]
+against = "mean"
+
+# PCS ports: the top's budgets less 0.3 ns (setup) and 0.1 ns (hold) of top wiring
+[[timing.port]]
+name = ["pcs_rx_d", "pcs_rx_c"]
+modes = ["func"]
+input_ns = [0.9, 6.1]
+against = "mean"
+
+[[timing.port]]
+name = ["pcs_tx_d", "pcs_tx_c"]
+modes = ["func"]
+output_ns = [-0.6, 6.1]
+against = "mean"
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.8, 18.0]
+output_ns = [-0.5, 18.0]
+against = "mean"
+
+# Drivers and loads of every port in every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped at floorplan and stitched by location after global placement"
