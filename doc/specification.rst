@@ -568,6 +568,49 @@ contention. It is at most 32 cycles.
    * - Total (limit 32)
      - 27
 
+Behaviour at the edges
+----------------------
+
+These rules follow from the implementation and are part of the
+specification, because the testbench and the reference model rely on them.
+
+* Each ingress holds one free segment in hand, so `STATUS[9:0]` reads 508
+  with the buffer idle. An ingress whose last frame was dropped also keeps
+  that frame's head as a spare until its next frame uses it, so the count
+  can read up to four less.
+* A frame takes a tag only when its lookup mask is not zero. The tag sent
+  with a lookup request is `fs_tag`, or `fs_tag` + 1 while the previous end
+  record is still waiting for its slot.
+* The receive timeout counts only while the receive FIFO and the
+  ingress's word register are both empty.
+* An error found in the first 16 bytes of a frame (a bad preamble, an Error
+  character) drops the frame at the ingress. An Error character later in
+  the frame makes it errored. The byte stored in its place is not
+  specified, and the frame leaves stomped.
+* A frame that starts in the first two `rx_clk` cycles after its receive
+  reset is released can be dropped whole, since the release passes a
+  synchronizer.
+* The core leaves reset three core cycles after `core_rst_n` rises at the
+  pin (two synchronizer flops and the release register), and the AHB side
+  sees it two cycles later. An AHB access whose data phase ends before
+  that gets ERROR, so the first access that is sure to complete is in the
+  fourth `hclk` cycle after the release.
+* A frame that the transmit reset cuts on the wire ends without a
+  terminate, since the PCS transmitter is in reset too.
+* Under sustained backlog the encoder uses the 8-byte minimum gap, rounded
+  up to its column, so a congested port sends gaps of 8 to 11 bytes.
+* `TX_FRAMES` counts a frame when its last word enters the transmit FIFO.
+  A frame that later underruns counts in `TX_DISCARDS` as well.
+* `br_addr` may change while `br_valid` is 0, and the top ignores it then.
+* `DESC_DROPS` and `IRQ_STATUS[1]` count refusals for either reason. The
+  share limit is reached before a queue can fill, because every queued
+  descriptor holds at least one segment.
+* `IRQ_STATUS[0]` is set in every cycle in which the fill has finished and
+  the free list is empty.
+* Addresses 0x0018, 0x001C, 0x0040 to 0x0FFF, 0x1400 to 0x7FFF and 0x9000 to
+  0xFFFF are unmapped. A write to a read-only register is ignored with an
+  OKAY response.
+
 Registers
 ---------
 
@@ -598,7 +641,7 @@ two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored.
      - STATUS
      - RO
      - 0
-     - [9:0] free segments, [16] free list filled after reset
+     - [9:0] segments in the free list, [16] free list filled after reset
    * - 0x000C
      - IRQ_STATUS
      - W1C
@@ -613,7 +656,7 @@ two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored.
      - DESC_DROPS
      - RO
      - 0
-     - Descriptors refused for a full queue
+     - Descriptors refused for a full queue or a full buffer share
    * - 0x0020 + 4N
      - QUEUE_LEVEL0 to 3
      - RO
