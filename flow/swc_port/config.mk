@@ -40,8 +40,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export DIE_AREA = 0 0 750.24 1512.00
-export CORE_AREA = 4.80 7.56 745.44 1504.44
+export DIE_AREA = 0 0 906.24 1251.18
+export CORE_AREA = 4.80 7.56 901.44 1243.62
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -63,7 +63,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(PARTITION_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # Clock tree
 # The kit's Liberty limits every fanout to 8, clock nets included

@@ -5,7 +5,7 @@ source $::env(PROJECT_DIR)/flow/common/pins.tcl
 set receive [pin_names rx_rst_n rx_clk pcs_rx_c pcs_rx_d]
 set transmit [pin_names pcs_tx_d pcs_tx_c tx_clk tx_rst_n]
 place_pin_row south 110.0 [expr {110.0 + 3.84 * ([llength $receive] - 1)}] $receive {Metal2}
-place_pin_row south 420.0 [expr {420.0 + 3.84 * ([llength $transmit] - 1)}] $transmit {Metal2}
+place_pin_row south 520.0 [expr {520.0 + 3.84 * ([llength $transmit] - 1)}] $transmit {Metal2}
 
 # Top-facing buses: ingress to the west, shared ports in the middle, egress to the east
 set ingress [pin_names bw_valid bw_addr bw_data lkp_req lkp_da lkp_vid lkp_head lkp_tag \
@@ -18,7 +18,7 @@ set shared [pin_names slot_bank seg_dec_req seg_dec_id seg_dec_head seg_dec_ack 
 set egress [pin_names br_valid br_addr br_data dq_valid dq_head dq_src dq_tag dq_deq \
   seg_next_req seg_next_id seg_next_valid seg_next_data \
   fsi_tag fsi_count fsi_seg fsi_done fsi_length fsi_bad fsi_err fsi_fcs]
-place_pin_row north 10.08 740.16 [concat $ingress $shared $egress] {Metal2 Metal4}
+place_pin_row north 10.08 896.16 [concat $ingress $shared $egress] {Metal2 Metal4}
 
 # Stop on a port that no row placed
 set placed [concat $receive $transmit $ingress $shared $egress]
