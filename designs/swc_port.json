@@ -64,7 +64,6 @@
     "files": [
       "rtl/swc_ahb.sv",
       "rtl/swc_bank_xbar.sv",
-      "rtl/swc_clock_gate.sv",
       "rtl/swc_core_regs.sv",
       "rtl/swc_lookup.sv",
       "rtl/swc_seg_dec_queue.sv",

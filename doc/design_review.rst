@@ -1,8 +1,8 @@
 Design review
 =============
 
-The review of the plan found the cases R1 to R12, and a second review the
-cases S1 to S5. Each case has a fix in the specification or the physical
+The review of the plan found the cases R1 to R12, and a second review of
+the plan the cases S1 to S5. Each case has a fix in the specification or the physical
 plan, and a test or run that covers it. Bench runs are named by their
 `+test` option. The verification models are described in Verification
 models.
@@ -27,7 +27,7 @@ models.
        destinations plus one.
      - `+test=exhaust` (long cut-through frames with the buffer nearly
        exhausted) and the segment model (ownership)
-     - Bench: test written, result pending. Segment model: passes, and
+     - Bench: passes. Segment model: passes, and
        fails as it must without the ingress's reference.
    * - R2
      - The reference count pipeline loses a decrement when several egresses
@@ -38,7 +38,7 @@ models.
        the same segment.
      - `+test=broadcast_free`, which must end with all 512 segments free,
        and the pipeline model
-     - Bench: test written, result pending. Pipeline model: passes, and
+     - Bench: passes. Pipeline model: passes, and
        fails as it must without forwarding.
    * - R3
      - A core reset leaves the far side of every asynchronous FIFO running.
@@ -46,14 +46,14 @@ models.
      - A reset of either side resets both sides. An encoder cut in the
        middle of a frame sends an error column and a terminate.
      - `+test=reset_core`
-     - Test written, result pending
+     - Passes
    * - R4
      - A resynchronized `hresetn` loses the first AHB transfers after reset.
      - Serious
      - `hresetn` is used directly and timed as an AHB input.
      - `+test=reset_ahb` (a write and a read in the first cycle after
        `hresetn`) and the `hresetn` port budget in the locked limits
-     - Test written, result pending
+     - Passes
    * - R5
      - A descriptor can reach the egress before the source's tag has
        advanced past the previous frame, which a two-way compare takes as
@@ -62,7 +62,7 @@ models.
      - Three-way tag compare (equal open, one ahead wait, otherwise
        stored).
      - `+test=back_to_back` and the segment model (order)
-     - Bench: test written, result pending. Segment model: passes, and
+     - Bench: passes. Segment model: passes, and
        fails as it must with a two-way compare.
    * - R6
      - An open frame that is dequeued late cannot reach its middle
@@ -73,7 +73,7 @@ models.
        the end record is written.
      - `+test=back_to_back` (a long frame behind a long frame) and the
        segment model
-     - Bench: test written, result pending. Segment model: passes, and
+     - Bench: passes. Segment model: passes, and
        deadlocks as it must without the link RAM walk.
    * - R7
      - The shared register columns between bank pairs are too small and
@@ -101,15 +101,18 @@ models.
        reset, only their valid and enable bits. The core reset is
        synchronized in both edges, so its assertion is timed as well.
      - `+test=reset_ahb` and `+test=reset_core`
-     - Test written, result pending
+     - Passes
    * - R10
      - Slot jitter can let the transmit FIFO run empty inside a frame.
      - Minor
      - The encoder starts a frame at `START_LEVEL` words or at the frame's
        last word, with `START_LEVEL` derived in the specification.
-     - The RTL assertion that the encoder never runs empty inside a frame,
-       active in every bench run
-     - Test written, result pending
+     - The testbench's check, on every transmit port in every run, that
+       no Error column appears inside a frame except where a stopped source
+       or a reset causes it. An RTL assertion was tried first and removed,
+       because a source that stops in mid-frame must make the encoder run
+       empty (S1).
+     - Passes
    * - R11
      - Partition and top registers leave the core reset in different
        cycles.
@@ -117,7 +120,7 @@ models.
      - The top releases its own registers through one more register.
      - `+test=reset_core`, with traffic and an AHB access in the first
        cycle after the core reset
-     - Test written, result pending
+     - Passes
    * - R12
      - The skew budgets let port registers drift beyond the 300 ps window
        of sign-off.
@@ -132,12 +135,14 @@ models.
      - A frame that never gets its terminate holds its destinations
        without end.
      - Serious
-     - The ingress ends an open frame as errored after 64 core cycles
-       without a word and drops input until the next start. An encoder
+     - The decoder ends an open frame as errored at an idle or fault
+       column. The ingress ends an open frame as errored after 64 core
+       cycles without a word, for a stopped clock, and drops input until
+       the next start. An encoder
        that runs empty sends an error column and a terminate and discards
        the rest of the frame.
      - `+test=unplug`
-     - Test written, result pending
+     - Passes
    * - S2
      - Asynchronous reset assertion is sampled across the unsynchronized
        `hclk` to `core_clk` crossing.
@@ -147,7 +152,7 @@ models.
        `hclk` domain.
      - `+test=reset_ahb`, `+test=reset_core`, and recovery and removal
        timing
-     - Test written, result pending
+     - Passes
    * - S3
      - Without a rule for shortening idle gaps the encoder cannot keep up
        with line rate.
@@ -156,7 +161,8 @@ models.
        is already waiting.
      - The offset-clock part of `+test=unplug` with 65-byte frames, and
        `+test=workload`
-     - Test written, result pending
+     - Passes over 120 frames a port. The milliseconds that the case
+       needs to fill the buffer are not simulated.
    * - S4
      - A descriptor queue can overflow because the top sees its room too
        late.
@@ -164,10 +170,10 @@ models.
      - The top counts the occupancy of each queue, up at the decision and
        down on `dq_deq`.
      - `+test=exhaust`
-     - Test written, result pending
+     - Passes
    * - S5
      - One congested output takes the whole shared buffer.
      - Serious
      - A buffer share for each destination with `SEG_LIMIT` = 192.
      - `+test=exhaust`
-     - Test written, result pending
+     - Passes

@@ -1,0 +1,394 @@
+Top physical plan
+=================
+
+The top `swc_core` is built as one block that holds the shared buffer, the
+address table, the segment manager, the lookup engine and the AHB-Lite
+subordinate. The four port partitions `u_port0` to `u_port3` are placed in
+it as hard macros, each a copy of the one described in the Port partition
+physical plan. The top's own logic sits between them and eleven kit SRAMs.
+
+You build the top with the flow in `flow/swc_core`, from the targets of the
+project's `Makefile`. The commands are at the end of this page.
+
+Outline and utilization
+-----------------------
+
+The partition row sets the width of the die. Four partitions and three
+channels of 30 um fill the core from west to east, with a margin of 14.88 um
+on each side for the pins' buffers. The height is the sum of the south gap,
+a partition, the band, the SRAM row and a strip along the north edge.
+`flow/swc_core/outline.tcl` derives the die and the core from the
+partition's LEF, so the top follows the partition when its outline changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+   * - South gap, port buffers of the PCS pins
+     - 30.24
+   * - Partition
+     - 1,512.00
+   * - Band north of the partitions
+     - 400
+   * - SRAM row, a 512x64 SRAM turned on its side
+     - 784.48
+   * - North strip, port buffers of the AHB, clock and scan pins
+     - 32
+
+With the partition's outline of 750.24 x 1,512.00 um the die is
+3,121.44 x 2,763.18 um and the core runs from (14.88, 3.78) to
+(3,106.56, 2,759.40). The plan's first estimate had partitions of about
+750 x 1,000 um and a die of about 3,120 x 2,080 um. The partition came out
+taller from its own synthesis, and the top grew with it.
+
+Utilization counts standard cells and SRAMs over the core less the
+partitions' footprints. It is taken with the cells as placed, because the
+fanout limit of 8 adds a buffer tree to every wide net. The first synthesis
+came out well above the plan's estimate of 0.28 mm2 of cells. At a band of
+200 um and partitions of 1,000 um the top would have been placed at 60%, and
+its global route overflowed in the band. The band was raised to 400 um for
+its horizontal tracks and the north strip kept to what the pins' buffers
+need, which puts the top at 50%. A band of 340 um reached 51.3%, but tripled
+the global route's overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis, less the synthesis buffers
+     - 20,119, of which 3,551 flip-flops
+   * - Cell area after synthesis
+     - 321,750 um2
+   * - Cells at floorplan, scan flip-flops and tie cells included
+     - 23,791 cells, 399,130 um2
+   * - Cells after placement
+     - 29,397 cells, 461,090 um2 (5,612 buffers, 3,745 tie cells)
+   * - Nine 512x64 and two 512x16 SRAMs
+     - 1,527,885 um2
+   * - Core less four partitions of 750.24 x 1,512.00 um
+     - 3,982,043 um2
+   * - Utilization at floorplan
+     - 48.4%
+   * - Utilization after placement
+     - 49.9%
+
+The tie cells hold the SRAMs' test and bit-mask pins, one for each pin.
+The flip-flops include 1,536 reference-count bits of the segment manager.
+
+Floorplan
+---------
+
+The partitions stand in port order along the south edge, unturned, so that
+their PCS pins face the die's south edge and their bus pins face the band.
+The band north of them holds the bank crossbar, the segment manager and the
+lookup engine. The placer puts the segment manager's count array into the
+north-east, next to the link and free-list RAMs, and the AHB subordinate
+below the AHB pins.
+
+The SRAMs stand in one row north of the band, turned R270 so that their
+pins, which lie along one long edge, face west. Each has a register column of
+30.24 um on its pin side. The column is blocked during global placement and
+then receives only the SRAM's output registers and the tie cells of its
+pins, each at the height of its pin. The write, address and read
+multiplexers therefore stay in the band. The banks come first in bank order,
+then the address table, the link RAM and the free-list RAM, which brings the
+last three towards the AHB pins in the north-east.
+
+`flow/swc_core/macros.tcl` finds the macros in the netlist and places them
+in this order. The table gives the lower-left corners, with x measured from
+the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Turn
+     - x, y (um)
+   * - `u_port0` to `u_port3`
+     - `swc_port`
+     - R0
+     - 14.88 + 780.48 N, 30.24
+   * - `u_bank0/u_macro` to `u_bank7/u_macro`
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R270
+     - 45.12 + 221.76 N, 1942.92
+   * - `u_addr_table/u_macro`
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R270
+     - 1819.20, 1942.92
+   * - `u_link_ram/u_macro`
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - R270
+     - 2040.96, 1942.92
+   * - `u_free_ram/u_macro`
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - R270
+     - 2291.04, 1942.92
+
+Channels
+--------
+
+Rows are cut 2 um around every macro, which keeps the SRAM and partition
+pins reachable on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Carries
+   * - South gap
+     - 30.24
+     - PCS port buffers, `tx_clk` and `tx_rst_n` to the four partitions
+   * - Between partitions
+     - 30.24
+     - Little, since nothing runs north-south past a partition
+   * - Register column
+     - 30.24
+     - Output registers, tie cells, and the SRAM's buses on Metal2 and Metal4
+   * - Band
+     - 400
+     - Crossbar, segment manager, lookup engine and the partitions' buses
+   * - North strip
+     - 32
+     - AHB, clock and scan port buffers
+
+The bank entry is the tightest place. Each bank takes 77 nets (data,
+address and control) from the band and returns 64 registered read bits, all
+running north along its pin edge. Over the SRAM only TopMetal1 runs north,
+and in the column Metal2 and Metal4. The band's buses use Metal3 and Metal5.
+The repair buffers of the long bank buses also land in the columns, about
+a hundred for each bank.
+
+A global route of the placed top, stopped after five rounds of rerouting,
+measures the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow
+     - Where
+   * - 200 um band, 1,000 um stand-in partitions, 60% utilization
+     - 41,751
+     - Band, and detours over the partitions
+   * - 400 um band, 10% reserve above Metal3
+     - 4,865
+     - Bank entries on Metal4 and TopMetal1
+   * - 340 um band, no reserve above Metal3, 1,512 um partitions
+     - 2,486
+     - Band on Metal5, bank entries
+   * - 400 um band, no reserve above Metal3, 1,512 um partitions
+     - 856
+     - Bank entries (445 gcells), band (168 gcells)
+
+Pins
+----
+
+`flow/swc_core/pins.tcl` assigns each group of pins a span of one edge, and
+the pin placer orders them within it. Vertical pins use Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+   * - South
+     - `rx_clkN`, `pcsN_rx_rst_n`, `pcsN_rx_d`, `pcsN_rx_c`
+     - West half of partition N, 20 um in from its edges
+   * - South
+     - `pcsN_tx_d`, `pcsN_tx_c`
+     - East half of partition N
+   * - South
+     - `tx_clk`, `tx_rst_n`
+     - The channel between partitions 1 and 2, at the middle of the edge
+   * - North
+     - AHB pins, `hclk` and `hresetn`
+     - The east 650 um, 50 um from the corner
+   * - North
+     - `core_clk`, `core_rst_n`
+     - 40 um at the middle of the edge
+   * - North
+     - `scan_en`, `test_mode`, `scan_in`, `scan_out`
+     - 100 um to 1,300 um from the west corner
+
+Power grid
+----------
+
+The top carries its supply straps on TopMetal2, which run east to west and
+reach both die edges, where the chip's core ring feeds them. TopMetal1 is the
+top's highest signal layer, and it also holds the vertical straps that join
+the cell rails to TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Layer
+     - Shapes
+   * - Cells
+     - Metal1
+     - Rails of 0.44 um on every row
+   * - Cells
+     - TopMetal1
+     - Straps of 2.2 um, each net every 75.6 um
+   * - Cells
+     - TopMetal2
+     - Straps of 6.0 um, each net every 75.6 um, to both die edges, as the
+       top's supply pins
+   * - SRAMs
+     - TopMetal1
+     - Straps of 2.2 um, each net every 75.6 um, with stacked vias to the
+       SRAM's Metal4 bars
+   * - Partitions
+     - TopVia2
+     - Vias from the TopMetal2 straps to the partition's TopMetal1 pins
+
+The SRAMs' supply bars (VDD!, VDDARRAY! and VSS!) run upright on Metal4 in
+the macro's own frame, so turned R270 they run east-west. Metal5 runs the
+same way, so the SRAM grid crosses them with TopMetal1 instead. The cell
+grid's TopMetal1 straps would cross the partitions, whose own supply pins are
+on TopMetal1. `flow/swc_core/pdn_partitions.tcl` cuts them back to 2 um
+outside each partition and keeps only the vias that land on a partition's
+pins.
+
+The static drop budget of 3% is split into 1.0% inside a partition and 2.0%
+at the top (24 mV). A TopMetal2 strap of 6 um across the 3,120 um die has
+7.5 ohm end to end, and fed at both ends it drops an eighth of its current
+times that at its middle. At about 220 mW for the whole switch, each of the
+37 VDD straps carries 5 mA, which drops 4.6 mV (0.4%) at the middle. The
+TopMetal1 straps and the rails add a few tenths of a percent. Sign-off feeds
+the grid at the strap ends on both die edges.
+
+Clock plan
+----------
+
+The trees are built after placement. The targets below set the top's tree
+and the partition's pin timing. Insertion counts from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+   * - `core_clk` inside a partition
+     - At most 3.0 ns of insertion, skew at most 0.5 ns
+   * - `core_clk` at the top
+     - At most 5.1 ns to any sink. The partitions' pins are driven early
+       enough that partition and top registers and every SRAM clock pin
+       meet within 0.8 ns
+   * - SRAM clock pins
+     - 0.2 to 0.5 ns ahead of their registers, never behind
+   * - `hclk`
+     - Its sinks meet the `core_clk` sinks at their crossing within 0.5 ns
+   * - `rx_clkN`, `tx_clk`
+     - At most 4.6 ns, with `tx_clk` balanced at the four partitions' pins
+   * - Registers on port paths
+     - Within 0.25 ns of their clock's mean arrival
+
+The root of `core_clk` enters at the middle of the north edge, above the
+crossbar, and `tx_clk` at the middle of the south edge, between partitions 1
+and 2, so that its four branches are about equal. The Liberty fanout limit
+of 8 binds the tree too, so leaves hold at most 8 sinks.
+
+Scan
+----
+
+Every top flip-flop is swapped for its scan twin at floorplan, before the
+power grid exists, with its scan enable on `scan_en`. After global placement
+the top's flip-flops are stitched by location into chains 0 to 7, core
+domain first, with a lockup latch (`sg13g2_dllrq_1`) where a chain changes
+to `hclk`. Chains 8 + 4N to 11 + 4N run through partition N and reach the top
+pins through the RTL. The procedures are the ones the partition uses.
+
+Routing
+-------
+
+The top routes signals on Metal2 to TopMetal1. Global routing keeps 30% of
+Metal2 and 20% of Metal3 for pin access and nothing on the layers above,
+because the bank entries need every upright track of Metal4 and TopMetal1.
+The routing tracks of Metal1 to Metal5 follow the cell grid, 0.48 um in x
+and 0.42 um in y. If detailed routing later stalls on Metal2, raise its
+reserve in `flow/swc_core/fastroute.tcl` before anything else.
+
+Constraints
+-----------
+
+`constraints/swc_core.common.tcl` creates the clocks on their ports, the
+board drivers and loads, the derates, the port budgets against each clock's
+mean arrival, and the bounds on the asynchronous resets. The flow reads it
+alone, with `scan_en` and `test_mode` free, so that placement buffers their
+nets. `constraints/swc_core.func.sdc` adds case analysis with both at 0 and
+`constraints/swc_core.shift.sdc` times every clock pin at 40 ns with both at
+1.
+
+The crossings between the PCS clocks and `core_clk` lie inside the
+partitions, except through the scan ports. A partition's chains begin in the
+receive domain and end in the transmit domain, so in the functional mode the
+top's `scan_in` and `scan_out` pins, timed against `core_clk`, meet registers
+of those clocks. These paths are bounded to one core period with no hold
+check. A bound between the clocks themselves would match no path at the top.
+
+Placed results
+--------------
+
+The partition's views were written from its placed database, before its
+clock tree. Their `core_clk` pin carries 9.7 pF and a clock-tree path of
+21 ns, from the unbuffered clock net, so every path into or out of a
+partition reads 20 ns wrong at the top. The table therefore gives the paths
+between the top's own registers. Clocks are ideal and no timing repair has
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and check
+     - Worst slack (ns)
+     - Failing endpoints
+   * - Slow, `core_clk` setup between top registers
+     - -2.87
+     - 132 of 6,307
+   * - Slow, `core_clk` hold between top registers
+     - 0.48
+     - 0 of 5,736
+   * - Fast, `core_clk` setup between top registers
+     - 3.43
+     - 0 of 6,307
+   * - Slow, `hclk` setup
+     - 1.16
+     - 0 of 210
+
+The worst paths start at the register block's `op_addr` and end at its read
+data `rsp_data`. They have about 11 gates, but single-strength gates drive
+long wires of 0.17 to 0.24 pF (1.1 to 2.3 ns each), and a tree of
+`sg13g2_buf_1` that the fanout limit inserted adds 1.5 ns. The next groups
+run through the segment manager's reference-count update and the lookup
+engine's per-port counters, with the same pattern. Sizing and buffering by
+timing repair, which has not run yet, address most of it. With the stand-in
+abstract, whose arcs include a modest clock tree, the paths into and out of
+the partitions met their budgets.
+
+Running the flow
+----------------
+
+From the project root:
+
+.. code-block:: sh
+
+   make synth-top       # top synthesis, partitions as macros
+   make place-top       # floorplan, power grid, scan and placement
+   make report-top      # cell count, utilization and slack of the placed top
+   make congestion-top  # global route of the placed top, with a congestion report
+   make early-top       # sign-off's constraint checks on the synthesized top
+   make views           # the partition's LEF and one Liberty view per corner
+
+The top takes the partition's views from `build/flow/swc_port/views` once
+they exist, and otherwise writes a stand-in abstract of 750 x 1,000 um with
+the partition's ports (`flow/swc_core/port_abstract.tcl`). When the
+partition's outline changes, the die follows it, and `make power-sources`
+prints the supply feed points for the sign-off configuration anew. `make ci`
+runs the project's continuous integration.

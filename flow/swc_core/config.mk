@@ -1,0 +1,71 @@
+# Top swc_core
+
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW := $(ROOT)/flow/swc_core
+
+export DESIGN_NAME = swc_core
+export DESIGN_NICKNAME = swc_core
+export PLATFORM = ihp-sg13g2
+
+# Threads and seeds
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Sources from the design description, less the partition, which comes in
+# as a macro through its Liberty view
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(filter-out rtl/swc_port.sv,$(DESIGN_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+# Scan enable and test mode stay free in the flow, so that repair reaches
+# their nets. Sign-off holds them by case analysis in each mode.
+export SDC_FILE = $(ROOT)/constraints/swc_core.common.tcl
+
+# Macros: kit SRAMs and the port partition
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+PORT_VIEWS ?= $(ROOT)/build/flow/swc_port/views
+
+export ADDITIONAL_LEFS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lef/$(s).lef) $(PORT_VIEWS)/swc_port.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) $(PORT_VIEWS)/swc_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib) $(PORT_VIEWS)/swc_port_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib) $(PORT_VIEWS)/swc_port_typ.lib
+export ADDITIONAL_GDS = $(foreach s,$(SRAMS),$(SRAM_DIR)/gds/$(s).gds) $(wildcard $(PORT_VIEWS)/swc_port.gds)
+
+# Timing at the slow and fast corners, mapping at the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan: the die follows the partition outline
+OUTLINE := $(shell tclsh $(FLOW)/outline.tcl $(PORT_VIEWS)/swc_port.lef)
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export MAKE_TRACKS = $(ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export IO_CONSTRAINTS = $(FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW)/macros.tcl
+export TAPCELL_TCL = $(FLOW)/tapcell.tcl
+export PDN_TCL = $(FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLOW)/pdn_partitions.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/common/place_repair.tcl
+
+# Improve_placement stops on the filled register columns, so only legalize
+export ENABLE_DPO = 0
+
+# Clock tree, with the Liberty fanout limit of 8 at the leaves
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,112 @@
+# boninite-swc
+
+boninite-swc is the cut-through switching core `swc_core` of a four-port
+2.5 Gb/s industrial Ethernet switch in IHP SG13G2. Frames from four PCS
+receivers are stored in a shared buffer of 512 segments of 64 bytes in
+eight SRAM banks, and each frame is forwarded to its destinations as soon as
+its destination address and VLAN tag are in. The design has two levels: the
+port partition `swc_port`, hardened once and placed four times, and the top,
+which holds the buffer, the address table, the segment manager and an
+AHB-Lite subordinate. The core runs at 117.5 MHz.
+
+![Top placement](doc/figures/top_place.png)
+
+The picture shows the placed top (run T3): the four partitions along the
+south edge, the eight banks, the address table, the link RAM and the
+free-list RAM turned with their pins facing west, and the top's own logic
+in the band between them (crossbar red, lookup green, segment manager blue,
+registers and AHB purple).
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the reference
+model, the Murphi models, the constraints of both levels and the flow
+through global placement of both levels are in place. Clock trees, routing,
+GDS and a full `signoff` run have not been done at either level. The figures
+below are from commit `FIGURES_COMMIT` and the runs named in the table.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.167 ns setup slack placed; top TOP_SETUP | P2, T3 |
+| Line rate, sustained workload | 100% | 100% | bench `test=workload` |
+| Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
+| CRC verdict at the stomp point | no later than the last word | held by the commit rule, checked by the stomp runs | bench `test=crc_stomp` |
+| Partition cells | about 16,000 | 24,704 after synthesis (22,563 without synthesis buffers) | P2 |
+| Top's own cells | about 15,000 | TOP_CELLS after synthesis | T3 |
+| Partition utilization | 54% | 54.0% placed | P2 |
+| Top utilization | 52% | TOP_UTIL placed | T3 |
+| Outline | 1.5:1, partitions in a row along the south | TOP_DIE | T3 |
+| Partition `core_clk` insertion | at most 3.0 ns | not measured on a final tree | none |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | not built | none |
+| Hold buffers | under 8% (partition), 10% (top) | not measured | none |
+| Static IR drop | 1.0% (partition), 2.0% (top) | not measured | none |
+| Setup and hold in every mode and corner | met | not timed on a routed design | none |
+| DRC and LVS | clean | no GDS yet | none |
+
+Closed:
+
+* Specification, interface and design review table (`doc/`).
+* RTL of both levels at full size, with all 15 SRAMs behind wrappers.
+* Self-checking testbench with twelve runs, all passing, and the reference
+  model (`make bench`). The mutant bars are met (`make bench` runs them).
+* Murphi models of the segment protocol and the count pipeline (`make
+  model`, outside CI).
+* Constraints by mode for both levels, and both levels placed on the
+  designed floorplan with scan stitched.
+
+Open:
+
+* Clock trees, routing, GDS, the hand-off views and a full `signoff` run at
+  both levels. `signoff/pending` lists what the full run is expected to
+  miss.
+* The top's global route overflows at the bank entries (run T2), so the
+  covering run of review finding R7 is not met yet.
+* Cell counts are above the plan at both levels (runs P1 and T3).
+* Six surviving mutants need better tests (listed in `runs/runs.rst`).
+* The project's own scripts for flat timing, hold reports, insertion and
+  skew, the scan shift simulation and the four-state simulation are not
+  written yet. `scripts/check_floorplan.tcl` and
+  `scripts/layout_picture.py` exist.
+* Coverage is not measured yet.
+
+## Building and testing
+
+The test command is:
+
+    make ci
+
+It runs `signoff run signoff/swc_core.toml --only lock,design,bench,mutants`,
+the partition's flow through placement and its clock tree, `signoff run
+--early` on the placed partition, the floorplan check, the partition's
+views, the top's synthesis and `signoff run --early` on the top's netlist.
+It prints one line per step and ends with a count of passed and failed
+steps. `.ci/run` calls it after checking the tools.
+
+Other targets: `make place`, `make route`, `make gds` and `make signoff` for
+both levels (`-port` or `-top` for one), `make views` for the partition's
+views, `make model` for the Murphi models. Build output goes to `build/`.
+
+## Tools
+
+The project needs these tools on the machine, as installed there:
+
+* `signoff`, the project's sign-off command, configured in `signoff/`. Only
+  SIGNOFF PASS from it counts as signed off.
+* OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, which reads
+  SystemVerilog through its built-in `read_slang`.
+* Verilator 5 for the testbench, KLayout, and the IHP SG13G2 kit in
+  `$PDK_ROOT`.
+* Rumur (Debian package `rumur`) and gcc for `make model`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `model/` | Testbench, reference model and Murphi models |
+| `constraints/` | SDC of both levels, by mode |
+| `flow/` | Flow configuration and Tcl hooks of both levels |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `scripts/` | The project's own checks and the layout picture |
+| `doc/` | Specification, interface, physical plans, review table |
+| `runs/` | Run table and run records |
