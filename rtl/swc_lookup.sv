@@ -224,7 +224,10 @@ module swc_lookup
     end
   end
 
-  // Count descriptors queued and segments held per destination
+  // Count descriptors queued and segments held per destination. The counts
+  // take a grant one cycle late, from dq_valid, to keep the compare off this
+  // path. A decision in the next cycle can then pass the share limit by one
+  // segment, which the limit's margin to the queue depth covers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deq_q <= '0;
@@ -234,8 +237,8 @@ module swc_lookup
     end else begin
       deq_q <= dq_deq;
       for (int e = 0; e < PORTS; e++) begin
-        queue_level[e] <= queue_level[e] + 9'(granted[e]) - 9'(deq_q[e]);
-        seg_held[e] <= seg_held[e] + 10'(granted[e]) + 10'(share_link[e]) - 10'(share_release[e]);
+        queue_level[e] <= queue_level[e] + 9'(dq_valid[e]) - 9'(deq_q[e]);
+        seg_held[e] <= seg_held[e] + 10'(dq_valid[e]) + 10'(share_link[e]) - 10'(share_release[e]);
       end
       desc_drops <= desc_drops + 32'(refused_count);
     end
@@ -244,8 +247,8 @@ module swc_lookup
   // Check the queue and share bounds
   for (genvar e = 0; e < PORTS; e++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) queue_level[e] <= 9'(QUEUE_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_n) !(deq_q[e] && queue_level[e] == '0 && !granted[e]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(share_release[e] && seg_held[e] == '0 && !granted[e] && !share_link[e]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(deq_q[e] && queue_level[e] == '0 && !dq_valid[e]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(share_release[e] && seg_held[e] == '0 && !dq_valid[e] && !share_link[e]));
     assert property (@(posedge clk) disable iff (!rst_n) seg_held[e] <= 10'(512));
   end
 
