@@ -13,12 +13,30 @@ project's `Makefile`. The commands are at the end of this page.
 Outline and utilization
 -----------------------
 
-The partition row sets the width of the die. Four partitions and three
-channels of 30 um fill the core from west to east, with a margin of 14.88 um
-on each side for the pins' buffers. The height is the sum of the south gap,
-a partition, the band, the SRAM row and a strip along the north edge.
+The die must have a 1.5:1 outline. Four partitions and three channels of
+30.24 um fill the core from west to east, with a margin of 14.88 um on each
+side for the pins' buffers. The height is the sum of the south gap, a
+partition, the band, the SRAM row and a strip along the north edge. The
+partition's outline of 906.24 x 1,251.18 um was chosen so that these sums
+give 1.5:1 (Port partition physical plan, Outline and utilization).
 `flow/swc_core/outline.tcl` derives the die and the core from the
 partition's LEF, so the top follows the partition when its outline changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - um
+   * - West margin
+     - 14.88
+   * - Four partitions
+     - 3,624.96
+   * - Three channels
+     - 90.72
+   * - East margin
+     - 14.88
+   * - Die
+     - 3,745.44
 
 .. list-table::
    :header-rows: 1
@@ -28,54 +46,48 @@ partition's LEF, so the top follows the partition when its outline changes.
    * - South gap, port buffers of the PCS pins
      - 30.24
    * - Partition
-     - 1,512.00
-   * - Band north of the partitions
-     - 400
+     - 1,251.18
+   * - Band north of the partitions, 400 um rounded up to a row
+     - 400.68
    * - SRAM row, a 512x64 SRAM turned on its side
      - 784.48
    * - North strip, port buffers of the AHB, clock and scan pins
-     - 32
+     - 32.00
+   * - Row between the core and the die's north edge
+     - 3.78
+   * - Die
+     - 2,502.36
 
-With the partition's outline of 750.24 x 1,512.00 um the die is
-3,121.44 x 2,763.18 um and the core runs from (14.88, 3.78) to
-(3,106.56, 2,759.40). The plan's first estimate had partitions of about
-750 x 1,000 um and a die of about 3,120 x 2,080 um. The partition came out
-taller from its own synthesis, and the top grew with it.
+The die is 3,745.44 x 2,502.36 um (1.50:1) and the core runs from
+(14.88, 3.78) to (3,730.56, 2,498.58). With the earlier partition of
+750.24 x 1,512.00 um the die was 3,121.44 x 2,763.18 um (1.13:1).
 
 Utilization counts standard cells and SRAMs over the core less the
 partitions' footprints. It is taken with the cells as placed, because the
-fanout limit of 8 adds a buffer tree to every wide net. The first synthesis
-came out well above the plan's estimate of 0.28 mm2 of cells. At a band of
-200 um and partitions of 1,000 um the top would have been placed at 60%, and
-its global route overflowed in the band. The band was raised to 400 um for
-its horizontal tracks and the north strip kept to what the pins' buffers
-need, which puts the top at 50%. A band of 340 um reached 51.3%, but tripled
-the global route's overflow.
+fanout limit of 8 adds a buffer tree to every wide net. The plan asked for
+52%. In run T3 the top was placed at 42.2%, because the width is fixed by
+the outline and the partitions, and the height by the 400 um band that
+routing needs (see Channels).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - Cells after synthesis, less the synthesis buffers
-     - 20,119, of which 3,551 flip-flops
-   * - Cell area after synthesis
-     - 321,750 um2
-   * - Cells at floorplan, scan flip-flops and tie cells included
-     - 23,791 cells, 399,130 um2
+     - Run T3
    * - Cells after placement
-     - 29,397 cells, 461,090 um2 (5,612 buffers, 3,745 tie cells)
+     - 29,785 cells, 470,534 um2 (6,000 buffers, 3,745 tie cells)
    * - Nine 512x64 and two 512x16 SRAMs
      - 1,527,885 um2
-   * - Core less four partitions of 750.24 x 1,512.00 um
-     - 3,982,043 um2
-   * - Utilization at floorplan
-     - 48.4%
+   * - Core, 3,715.68 x 2,494.80 um
+     - 9,269,878 um2
+   * - Four partitions of 906.24 x 1,251.18 um
+     - 4,535,477 um2
+   * - Core less the partitions
+     - 4,734,401 um2
    * - Utilization after placement
-     - 49.9%
+     - 42.2%
 
 The tie cells hold the SRAMs' test and bit-mask pins, one for each pin.
-The flip-flops include 1,536 reference-count bits of the segment manager.
 
 Floorplan
 ---------
@@ -83,9 +95,10 @@ Floorplan
 The partitions stand in port order along the south edge, unturned, so that
 their PCS pins face the die's south edge and their bus pins face the band.
 The band north of them holds the bank crossbar, the segment manager and the
-lookup engine. The placer puts the segment manager's count array into the
-north-east, next to the link and free-list RAMs, and the AHB subordinate
-below the AHB pins.
+lookup engine. The placer puts the AHB subordinate below the AHB pins. The
+SRAM row ends at 2,511 um, which leaves the north-east corner east of it
+free of macros. In run T3 the placer put the 1,536 reference-count
+flip-flops of the segment manager into that corner, far from the band.
 
 The SRAMs stand in one row north of the band, turned R270 so that their
 pins, which lie along one long edge, face west. Each has a register column of
@@ -98,7 +111,8 @@ last three towards the AHB pins in the north-east.
 
 `flow/swc_core/macros.tcl` finds the macros in the netlist and places them
 in this order. The table gives the lower-left corners, with x measured from
-the die's west edge.
+the die's west edge. The partition step of 936.48 um is the partition's
+width and a channel of 30 um, rounded up to whole sites.
 
 .. list-table::
    :header-rows: 1
@@ -110,23 +124,23 @@ the die's west edge.
    * - `u_port0` to `u_port3`
      - `swc_port`
      - R0
-     - 14.88 + 780.48 N, 30.24
+     - 14.88 + 936.48 N, 30.24
    * - `u_bank0/u_macro` to `u_bank7/u_macro`
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R270
-     - 45.12 + 221.76 N, 1942.92
+     - 45.12 + 221.76 N, 1682.10
    * - `u_addr_table/u_macro`
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R270
-     - 1819.20, 1942.92
+     - 1819.20, 1682.10
    * - `u_link_ram/u_macro`
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - R270
-     - 2040.96, 1942.92
+     - 2040.96, 1682.10
    * - `u_free_ram/u_macro`
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - R270
-     - 2291.04, 1942.92
+     - 2291.04, 1682.10
 
 Channels
 --------
@@ -163,8 +177,10 @@ and in the column Metal2 and Metal4. The band's buses use Metal3 and Metal5.
 The repair buffers of the long bank buses also land in the columns, about
 a hundred for each bank.
 
-A global route of the placed top, stopped after five rounds of rerouting,
-measures the channels.
+The channels were measured in run T2 by a global route of the placed top,
+stopped after five rounds of rerouting. That run used the earlier
+partitions of 750 x 1,512 um on a die 3,121 um wide. No global route has
+been run on the 1.5:1 die yet.
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +188,16 @@ measures the channels.
    * - Floorplan
      - Overflow
      - Where
-   * - 200 um band, 1,000 um stand-in partitions, 60% utilization
+   * - 200 um band, 1,000 um partitions, 60% utilization
      - 41,751
      - Band, and detours over the partitions
    * - 400 um band, 10% reserve above Metal3
      - 4,865
      - Bank entries on Metal4 and TopMetal1
-   * - 340 um band, no reserve above Metal3, 1,512 um partitions
+   * - 340 um band, no reserve above Metal3
      - 2,486
      - Band on Metal5, bank entries
-   * - 400 um band, no reserve above Metal3, 1,512 um partitions
+   * - 400 um band, no reserve above Metal3
      - 856
      - Bank entries (445 gcells), band (168 gcells)
 
@@ -257,10 +273,10 @@ outside each partition and keeps only the vias that land on a partition's
 pins.
 
 The static drop budget of 3% is split into 1.0% inside a partition and 2.0%
-at the top (24 mV). A TopMetal2 strap of 6 um across the 3,120 um die has
-7.5 ohm end to end, and fed at both ends it drops an eighth of its current
+at the top (24 mV). A TopMetal2 strap of 6 um across the 3,745 um die has
+9.0 ohm end to end, and fed at both ends it drops an eighth of its current
 times that at its middle. At about 220 mW for the whole switch, each of the
-37 VDD straps carries 5 mA, which drops 4.6 mV (0.4%) at the middle. The
+33 VDD straps carries 5.6 mA, which drops 6.3 mV (0.5%) at the middle. The
 TopMetal1 straps and the rails add a few tenths of a percent. Sign-off feeds
 the grid at the strap ends on both die edges.
 
@@ -336,41 +352,52 @@ check. A bound between the clocks themselves would match no path at the top.
 Placed results
 --------------
 
-The partition's views were written from its placed database, before its
-clock tree. Their `core_clk` pin carries 9.7 pF and a clock-tree path of
-21 ns, from the unbuffered clock net, so every path into or out of a
-partition reads 20 ns wrong at the top. The table therefore gives the paths
-between the top's own registers. Clocks are ideal and no timing repair has
-run.
+Run T3 placed the top on the 1.5:1 die with the partition of run P2. The
+partition's views are written after its clock tree, so their arcs carry the
+partition's own clock latency and the paths into and out of a partition are
+timed at the top. Setup is repaired on the global placement before the cells
+are legalized (`flow/common/place_repair.tcl`, the same step as in the
+partition). Slack is taken with 5% derates and the setup uncertainty, before
+the top's clock tree. Hold is not judged before the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner and check
      - Worst slack (ns)
+     - Total (ns)
      - Failing endpoints
+   * - Slow, `core_clk` setup
+     - -0.571
+     - -11.4
+     - 46 of 9,491
    * - Slow, `core_clk` setup between top registers
-     - -2.87
-     - 132 of 6,307
+     - -0.571
+     -
+     - 46 of 5,782
    * - Slow, `core_clk` hold between top registers
-     - 0.48
-     - 0 of 5,736
-   * - Fast, `core_clk` setup between top registers
-     - 3.43
-     - 0 of 6,307
+     - 0.481
+     -
+     - 0 of 6,226
+   * - Fast, `core_clk` setup
+     - 1.135
+     - 0
+     - 0 of 9,491
    * - Slow, `hclk` setup
-     - 1.16
+     - 1.861
+     - 0
      - 0 of 210
 
-The worst paths start at the register block's `op_addr` and end at its read
-data `rsp_data`. They have about 11 gates, but single-strength gates drive
-long wires of 0.17 to 0.24 pF (1.1 to 2.3 ns each), and a tree of
-`sg13g2_buf_1` that the fanout limit inserted adds 1.5 ns. The next groups
-run through the segment manager's reference-count update and the lookup
-engine's per-port counters, with the same pattern. Sizing and buffering by
-timing repair, which has not run yet, address most of it. With the stand-in
-abstract, whose arcs include a modest clock tree, the paths into and out of
-the partitions met their budgets.
+Setup misses the placed bound of -0.43 ns (5% of the period) by 0.14 ns, on
+two groups of paths. The worst group runs from the lookup's decision
+(`u_lookup.entry_port`) into the per-destination counters (`queue_level`,
+`seg_held`). The RTL was changed after run T3 so that the counters take the
+registered grant `dq_valid` one cycle later, and that change has not been
+placed yet. The second group is the count pipeline's 512:1 read of the
+reference counts (`u_seg_manager.u_refcount.link_wdata` to
+`write_count`). Its 1,536 flip-flops were placed in the empty north-east corner, far from the band
+where the rest of the pipeline and the link and free-list RAMs sit, so the
+read path crosses the die.
 
 Running the flow
 ----------------
@@ -379,16 +406,18 @@ From the project root:
 
 .. code-block:: sh
 
+   make views           # the partition through its clock tree, then its LEF and Liberty views
    make synth-top       # top synthesis, partitions as macros
    make place-top       # floorplan, power grid, scan and placement
    make report-top      # cell count, utilization and slack of the placed top
    make congestion-top  # global route of the placed top, with a congestion report
    make early-top       # sign-off's constraint checks on the synthesized top
-   make views           # the partition's LEF and one Liberty view per corner
 
-The top takes the partition's views from `build/flow/swc_port/views` once
-they exist, and otherwise writes a stand-in abstract of 750 x 1,000 um with
-the partition's ports (`flow/swc_core/port_abstract.tcl`). When the
-partition's outline changes, the die follows it, and `make power-sources`
-prints the supply feed points for the sign-off configuration anew. `make ci`
-runs the project's continuous integration.
+The top reads the partition's LEF and one Liberty view per corner from
+`build/flow/swc_port/views`, and `make synth-top` runs `make views` first
+when the LEF is missing. `make views` runs the partition's flow through its
+clock tree and writes the views from that stage (`VIEW_STAGE=4_cts`).
+`make place-top` takes about 25 minutes, most of it in routability-driven
+global placement. When the partition's outline changes, the die follows it,
+and `make power-sources` prints the supply feed points for the sign-off
+configuration anew. `make ci` runs the project's continuous integration.

@@ -15,30 +15,50 @@ commands are at the end of this page.
 Outline and utilization
 -----------------------
 
-The width is fixed by the top, where four partitions and three channels fill
-the row. The height follows from the synthesized netlist at a utilization of
-54%, counted as standard cells and the SRAM over the core area. The netlist
-has 22,600 logic cells, 4,438 of them flip-flops, about 1.4 times the 16,000
-cells first planned, so the partition is 1.5 times as tall as the 1,000 um
-of the first floorplan.
+The partition's area follows from its netlist and its shape from the top.
+The netlist of run P2 has 24,704 cells with the SRAM, 4,438 of them
+flip-flops, about 1.5 times the 16,000 cells first planned. It is placed at
+a utilization of 54%, counted as standard cells and the SRAM over the core
+area.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells at floorplan, scan flip-flops included
+   * - Standard cells at floorplan, scan flip-flops included (run P2)
      - 476,105 um2
-   * - Growth from placement buffering and setup repair
+   * - Growth from placement buffering and setup repair (run P2)
      - 5.5%
    * - Descriptor queue SRAM, 702.83 x 136.97 um
      - 96,267 um2
    * - Core area, (1.055 x cells + SRAM) / 0.54
      - 1,108,400 um2
-   * - Core, 1,543 sites of 0.48 um by 396 rows of 3.78 um
-     - 740.64 x 1,496.88 um
+
+The top must keep a 1.5:1 outline with the four partitions in one row and
+the band of 400 um above them. For a partition of w x h um its die is
+4w + 120.48 um wide (two margins of 14.88 um and three channels of 30.24 um)
+and about h + 1,251 um tall (the south gap, the band, the SRAM row and the
+north strip). Setting the width to 1.5 times the height and the core to the
+area above gives a core about 1,234 um tall, which is rounded up to whole
+rows and then filled out to the area with whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core, 1,868 sites of 0.48 um by 327 rows of 3.78 um
+     - 896.64 x 1,236.06 um (1,108,301 um2)
+   * - Core corners
+     - (4.80, 7.56) to (901.44, 1,243.62)
    * - Die, with 4.80 um at the sides and 7.56 um at the ends
-     - 750.24 x 1,512.00 um
+     - 906.24 x 1,251.18 um
+   * - The top's die
+     - 3,745.44 x 2,502.36 um (1.50:1)
+
+An earlier outline of 750.24 x 1,512.00 um had the same core area, but it
+made the top's die 3,121 x 2,763 um (1.13:1).
 
 The core margin leaves room for the pins and their access only. The
 partition has no supply ring, since the top feeds its straps directly.
@@ -55,9 +75,9 @@ Descriptor queue SRAM
 that its pins, which lie along the macro's south edge in its own frame, face
 west towards the egress logic. It stands against the east edge of the core,
 0.31 um from it after snapping to the site grid, and is centred between north
-and south on a row boundary, with its lower left corner at (608.16, 404.46)
-um. This leaves room for egress logic above and below it, next to the north
-bus pins and the south PCS pins.
+and south on a row boundary, with its lower left corner at (764.16, 272.16)
+um. This leaves about 265 um for egress logic above and below it, next to
+the north bus pins and the south PCS pins.
 
 Rows are cut 10 um around the macro. No standard cell is placed in that
 halo, which keeps the west side free for the pin escape routing.
@@ -82,26 +102,26 @@ highest bit in the east.
      - Metal2, 3.84 um
    * - South
      - `pcs_tx_d`, `pcs_tx_c`, `tx_clk`, `tx_rst_n`
-     - 420.0 to 562.1
+     - 519.8 to 661.9
      - Metal2, 3.84 um
    * - North
      - Ingress: `bw_*`, `lkp_*`, `seg_alloc_*`, `seg_free_empty`,
        `seg_link_*`, `fs_*`
-     - 10.1 to 260.2
-     - Metal2 and Metal4 in turn, 0.916 um
+     - 10.1 to 313.4
+     - Metal2 and Metal4 in turn, 1.112 um
    * - North
      - Shared: `slot_bank`, `seg_dec_*`, `scan_en`, `test_mode`, `scan_in`,
        `scan_out`, `core_rst_n`, `core_clk`, `reg_*`
-     - 261.1 to 351.8
-     - Metal2 and Metal4 in turn, 0.916 um
+     - 314.9 to 424.8
+     - Metal2 and Metal4 in turn, 1.112 um
    * - North
      - Egress: `br_*`, `dq_*`, `seg_next_*`, `fsi_*`
-     - 352.7 to 740.2
-     - Metal2 and Metal4 in turn, 0.916 um
+     - 425.8 to 896.2
+     - Metal2 and Metal4 in turn, 1.112 um
 
 `tx_clk` and `tx_rst_n` sit with the transmit pins, because the top routes
 them along the south margin from the middle of the die's south edge.
-`core_clk` lands at 285.1 um on the north edge, between the ingress and
+`core_clk` lands at 343.7 um on the north edge, between the ingress and
 egress groups.
 
 Power grid
@@ -133,7 +153,7 @@ The static drop limit is 1.0% of the supply (12 mV). At an assumed 40 mW,
 about 30 mA/mm2 over the core, a Metal1 rail (0.135 ohm per square) carries
 0.1 uA per um and is fed every 37.8 um, which drops a few microvolts. A
 TopMetal1 strap (0.021 ohm per square) fed only at its two ends would drop
-about 3 mV over the partition's height. The top's TopMetal2 straps cross
+about 2 mV over the partition's height. The top's TopMetal2 straps cross
 it far more often.
 
 Port budgets
@@ -149,8 +169,9 @@ the pin or from the pin to its register, and 5.5 ns outside. The outside
 share covers the top's wiring to the band north of the partitions (about
 1 mm, 0.4 ns at the slow corner with a buffer every millimetre on Metal4)
 and the bank multiplexers. Between two partitions, `fs_*` to `fsi_*`, the
-outside share is the sender's 3.0 ns and up to 2.5 mm of wire (about 1.0 ns),
-which leaves the receiver its 3.0 ns with margin.
+outside share is the sender's 3.0 ns and up to 3.5 mm of wire (about 1.4 ns)
+from `u_port0` to `u_port3`, which leaves the receiver its 3.0 ns with
+margin.
 
 The core reset comes from a register that the top places beside each
 partition's `core_rst_n` pin. It is given 3.5 ns outside, so that the reset
@@ -221,6 +242,49 @@ TopMetal2 is free for the top. The routing tracks of Metal1 to Metal5 follow
 the cell grid, 0.48 um in x and 0.42 um in y. Global routing keeps 65% of
 Metal2, 50% of Metal3 and 15% of the layers above in reserve.
 
+No global route has been run on this outline yet. A trial route of the
+earlier 750 x 1,512 um placement in run P2 had no overflow (Metal2 65%,
+Metal3 46%, Metal4 40% and Metal5 6% used) and found 147 antenna violations
+before repair.
+
+Placed results
+--------------
+
+Run P2 placed the partition on this outline and built its clock tree. Slack
+is taken at the slow corner with 5% derates and the setup uncertainty, with
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Run P2
+   * - Cells placed
+     - 29,982, of which 3,436 buffers
+   * - Cell area
+     - 502,202 um2, with the SRAM's 96,267 um2 beside it
+   * - Utilization
+     - 54.0% (54 +- 3 required)
+   * - Slow, `core_clk` setup
+     - +0.167 ns, 0 of 7,294 endpoints failing
+   * - Slow, `rx_clk` and `tx_clk` setup
+     - +5.654 ns and +3.300 ns
+   * - Fast, `core_clk` setup
+     - +2.068 ns
+   * - Slow, `core_clk` hold before the clock tree
+     - -0.566 ns
+   * - Scan chains
+     - 4, of 1,109 to 1,110 flip-flops (4,438 of 4,438 stitched)
+   * - Floorplan check
+     - Every target met
+
+The worst setup paths are the CRC update and the staging buffer's write
+data, both in the receive path, at 24 to 33 levels of logic. Hold is
+negative before the tree, mostly at the SRAM's inputs. After the tree the
+flow's repair found no setup violation and inserted 125 hold buffers.
+Routing, antennas, the supply drop and timing with extracted parasitics have
+not been checked on this outline.
+
 Running the flow
 ----------------
 
@@ -228,8 +292,9 @@ From the project root:
 
 .. code-block:: sh
 
-   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/swc_port/config.mk \
-     WORK_HOME=$PWD/build/flow/swc_port place
+   make place-port       # synthesis, floorplan, power grid, scan and placement
+   make floorplan-check  # hold the placed database to this plan
+   make views            # clock tree, then the LEF and one Liberty view per corner
 
 Setup is repaired on the global placement, to a margin of 0.3 ns, before
 the cells are legalized. The flow stops with an error in these cases:
@@ -242,37 +307,25 @@ the cells are legalized. The flow stops with an error in these cases:
   another macro, or is not turned R270.
 * A supply pin is on no supply net, or a supply net is in pieces.
 
-The placed database is then held to this plan by the floorplan check:
-
-.. code-block:: sh
-
-   LEVEL=swc_port ODB=build/flow/swc_port/results/ihp-sg13g2/swc_port/base/3_place.odb \
-     openroad -exit -no_splash scripts/check_floorplan.tcl
-
-The cell count, utilization and slack of the placed database, and its worst
-paths with their logic depth, come from:
+The floorplan check reads
+`build/flow/swc_port/results/ihp-sg13g2/swc_port/base/3_place.odb`, reports
+each target of this plan that the database misses, and fails if there is
+any. The cell count, utilization and slack
+of the placed database, and its worst paths with their logic depth, come
+from:
 
 .. code-block:: sh
 
    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/swc_port/config.mk \
      WORK_HOME=$PWD/build/flow/swc_port run RUN_SCRIPT=$PWD/flow/swc_port/report_place.tcl
 
-The clock tree target is `cts`. After the tree is built the flow reads the
-constraints again, so that the port delays count from the registers' mean
-clock arrival, and then repairs setup and hold.
+After the clock tree is built the flow reads the constraints again, so that
+the port delays count from the registers' mean clock arrival, and then
+repairs setup and hold.
 
-The top reads the partition through its LEF and one Liberty view per corner
-in `build/flow/swc_port/views`. Each view is written in a session of its own,
+`make views` runs the partition's flow through the clock tree and writes the
+views from that stage (`VIEW_STAGE=4_cts`) into `build/flow/swc_port/views`,
+where the top reads them. Their arcs therefore carry the partition's own
+clock latency. Each corner's view is written in a session of its own,
 because with several corners loaded the fast view gets the slow
-clock-to-output:
-
-.. code-block:: sh
-
-   for corner in slow fast typ; do
-     VIEW_CORNER=$corner make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/swc_port/config.mk \
-       WORK_HOME=$PWD/build/flow/swc_port run RUN_SCRIPT=$PWD/flow/swc_port/views.tcl
-   done
-
-The views come from the placed database. With `VIEW_STAGE=4_cts` and
-`VIEW_DIR=views_cts` they come from the clock tree stage instead, and their
-arcs then carry the partition's own clock latency.
+clock-to-output.
