@@ -352,52 +352,41 @@ check. A bound between the clocks themselves would match no path at the top.
 Placed results
 --------------
 
-Run T3 placed the top on the 1.5:1 die with the partition of run P2. The
-partition's views are written after its clock tree, so their arcs carry the
-partition's own clock latency and the paths into and out of a partition are
-timed at the top. Setup is repaired on the global placement before the cells
-are legalized (`flow/common/place_repair.tcl`, the same step as in the
-partition). Slack is taken with 5% derates and the setup uncertainty, before
-the top's clock tree. Hold is not judged before the tree.
+Runs T3 and T4 placed the top on the 1.5:1 die with the partition of run
+P2. The partition's views are written after its clock tree, so their arcs
+carry the partition's own clock latency and the paths into and out of a
+partition are timed at the top. Setup is repaired on the global placement
+before the cells are legalized (`flow/common/place_repair.tcl`, the same step
+as in the partition). Slack is taken with 5% derates and the setup
+uncertainty, before the top's clock tree. Hold is not judged before the
+tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner and check
-     - Worst slack (ns)
-     - Total (ns)
-     - Failing endpoints
-   * - Slow, `core_clk` setup
-     - -0.571
-     - -11.4
-     - 46 of 9,491
-   * - Slow, `core_clk` setup between top registers
-     - -0.571
-     -
-     - 46 of 5,782
-   * - Slow, `core_clk` hold between top registers
-     - 0.481
-     -
-     - 0 of 6,226
-   * - Fast, `core_clk` setup
-     - 1.135
-     - 0
-     - 0 of 9,491
-   * - Slow, `hclk` setup
-     - 1.861
-     - 0
-     - 0 of 210
+     - T3 (ns)
+     - T4 (ns)
+   * - Slow, `core_clk` setup, worst
+     - -0.571 (46 of 9,491 failing)
+     - +0.076 (0 failing)
+   * - Slow, `hclk` setup, worst
+     - +1.861
+     - +1.894
+   * - Fast, `core_clk` setup, worst
+     - +1.135
+     - +1.254
 
-Setup misses the placed bound of -0.43 ns (5% of the period) by 0.14 ns, on
-two groups of paths. The worst group runs from the lookup's decision
+In run T3 the worst group of paths ran from the lookup's decision
 (`u_lookup.entry_port`) into the per-destination counters (`queue_level`,
-`seg_held`). The RTL was changed after run T3 so that the counters take the
-registered grant `dq_valid` one cycle later, and that change has not been
-placed yet. The second group is the count pipeline's 512:1 read of the
-reference counts (`u_seg_manager.u_refcount.link_wdata` to
-`write_count`). Its 1,536 flip-flops were placed in the empty north-east corner, far from the band
-where the rest of the pipeline and the link and free-list RAMs sit, so the
-read path crosses the die.
+`seg_held`). For run T4 the counters take the registered grant `dq_valid`
+one cycle later. The worst path between the top's registers is now the
+count pipeline's 512:1 read of the reference counts
+(`u_seg_manager.u_refcount.link_wdata` to `write_count`), at +0.076 ns.
+Its 1,536 flip-flops are placed in the empty north-east corner, far from
+the band where the rest of the pipeline and the link and free-list RAMs sit,
+so the read path crosses the die. It is the first candidate for a placement
+region once the clock tree and routing add their delay.
 
 Running the flow
 ----------------

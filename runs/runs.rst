@@ -59,6 +59,16 @@ not judged before the tree. Area is the standard-cell area as placed.
      - not run
      - 470,534, 42.2%
      - `T3-top-place.rst`
+   * - T4
+     - top
+     - placement
+     - +0.076
+     - 0
+     -
+     - not run
+     - not run
+     - 467,954, 42.2%
+     - `T4-top-place.rst`
 
 Verification runs
 -----------------

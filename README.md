@@ -11,7 +11,7 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 
 ![Top placement](doc/figures/top_place.png)
 
-The picture, drawn by `scripts/layout_picture.py`, shows the placed top (run T3): the four partitions along the
+The picture, drawn by `scripts/layout_picture.py`, shows the placed top (run T4): the four partitions along the
 south edge, the eight banks, the address table, the link RAM and the
 free-list RAM turned with their pins facing west, and the top's own logic
 in the band between them (crossbar red, lookup green, segment manager blue,
@@ -24,19 +24,19 @@ model, the Murphi models, the constraints of both levels and the flow
 through global placement of both levels are in place. Clock trees, routing,
 GDS and a full `signoff` run have not been done at either level. The figures
 below come from the runs named in the table: run P2 at commit bab31a9,
-run T3 at commit 70c947c, and the bench at commit 96e8d43.
+run T4 and the bench at commit 96e8d43.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.167 ns setup slack placed; top -0.571 ns placed, 46 endpoints | P2, T3 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.167 ns and top +0.076 ns setup slack placed, slow corner with 5% OCV | P2, T4 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | CRC verdict at the stomp point | no later than the last word | held by the commit rule, checked by the stomp runs | bench `test=crc_stomp` |
 | Partition cells | about 16,000 | 24,704 after synthesis (22,563 without synthesis buffers) | P2 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 54.0% placed | P2 |
-| Top utilization | 52% | 42.2% placed | T3 |
-| Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T3 |
+| Top utilization | 52% | 42.2% placed | T4 |
+| Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T4 |
 | Partition `core_clk` insertion | at most 3.0 ns | not measured on a final tree | none |
 | Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | not built | none |
 | Hold buffers | under 8% (partition), 10% (top) | not measured | none |
@@ -53,20 +53,19 @@ Closed:
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
 * Constraints by mode for both levels, and both levels placed on the
-  designed floorplan with scan stitched.
+  designed floorplan with scan stitched, within the placed timing bound.
 
 Open:
 
 * Clock trees, routing, GDS, the hand-off views and a full `signoff` run at
   both levels. No full run has been made, so `signoff/pending` has no rows
   yet.
-* The top's placed setup slack misses the 5% bound (-0.43 ns) by 0.14 ns
-  (run T3). One group of paths is fixed in the RTL since, and the count
-  pipeline's read of its 512 counts is still too slow where the placer
-  puts the counts.
+* The top's utilization is 42.2% against 52%, because the 1.5:1 outline
+  and the band that routing needs leave it more room than its logic needs
+  (run T4).
 * The top's global route overflows at the bank entries (run T2), so the
   covering run of review finding R7 is not met yet.
-* Cell counts are above the plan at both levels (runs P1 and T3).
+* Cell counts are above the plan at both levels (runs P1 and T2).
 * Seven surviving mutants need better tests (listed in `runs/runs.rst`).
 * The project's own scripts for flat timing, hold reports, insertion and
   skew, the scan shift simulation and the four-state simulation are not
