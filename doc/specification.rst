@@ -14,9 +14,9 @@ the address table, the segment manager and the AHB-Lite subordinate. Every
 port of the partition is registered inside the partition.
 
 This document is the reference for the RTL, the testbench and the reference
-model. The port-level view is in the interface description (Interface,
-`doc/interface.rst`); the floorplan, clocking and power grid are in the
-physical plan (`doc/plan.rst`).
+model. Every port and internal bus is listed in Interface, and the
+floorplan, clocking and power grid are in Top physical plan and Port
+partition physical plan.
 
 Clocks and domains
 ------------------

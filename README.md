@@ -66,7 +66,8 @@ Open:
 * The top's global route overflows at the bank entries (run T2), so the
   covering run of review finding R7 is not met yet.
 * Cell counts are above the plan at both levels (runs P1 and T2).
-* Seven surviving mutants need better tests (listed in `runs/runs.rst`).
+* Seven surviving mutants need better tests (listed in Runs, under
+  Verification runs).
 * The project's own scripts for flat timing, hold reports, insertion and
   skew, the scan shift simulation and the four-state simulation are not
   written yet. `scripts/check_floorplan.tcl` and
