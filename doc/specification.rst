@@ -573,6 +573,7 @@ Behaviour at the edges
 
 These rules follow from the implementation and are part of the
 specification, because the testbench and the reference model rely on them.
+The register map is in Interface, under Registers.
 
 * Each ingress holds one free segment in hand, so `STATUS[9:0]` reads 508
   with the buffer idle. An ingress whose last frame was dropped also keeps
@@ -610,147 +611,3 @@ specification, because the testbench and the reference model rely on them.
 * Addresses 0x0018, 0x001C, 0x0040 to 0x0FFF, 0x1400 to 0x7FFF and 0x9000 to
   0xFFFF are unmapped. A write to a read-only register is ignored with an
   OKAY response.
-
-Registers
----------
-
-The AHB-Lite subordinate decodes `haddr[15:0]`. Only 32-bit accesses
-(`hsize` = 2) to aligned addresses are supported. Any other access, an
-unmapped address, and every access while the core is in reset gets a
-two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x0000
-     - ID
-     - RO
-     - 0x53574301
-     - Design identifier
-   * - 0x0004
-     - FLOOD_MASK
-     - RW
-     - 0xF
-     - [3:0] ports that receive flooded frames
-   * - 0x0008
-     - STATUS
-     - RO
-     - 0
-     - [9:0] segments in the free list, [16] free list filled after reset
-   * - 0x000C
-     - IRQ_STATUS
-     - W1C
-     - 0
-     - [0] free list ran empty, [1] a descriptor was refused
-   * - 0x0010
-     - IRQ_ENABLE
-     - RW
-     - 0
-     - [1:0] enables of IRQ_STATUS
-   * - 0x0014
-     - DESC_DROPS
-     - RO
-     - 0
-     - Descriptors refused for a full queue or a full buffer share
-   * - 0x0020 + 4N
-     - QUEUE_LEVEL0 to 3
-     - RO
-     - 0
-     - [8:0] descriptors queued for port N
-   * - 0x0030 + 4N
-     - SEG_HELD0 to 3
-     - RO
-     - 0
-     - [9:0] segments held for port N
-   * - 0x1000 + 0x100 N
-     - Port N block
-     - 
-     - 
-     - Registers of partition N, below
-   * - 0x8000 + 8e
-     - TABLE_LOW(e)
-     - RW
-     - 
-     - Entry e bits [31:0]
-   * - 0x8004 + 8e
-     - TABLE_HIGH(e)
-     - RW
-     - 
-     - Entry e bits [63:32]
-
-`irq` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE are both 1.
-
-A write to TABLE_LOW(e) is held in a staging register. A write to
-TABLE_HIGH(e) writes the staging register and the new high word to entry e
-in one SRAM cycle. A read of either half reads the whole entry from the SRAM
-and returns that half. The staging register is shared by all entries.
-
-The port block of partition N holds these registers, at an offset from 0x1000
-+ 0x100 N. The counters are 32 bits, count up from 0 after the core reset,
-wrap, and are read only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x00
-     - PORT_CTRL
-     - RW
-     - 0x00010001
-     - [0] RX_ENABLE, [1] DROP_UNTAGGED, [27:16] PVID
-   * - 0x04
-     - PORT_STATUS
-     - RO
-     - 
-     - [0] receive side in reset, [1] transmit side in reset
-   * - 0x10
-     - RX_FRAMES
-     - RO
-     - 0
-     - Frames forwarded (end record published)
-   * - 0x14
-     - RX_BYTES
-     - RO
-     - 0
-     - Bytes of those frames
-   * - 0x18
-     - RX_DROPS
-     - RO
-     - 0
-     - Frames dropped at the ingress
-   * - 0x1C
-     - RX_ERRORS
-     - RO
-     - 0
-     - Forwarded frames with a bad verdict
-   * - 0x20
-     - TX_FRAMES
-     - RO
-     - 0
-     - Frames written whole into the transmit FIFO
-   * - 0x24
-     - TX_BYTES
-     - RO
-     - 0
-     - Bytes of those frames
-   * - 0x28
-     - TX_STOMPS
-     - RO
-     - 0
-     - Of those, frames sent stomped
-   * - 0x2C
-     - TX_DISCARDS
-     - RO
-     - 0
-     - Frames freed without being sent whole
-
-Other offsets in a port block read 0 and ignore writes.
