@@ -22,7 +22,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top report-top congestion-top power-sources \
-	signoff-port signoff-top early-port early-top floorplan-check
+	signoff-port signoff-top early-port early-top floorplan-check clock-report-port
 
 all: gds
 
@@ -96,6 +96,10 @@ early-port:
 
 early-top:
 	signoff run signoff/swc_core.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+clock-report-port:
+	LEVEL=swc_port ODB=$(PORT_RESULTS)/4_cts.odb SDC=$(PORT_RESULTS)/4_cts.sdc CORNER=slow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash scripts/clock_report.tcl
 
 floorplan-check:
 	LEVEL=swc_port ODB=$(PORT_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
