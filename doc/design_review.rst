@@ -83,16 +83,18 @@ models.
        registers, ties and hold buffers.
      - A global route of the top floorplan with no overflow, with a run
        record and its congestion map
-     - Not yet run
+     - Fails: 856 overflows at the bank entries on the earlier floorplan
+       (run T2). Not run yet on the 1.5:1 die.
    * - R8
      - An SRAM clock can arrive after the clock of its output register and
        fail the read path.
      - Serious
      - Each SRAM clock leads its registers by 0.2 to 0.5 ns from the same
        leaf buffer.
-     - The clock-tree script's SRAM-to-register arrival report and flat
-       timing
-     - Not yet built
+     - The clock report's SRAM lead check (`scripts/clock_report.tcl`)
+       and flat timing
+     - Fails in the partition (run P3: the descriptor queue leads by
+       0.12 ns). Top tree and flat timing not built yet.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -128,9 +130,10 @@ models.
      - `tx_clk` is balanced at the pins of the four partitions, and port
        registers are budgeted within 0.25 ns of their mean at every
        corner.
-     - The clock-tree script's port-register spread for each clock and
-       corner, and sign-off's clock check
-     - Not yet built
+     - The clock report's port-register spread for each clock and corner
+       (`scripts/clock_report.tcl`), and sign-off's clock check
+     - Passes in the partition at the slow corner (run P3). Other corners,
+       the top's tree and sign-off not run yet.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

@@ -37,7 +37,7 @@ run T4 and the bench at commit 96e8d43.
 | Partition utilization | 54% | 54.0% placed | P2 |
 | Top utilization | 52% | 42.2% placed | T4 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T4 |
-| Partition `core_clk` insertion | at most 3.0 ns | not measured on a final tree | none |
+| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 2.02 ns, 0.16 ns at the slow corner | P3 |
 | Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | not built | none |
 | Hold buffers | under 8% (partition), 10% (top) | not measured | none |
 | Static IR drop | 1.0% (partition), 2.0% (top) | not measured | none |
@@ -68,10 +68,12 @@ Open:
 * Cell counts are above the plan at both levels (runs P1 and T2).
 * Seven surviving mutants need better tests (listed in Runs, under
   Verification runs).
-* The project's own scripts for flat timing, hold reports, insertion and
-  skew, the scan shift simulation and the four-state simulation are not
-  written yet. `scripts/check_floorplan.tcl` and
+* The project's own scripts for flat timing, hold reports, the scan shift
+  simulation and the four-state simulation are not written yet.
+  `scripts/check_floorplan.tcl`, `scripts/clock_report.tcl` and
   `scripts/layout_picture.py` exist.
+* The descriptor queue's SRAM clock leads its read registers by 0.12 ns
+  against the plan's 0.2 to 0.5 ns (run P3).
 * Coverage is not measured yet.
 
 ## Building and testing
