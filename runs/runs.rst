@@ -39,6 +39,16 @@ not judged before the tree. Area is the standard-cell area as placed.
      - not run
      - 502,202, 54.0%
      - `P2-port-place.rst`
+   * - P3
+     - partition
+     - clock tree report
+     -
+     -
+     -
+     -
+     -
+     -
+     - `P3-port-clock-tree.rst`
    * - T2
      - top
      - global route of the placement
