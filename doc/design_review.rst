@@ -83,8 +83,8 @@ models.
        registers, ties and hold buffers.
      - A global route of the top floorplan with no overflow, with a run
        record and its congestion map
-     - Fails: 856 overflows at the bank entries on the earlier floorplan
-       (run T2). Not run yet on the 1.5:1 die.
+     - Fails: 799 overflows on the 1.5:1 die, most at the bank columns
+       and their entries (run T5), and 856 on the earlier floorplan (T2).
    * - R8
      - An SRAM clock can arrive after the clock of its output register and
        fail the read path.

@@ -79,6 +79,16 @@ not judged before the tree. Area is the standard-cell area as placed.
      - not run
      - 467,954, 42.2%
      - `T4-top-place.rst`
+   * - T5
+     - top
+     - global route of T4
+     -
+     -
+     -
+     - 799
+     - not run
+     - as T4
+     - `T5-top-congestion.rst`
 
 Verification runs
 -----------------

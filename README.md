@@ -63,8 +63,8 @@ Open:
 * The top's utilization is 42.2% against 52%, because the 1.5:1 outline
   and the band that routing needs leave it more room than its logic needs
   (run T4).
-* The top's global route overflows at the bank entries (run T2), so the
-  covering run of review finding R7 is not met yet.
+* The top's global route overflows at the bank columns and their entries
+  (799, run T5), so the covering run of review finding R7 is not met yet.
 * Cell counts are above the plan at both levels (runs P1 and T2).
 * Seven surviving mutants need better tests (listed in Runs, under
   Verification runs).
