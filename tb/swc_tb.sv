@@ -774,6 +774,35 @@ module swc_tb;
     finish_run(1'b1);
   endtask
 
+  // Core reset while port 1 receives a long frame, at a given point of it
+  task automatic core_reset_in_frame(input realtime offset);
+    tb_frame f;
+    f = send_new(1, host_mac(2), -1, 1518);
+    while (!f.started || f.first_data_time == 0.0) begin
+      #(3.0);
+    end
+    #(f.first_data_time + offset - $realtime);
+    core_rst_n = 1'b0;
+    board.allow_fragments = 1'b1;
+    board.release_in_flight();
+    board.stale_after = $realtime + STALE_WINDOW_NS;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_lossy[p] = 1'b1;
+    end
+    #(200.0);
+    core_rst_n = 1'b1;
+    board.epoch++;
+    model.reset_registers();
+    #(GRACE_NS);
+    wait_sent(30000.0);
+    drain(30000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_lossy[p] = 1'b0;
+    end
+    board.allow_fragments = 1'b0;
+    wait_filled("after a core reset in a frame");
+  endtask
+
   // Core reset alone in the middle of traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -783,6 +812,13 @@ module swc_tb;
     bit abandoned;
     realtime asserted_at;
     set_hosts();
+
+    // Step the reset across one segment of port 1's frame, so that one of
+    // them lands while a link message of that port is waiting for its answer
+    $display("reset_core: core resets stepped across a segment of a frame from port 1");
+    for (int k = 0; k < 10; k++) begin
+      core_reset_in_frame(900.0 + 20.5 * k);
+    end
 
     $display("reset_core: traffic on every port");
     for (int i = 0; i < 14; i++) begin
@@ -1648,6 +1684,8 @@ module swc_tb;
   // Back-to-back frames, a long frame dequeued late, and latency
   task automatic test_back_to_back();
     localparam int LATENCY_SIZES [4] = '{64, 1518, 65, 100};
+    localparam int TAG_FRAMES = 4120;
+    localparam int TAG_RUNT_BYTES = 28;
     tb_frame f;
     tb_frame first_long;
     tb_frame late_long;
@@ -1699,6 +1737,23 @@ module swc_tb;
       $display("back_to_back: note, the late frame started at %0.1f ns, the first ended at %0.1f ns, its source ended at %0.1f ns",
                late_long.tx_start_time[0], first_long.tx_end_time[0], late_long.end_time);
     end
+
+    // Take port 0's tag past 4096 with short frames, then cut through to
+    // every output, so that the top tag bit takes part in the comparison
+    $display("back_to_back: %0d runts from port 0 to ports 2 and 3, tag past 4096", TAG_FRAMES);
+    for (int i = 0; i < TAG_FRAMES; i++) begin
+      void'(send_new(0, host_mac(2 + i % 2), -1, TAG_RUNT_BYTES));
+    end
+    wait_sent(TAG_FRAMES * 200.0);
+    drain(30000.0);
+    $display("back_to_back: long frames from port 0 with tags above 4096");
+    for (int i = 0; i < 3; i++) begin
+      void'(send_new(0, host_mac(1 + i), -1, 1518));
+      void'(send_new(0, host_mac(1 + i), -1, 64));
+    end
+    void'(send_new(0, BROADCAST, -1, 700));
+    wait_sent(30000.0);
+    drain(30000.0);
     finish_run(1'b1);
   endtask
 
@@ -1856,6 +1911,8 @@ module swc_tb;
     case (test_name)
       "workload": watchdog_ns = 150000.0;
       "exhaust": watchdog_ns = 450000.0;
+      "back_to_back": watchdog_ns = 900000.0;
+      "reset_core": watchdog_ns = 250000.0;
       "unplug": watchdog_ns = 200000.0;
       default: watchdog_ns = 120000.0;
     endcase
