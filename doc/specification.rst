@@ -527,6 +527,9 @@ the average gap at 12 bytes. When the next frame is already waiting at
 and then clears D. An output with 12-byte input gaps therefore never falls
 behind its input, even with `rx_clk` at +100 ppm and `tx_clk` at -100 ppm.
 
+The encoder sends the Start in the first column in which the gap rule is
+met and `START_LEVEL` words or the frame's last word are in the FIFO.
+
 If the FIFO runs empty inside a frame, the encoder sends an Error column and
 a terminate column, discards the rest of that frame from the FIFO, and
 counts it in `TX_DISCARDS`. This happens only when a source stops in

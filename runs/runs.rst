@@ -96,28 +96,45 @@ Verification runs
 The testbench's twelve runs pass in `signoff run signoff/swc_core.toml
 --only lock,design,bench,mutants`, with the figure `bench_line_rate_pct` =
 100. The mutant bars pass (26 of 30 over all modules and 14 of 20 in control
-logic, the command's own bars). These mutants survived and need better
-tests:
+logic, the command's own bars). These mutants survive the current bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place
+     - Why no run fails
    * - 7
-     - `swc_sync.sv` line 14: a synchronizer stage of the transmit FIFO's read pointer never reset
+     - `swc_sync.sv` line 14: a synchronizer stage of the transmit FIFO's
+       read pointer never reset
+     - No test at the pins can see it. Every write-side reset lasts at
+       least two clock edges, in which the stage loads 0 anyway, and the
+       full flag stays 0 in the part-cycle before.
    * - 10
      - `swc_rx_path.sv` line 123: `seg_alloc_valid_q` never reset
-   * - 15
-     - `swc_egress.sv` line 168: `run_tag[12]` stuck at 0
+     - No test at the pins can see it. A stale 1 lasts only the first cycle
+       of the reset, while the ingress is itself in reset.
    * - 28
-     - `swc_parser.sv` line 25: `capture` inverted in the destination-address register
+     - `swc_parser.sv` line 25: `capture` inverted in the
+       destination-address register
+     - It changes the address only when words 0 and 1 wait together in
+       the receive FIFO right after a dropped frame. No stimulus found
+       builds that backlog.
    * - 96
-     - `swc_rx_decoder.sv` line 168: a constant bit inverted in the logic of `tail_valid_next`
+     - `swc_rx_decoder.sv` line 168: a constant bit inverted in the logic
+       of `tail_valid_next`
+     - It adds one word after a Start inside an open frame, which the
+       ingress discards. It shows only when the receive FIFO is full then.
    * - 99
      - `swc_tx_encoder.sv` line 233: `gap < GAP_FULL` stuck at 1
-   * - 101
-     - `swc_ingress.sv` line 313: `link_wait` never reset
+     - It delays a Start by up to three columns after a long idle. The
+       specification now requires the Start in the first column that the
+       gap and the start level allow, and a bench check for that rule is
+       still to be written.
+
+Mutants 15 (the tag's top bit in the egress) and 101 (a link wait that
+survived a core reset) survived an earlier bench and are now caught by
+`back_to_back` and `reset_core`.
 
 `make model` passes both Murphi models in about three minutes, and its six
 must-fail variants fail as they must (Verification models).

@@ -66,8 +66,8 @@ Open:
 * The top's global route overflows at the bank columns and their entries
   (799, run T5), so the covering run of review finding R7 is not met yet.
 * Cell counts are above the plan at both levels (runs P1 and T2).
-* Seven surviving mutants need better tests (listed in Runs, under
-  Verification runs).
+* Five mutants survive the bench. Two cannot be seen at the pins, and
+  three still need a test (listed in Runs, under Verification runs).
 * The project's own scripts for flat timing, hold reports, the scan shift
   simulation and the four-state simulation are not written yet.
   `scripts/check_floorplan.tcl`, `scripts/clock_report.tcl` and
