@@ -12,8 +12,9 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top placement](doc/figures/top_place.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the placed top
-(run T4): the four partitions along the south edge, the eight banks, the address table, the link RAM and the
-free-list RAM turned with their pins facing west, and the top's own logic
+(run T4): the four partitions along the south edge, the eight banks, the
+address table, the link RAM and the free-list RAM turned with their pins
+facing west, and the top's own logic
 in the band between them (crossbar red, lookup green, segment manager blue,
 registers and AHB purple).
 
@@ -24,8 +25,8 @@ model, the Murphi models, the constraints of both levels and the flow
 through placement of both levels are in place, and the partition has a
 clock tree. Routing, GDS and a full `signoff` run have not been done at
 either level. The figures below come from the runs named in the table:
-runs P2 and P3 at commit bab31a9, runs T4 and T5 at commit 96e8d43, and the
-bench at commit 6d62421.
+run P2 at commit bab31a9, run P3 at commit 70c947c, runs T4 and T5 at
+commit 96e8d43, and the bench at commit 6d62421.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
