@@ -49,6 +49,16 @@ not judged before the tree. Area is the standard-cell area as placed.
      -
      -
      - `P3-port-clock-tree.rst`
+   * - P4
+     - partition
+     - global route
+     - +0.002 (estimate)
+     - 0
+     - no violation
+     - 0
+     - not run
+     - as P2
+     - `P4-port-global-route.rst`
    * - T2
      - top
      - global route of the placement
