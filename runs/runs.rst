@@ -59,6 +59,16 @@ not judged before the tree. Area is the standard-cell area as placed.
      - not run
      - as P2
      - `P4-port-global-route.rst`
+   * - P5
+     - partition
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - as P2
+     - `P5-port-detailed-route.rst`
    * - T2
      - top
      - global route of the placement

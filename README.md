@@ -23,8 +23,9 @@ registers and AHB purple).
 The design is **not signed off**. The RTL, the testbench, the reference
 model, the Murphi models, the constraints of both levels and the flow
 through placement of both levels are in place, and the partition has a
-clock tree. Routing, GDS and a full `signoff` run have not been done at
-either level. The figures below come from the runs named in the table:
+clock tree and a detailed route with no violation left by the router (run
+P5). GDS and a full `signoff` run have not been done at either level, and
+the top has no clock tree or route yet. The figures below come from the runs named in the table:
 run P2 at commit bab31a9, run P3 at commit 70c947c, runs T4 and T5 at
 commit 96e8d43, and the bench at commit 6d62421.
 
