@@ -89,6 +89,10 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set values {}
   foreach pin [all_registers -clock $name -clock_pins] {
+    # SRAM clock pins are judged by their lead below
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     set value [arrival $pin]
     if {$value ne ""} {
       lappend values $value

@@ -74,3 +74,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/cts.tcl
 # A hold margin of 0.03 ns has left nothing at sign-off on this kit
 export HOLD_SLACK_MARGIN = 0.05
+
+# Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

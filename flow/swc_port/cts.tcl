@@ -1,11 +1,15 @@
 # Port budgets against the built tree, then timing repair
 source $::env(PROJECT_DIR)/flow/common/checks.tcl
+source $::env(PROJECT_DIR)/flow/common/sram_clock.tcl
 
 # Read the constraints again, so that each port delay counts from the mean
 # clock arrival at the partition's registers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# The descriptor queue SRAM's clock 0.2 to 0.5 ns ahead of its registers
+sram_clock_lead 0.35 0.2 0.5
 
 repair_timing_helper
 detailed_placement

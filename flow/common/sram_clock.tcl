@@ -1,0 +1,139 @@
+# SRAM clock lead after the clock tree
+#
+# The clock plan clocks each SRAM 0.2 to 0.5 ns ahead of the registers of
+# its clock, so that the read data, which binds, gains that time. The tree
+# builder balances the SRAMs' clock pins to the registers with a chain of
+# delay buffers (delaybuf_*) above them. This takes delay buffers out of
+# that chain, one at a time, until each SRAM clock pin leads the mean arrival
+# of its clock's registers by at least the target, and stops with an error
+# when it cannot reach the window.
+#
+# Usage, in a hook after clock_tree_synthesis, with propagated clocks and
+# parasitics estimated:  sram_clock_lead 0.35 0.2 0.5
+
+proc sram_clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && [string is double $value]} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 921 "sram_clock_lead: no register of $clock has an arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The instance that drives a net, or NULL
+proc sram_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sram_clock_signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    if {$output && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+    if {!$output && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Take one buffer out: its loads move to its input net
+proc sram_clock_bypass {inst} {
+  set in_net [[sram_clock_signal_iterm $inst 0] getNet]
+  set out_net [[sram_clock_signal_iterm $inst 1] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  puts "sram_clock_lead: removed $name"
+}
+
+# The nearest delay buffer above an SRAM clock pin whose output feeds only
+# one load, or NULL
+proc sram_clock_removable {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [sram_clock_driver $net]
+    if {$inst eq "NULL"} {
+      return NULL
+    }
+    if {[string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
+      return $inst
+    }
+    set input [sram_clock_signal_iterm $inst 0]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc sram_clock_lead {target low high} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "CLOCK" && ![string match *CLK [$mterm getName]]} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name "[$inst getName]/[$mterm getName]"
+      set pin [get_pins $pin_name]
+      set clocks [get_property $pin clocks]
+      # BIST clock pins are tied off
+      if {[llength $clocks] == 0} {
+        continue
+      }
+      if {[llength $clocks] != 1} {
+        utl::error FLW 922 "sram_clock_lead: $pin_name has [llength $clocks] clocks"
+      }
+      set clock [get_name [lindex $clocks 0]]
+      for {set round 0} {1} {incr round} {
+        set mean [sram_clock_mean $clock]
+        set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+        if {$lead >= $target} {
+          break
+        }
+        set buffer [sram_clock_removable $iterm]
+        if {$buffer eq "NULL"} {
+          break
+        }
+        sram_clock_bypass $buffer
+        estimate_parasitics -placement
+      }
+      set verdict [expr {$lead >= $low && $lead <= $high ? "within" : "OUTSIDE"}]
+      puts [format "sram_clock_lead: %s leads the %s registers' mean %.3f by %.3f ns, %s %.1f to %.1f" \
+        $pin_name $clock $mean $lead $verdict $low $high]
+      if {$verdict ne "within"} {
+        utl::error FLW 923 "sram_clock_lead: $pin_name lead $lead ns is outside $low to $high"
+      }
+    }
+  }
+}
