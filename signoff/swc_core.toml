@@ -83,43 +83,40 @@ reason = "the top's flip-flops become scan flip-flops at floorplan, and chains 0
 # partition's outline: print them anew with flow/swc_core/power_sources.tcl.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.0, 61.58], ["TopMetal2", 3120.44, 61.58], ["TopMetal2", 1.0, 137.18], ["TopMetal2", 3120.44, 137.18],
-  ["TopMetal2", 1.0, 212.78], ["TopMetal2", 3120.44, 212.78], ["TopMetal2", 1.0, 288.38], ["TopMetal2", 3120.44, 288.38],
-  ["TopMetal2", 1.0, 363.98], ["TopMetal2", 3120.44, 363.98], ["TopMetal2", 1.0, 439.58], ["TopMetal2", 3120.44, 439.58],
-  ["TopMetal2", 1.0, 515.18], ["TopMetal2", 3120.44, 515.18], ["TopMetal2", 1.0, 590.78], ["TopMetal2", 3120.44, 590.78],
-  ["TopMetal2", 1.0, 666.38], ["TopMetal2", 3120.44, 666.38], ["TopMetal2", 1.0, 741.98], ["TopMetal2", 3120.44, 741.98],
-  ["TopMetal2", 1.0, 817.58], ["TopMetal2", 3120.44, 817.58], ["TopMetal2", 1.0, 893.18], ["TopMetal2", 3120.44, 893.18],
-  ["TopMetal2", 1.0, 968.78], ["TopMetal2", 3120.44, 968.78], ["TopMetal2", 1.0, 1044.38], ["TopMetal2", 3120.44, 1044.38],
-  ["TopMetal2", 1.0, 1119.98], ["TopMetal2", 3120.44, 1119.98], ["TopMetal2", 1.0, 1195.58], ["TopMetal2", 3120.44, 1195.58],
-  ["TopMetal2", 1.0, 1271.18], ["TopMetal2", 3120.44, 1271.18], ["TopMetal2", 1.0, 1346.78], ["TopMetal2", 3120.44, 1346.78],
-  ["TopMetal2", 1.0, 1422.38], ["TopMetal2", 3120.44, 1422.38], ["TopMetal2", 1.0, 1497.98], ["TopMetal2", 3120.44, 1497.98],
-  ["TopMetal2", 1.0, 1573.58], ["TopMetal2", 3120.44, 1573.58], ["TopMetal2", 1.0, 1649.18], ["TopMetal2", 3120.44, 1649.18],
-  ["TopMetal2", 1.0, 1724.78], ["TopMetal2", 3120.44, 1724.78], ["TopMetal2", 1.0, 1800.38], ["TopMetal2", 3120.44, 1800.38],
-  ["TopMetal2", 1.0, 1875.98], ["TopMetal2", 3120.44, 1875.98], ["TopMetal2", 1.0, 1951.58], ["TopMetal2", 3120.44, 1951.58],
-  ["TopMetal2", 1.0, 2027.18], ["TopMetal2", 3120.44, 2027.18], ["TopMetal2", 1.0, 2102.78], ["TopMetal2", 3120.44, 2102.78],
-  ["TopMetal2", 1.0, 2178.38], ["TopMetal2", 3120.44, 2178.38], ["TopMetal2", 1.0, 2253.98], ["TopMetal2", 3120.44, 2253.98],
-  ["TopMetal2", 1.0, 2329.58], ["TopMetal2", 3120.44, 2329.58], ["TopMetal2", 1.0, 2405.18], ["TopMetal2", 3120.44, 2405.18],
-  ["TopMetal2", 1.0, 2480.78], ["TopMetal2", 3120.44, 2480.78], ["TopMetal2", 1.0, 2556.38], ["TopMetal2", 3120.44, 2556.38],
-  ["TopMetal2", 1.0, 2631.98], ["TopMetal2", 3120.44, 2631.98], ["TopMetal2", 1.0, 2707.58], ["TopMetal2", 3120.44, 2707.58],
+  ["TopMetal2", 1.0, 61.58], ["TopMetal2", 3744.44, 61.58], ["TopMetal2", 1.0, 137.18], ["TopMetal2", 3744.44, 137.18],
+  ["TopMetal2", 1.0, 212.78], ["TopMetal2", 3744.44, 212.78], ["TopMetal2", 1.0, 288.38], ["TopMetal2", 3744.44, 288.38],
+  ["TopMetal2", 1.0, 363.98], ["TopMetal2", 3744.44, 363.98], ["TopMetal2", 1.0, 439.58], ["TopMetal2", 3744.44, 439.58],
+  ["TopMetal2", 1.0, 515.18], ["TopMetal2", 3744.44, 515.18], ["TopMetal2", 1.0, 590.78], ["TopMetal2", 3744.44, 590.78],
+  ["TopMetal2", 1.0, 666.38], ["TopMetal2", 3744.44, 666.38], ["TopMetal2", 1.0, 741.98], ["TopMetal2", 3744.44, 741.98],
+  ["TopMetal2", 1.0, 817.58], ["TopMetal2", 3744.44, 817.58], ["TopMetal2", 1.0, 893.18], ["TopMetal2", 3744.44, 893.18],
+  ["TopMetal2", 1.0, 968.78], ["TopMetal2", 3744.44, 968.78], ["TopMetal2", 1.0, 1044.38], ["TopMetal2", 3744.44, 1044.38],
+  ["TopMetal2", 1.0, 1119.98], ["TopMetal2", 3744.44, 1119.98], ["TopMetal2", 1.0, 1195.58], ["TopMetal2", 3744.44, 1195.58],
+  ["TopMetal2", 1.0, 1271.18], ["TopMetal2", 3744.44, 1271.18], ["TopMetal2", 1.0, 1346.78], ["TopMetal2", 3744.44, 1346.78],
+  ["TopMetal2", 1.0, 1422.38], ["TopMetal2", 3744.44, 1422.38], ["TopMetal2", 1.0, 1497.98], ["TopMetal2", 3744.44, 1497.98],
+  ["TopMetal2", 1.0, 1573.58], ["TopMetal2", 3744.44, 1573.58], ["TopMetal2", 1.0, 1649.18], ["TopMetal2", 3744.44, 1649.18],
+  ["TopMetal2", 1.0, 1724.78], ["TopMetal2", 3744.44, 1724.78], ["TopMetal2", 1.0, 1800.38], ["TopMetal2", 3744.44, 1800.38],
+  ["TopMetal2", 1.0, 1875.98], ["TopMetal2", 3744.44, 1875.98], ["TopMetal2", 1.0, 1951.58], ["TopMetal2", 3744.44, 1951.58],
+  ["TopMetal2", 1.0, 2027.18], ["TopMetal2", 3744.44, 2027.18], ["TopMetal2", 1.0, 2102.78], ["TopMetal2", 3744.44, 2102.78],
+  ["TopMetal2", 1.0, 2178.38], ["TopMetal2", 3744.44, 2178.38], ["TopMetal2", 1.0, 2253.98], ["TopMetal2", 3744.44, 2253.98],
+  ["TopMetal2", 1.0, 2329.58], ["TopMetal2", 3744.44, 2329.58], ["TopMetal2", 1.0, 2405.18], ["TopMetal2", 3744.44, 2405.18],
+  ["TopMetal2", 1.0, 2480.78], ["TopMetal2", 3744.44, 2480.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.0, 23.78], ["TopMetal2", 3120.44, 23.78], ["TopMetal2", 1.0, 99.38], ["TopMetal2", 3120.44, 99.38],
-  ["TopMetal2", 1.0, 174.98], ["TopMetal2", 3120.44, 174.98], ["TopMetal2", 1.0, 250.58], ["TopMetal2", 3120.44, 250.58],
-  ["TopMetal2", 1.0, 326.18], ["TopMetal2", 3120.44, 326.18], ["TopMetal2", 1.0, 401.78], ["TopMetal2", 3120.44, 401.78],
-  ["TopMetal2", 1.0, 477.38], ["TopMetal2", 3120.44, 477.38], ["TopMetal2", 1.0, 552.98], ["TopMetal2", 3120.44, 552.98],
-  ["TopMetal2", 1.0, 628.58], ["TopMetal2", 3120.44, 628.58], ["TopMetal2", 1.0, 704.18], ["TopMetal2", 3120.44, 704.18],
-  ["TopMetal2", 1.0, 779.78], ["TopMetal2", 3120.44, 779.78], ["TopMetal2", 1.0, 855.38], ["TopMetal2", 3120.44, 855.38],
-  ["TopMetal2", 1.0, 930.98], ["TopMetal2", 3120.44, 930.98], ["TopMetal2", 1.0, 1006.58], ["TopMetal2", 3120.44, 1006.58],
-  ["TopMetal2", 1.0, 1082.18], ["TopMetal2", 3120.44, 1082.18], ["TopMetal2", 1.0, 1157.78], ["TopMetal2", 3120.44, 1157.78],
-  ["TopMetal2", 1.0, 1233.38], ["TopMetal2", 3120.44, 1233.38], ["TopMetal2", 1.0, 1308.98], ["TopMetal2", 3120.44, 1308.98],
-  ["TopMetal2", 1.0, 1384.58], ["TopMetal2", 3120.44, 1384.58], ["TopMetal2", 1.0, 1460.18], ["TopMetal2", 3120.44, 1460.18],
-  ["TopMetal2", 1.0, 1535.78], ["TopMetal2", 3120.44, 1535.78], ["TopMetal2", 1.0, 1611.38], ["TopMetal2", 3120.44, 1611.38],
-  ["TopMetal2", 1.0, 1686.98], ["TopMetal2", 3120.44, 1686.98], ["TopMetal2", 1.0, 1762.58], ["TopMetal2", 3120.44, 1762.58],
-  ["TopMetal2", 1.0, 1838.18], ["TopMetal2", 3120.44, 1838.18], ["TopMetal2", 1.0, 1913.78], ["TopMetal2", 3120.44, 1913.78],
-  ["TopMetal2", 1.0, 1989.38], ["TopMetal2", 3120.44, 1989.38], ["TopMetal2", 1.0, 2064.98], ["TopMetal2", 3120.44, 2064.98],
-  ["TopMetal2", 1.0, 2140.58], ["TopMetal2", 3120.44, 2140.58], ["TopMetal2", 1.0, 2216.18], ["TopMetal2", 3120.44, 2216.18],
-  ["TopMetal2", 1.0, 2291.78], ["TopMetal2", 3120.44, 2291.78], ["TopMetal2", 1.0, 2367.38], ["TopMetal2", 3120.44, 2367.38],
-  ["TopMetal2", 1.0, 2442.98], ["TopMetal2", 3120.44, 2442.98], ["TopMetal2", 1.0, 2518.58], ["TopMetal2", 3120.44, 2518.58],
-  ["TopMetal2", 1.0, 2594.18], ["TopMetal2", 3120.44, 2594.18], ["TopMetal2", 1.0, 2669.78], ["TopMetal2", 3120.44, 2669.78],
-  ["TopMetal2", 1.0, 2745.38], ["TopMetal2", 3120.44, 2745.38],
+  ["TopMetal2", 1.0, 23.78], ["TopMetal2", 3744.44, 23.78], ["TopMetal2", 1.0, 99.38], ["TopMetal2", 3744.44, 99.38],
+  ["TopMetal2", 1.0, 174.98], ["TopMetal2", 3744.44, 174.98], ["TopMetal2", 1.0, 250.58], ["TopMetal2", 3744.44, 250.58],
+  ["TopMetal2", 1.0, 326.18], ["TopMetal2", 3744.44, 326.18], ["TopMetal2", 1.0, 401.78], ["TopMetal2", 3744.44, 401.78],
+  ["TopMetal2", 1.0, 477.38], ["TopMetal2", 3744.44, 477.38], ["TopMetal2", 1.0, 552.98], ["TopMetal2", 3744.44, 552.98],
+  ["TopMetal2", 1.0, 628.58], ["TopMetal2", 3744.44, 628.58], ["TopMetal2", 1.0, 704.18], ["TopMetal2", 3744.44, 704.18],
+  ["TopMetal2", 1.0, 779.78], ["TopMetal2", 3744.44, 779.78], ["TopMetal2", 1.0, 855.38], ["TopMetal2", 3744.44, 855.38],
+  ["TopMetal2", 1.0, 930.98], ["TopMetal2", 3744.44, 930.98], ["TopMetal2", 1.0, 1006.58], ["TopMetal2", 3744.44, 1006.58],
+  ["TopMetal2", 1.0, 1082.18], ["TopMetal2", 3744.44, 1082.18], ["TopMetal2", 1.0, 1157.78], ["TopMetal2", 3744.44, 1157.78],
+  ["TopMetal2", 1.0, 1233.38], ["TopMetal2", 3744.44, 1233.38], ["TopMetal2", 1.0, 1308.98], ["TopMetal2", 3744.44, 1308.98],
+  ["TopMetal2", 1.0, 1384.58], ["TopMetal2", 3744.44, 1384.58], ["TopMetal2", 1.0, 1460.18], ["TopMetal2", 3744.44, 1460.18],
+  ["TopMetal2", 1.0, 1535.78], ["TopMetal2", 3744.44, 1535.78], ["TopMetal2", 1.0, 1611.38], ["TopMetal2", 3744.44, 1611.38],
+  ["TopMetal2", 1.0, 1686.98], ["TopMetal2", 3744.44, 1686.98], ["TopMetal2", 1.0, 1762.58], ["TopMetal2", 3744.44, 1762.58],
+  ["TopMetal2", 1.0, 1838.18], ["TopMetal2", 3744.44, 1838.18], ["TopMetal2", 1.0, 1913.78], ["TopMetal2", 3744.44, 1913.78],
+  ["TopMetal2", 1.0, 1989.38], ["TopMetal2", 3744.44, 1989.38], ["TopMetal2", 1.0, 2064.98], ["TopMetal2", 3744.44, 2064.98],
+  ["TopMetal2", 1.0, 2140.58], ["TopMetal2", 3744.44, 2140.58], ["TopMetal2", 1.0, 2216.18], ["TopMetal2", 3744.44, 2216.18],
+  ["TopMetal2", 1.0, 2291.78], ["TopMetal2", 3744.44, 2291.78], ["TopMetal2", 1.0, 2367.38], ["TopMetal2", 3744.44, 2367.38],
+  ["TopMetal2", 1.0, 2442.98], ["TopMetal2", 3744.44, 2442.98],
 ]
