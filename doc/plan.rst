@@ -96,13 +96,13 @@ The partitions stand in port order along the south edge, unturned, so that
 their PCS pins face the die's south edge and their bus pins face the band.
 The band north of them holds the bank crossbar, the segment manager and the
 lookup engine. The placer puts the AHB subordinate below the AHB pins. The
-SRAM row ends at 2,511 um, which leaves the north-east corner east of it
+SRAM row ends at 2,949 um, which leaves the north-east corner east of it
 free of macros. In run T3 the placer put the 1,536 reference-count
 flip-flops of the segment manager into that corner, far from the band.
 
 The SRAMs stand in one row north of the band, turned R270 so that their
 pins, which lie along one long edge, face west. Each has a register column of
-30.24 um on its pin side. The column is blocked during global placement and
+70.08 um on its pin side. The column is blocked during global placement and
 then receives only the SRAM's output registers and the tie cells of its
 pins, each at the height of its pin. The write, address and read
 multiplexers therefore stay in the band. The banks come first in bank order,
@@ -128,19 +128,19 @@ width and a channel of 30 um, rounded up to whole sites.
    * - `u_bank0/u_macro` to `u_bank7/u_macro`
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R270
-     - 45.12 + 221.76 N, 1682.10
+     - 84.96 + 261.60 N, 1682.10
    * - `u_addr_table/u_macro`
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R270
-     - 1819.20, 1682.10
+     - 2177.76, 1682.10
    * - `u_link_ram/u_macro`
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - R270
-     - 2040.96, 1682.10
+     - 2439.36, 1682.10
    * - `u_free_ram/u_macro`
      - RM_IHPSG13_2P_512x16_c2_bm_bist
      - R270
-     - 2291.04, 1682.10
+     - 2729.28, 1682.10
 
 Channels
 --------
@@ -161,7 +161,7 @@ pins reachable on Metal2.
      - 30.24
      - Little, since nothing runs north-south past a partition
    * - Register column
-     - 30.24
+     - 70.08
      - Output registers, tie cells, and the SRAM's buses on Metal2 and Metal4
    * - Band
      - 400
@@ -177,10 +177,13 @@ and in the column Metal2 and Metal4. The band's buses use Metal3 and Metal5.
 The repair buffers of the long bank buses also land in the columns, about
 a hundred for each bank.
 
-The channels were measured in run T2 by a global route of the placed top,
-stopped after five rounds of rerouting. That run used the earlier
-partitions of 750 x 1,512 um on a die 3,121 um wide. No global route has
-been run on the 1.5:1 die yet.
+The channels were measured by a global route of the placed top, stopped
+after five rounds of rerouting. The first four rows come from run T2, with
+the earlier partitions of 750 x 1,512 um on a die 3,121 um wide. On the
+1.5:1 die, run T5 still overflowed at the bank entries, where each 30 um
+column mouth offers fewer upright tracks than the 141 nets that enter it, so
+the router spilled onto TopMetal1 over the SRAMs' south ends. Run T6 widened
+every column to 70 um, which the free north-east corner allows.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +203,12 @@ been run on the 1.5:1 die yet.
    * - 400 um band, no reserve above Metal3
      - 856
      - Bank entries (445 gcells), band (168 gcells)
+   * - 1.5:1 die, 30 um columns (T5)
+     - 799
+     - Bank entries (392 gcells), band (141 gcells)
+   * - 1.5:1 die, 70 um columns (T6)
+     - 236
+     - Band centre on Metal3 and Metal5 (95 gcells)
 
 Pins
 ----
@@ -310,6 +319,21 @@ The root of `core_clk` enters at the middle of the north edge, above the
 crossbar, and `tx_clk` at the middle of the south edge, between partitions 1
 and 2, so that its four branches are about equal. The Liberty fanout limit
 of 8 binds the tree too, so leaves hold at most 8 sinks.
+
+The tree builder balances each partition's `core_clk` pin against the top's
+registers and ignores the 1.9 ns tree behind the pin, so the partitions'
+registers would lag the top's by that much. The top's clock-tree hook
+(`flow/swc_core/clock_balance.tcl`) therefore takes the builder's delay
+buffers out above the partitions, then delays the root of the top's
+register tree with delay cells and buffers until the top's registers
+meet the mean of the partitions' registers, whose latency it reads from the
+partition's slow view. `hclk` is delayed at its root to the same arrival,
+for the crossing. Each SRAM clock pin then gets buffers in front of it, or
+loses delay buffers above it, until it leads the core registers by 0.35 ns.
+The partition's own hook does the last step for its descriptor queue SRAM
+(`flow/common/sram_clock.tcl`). The balance is judged on placement
+parasitics at the slow corner, and the clock reports judge it again on the
+routed layout at every corner.
 
 Scan
 ----

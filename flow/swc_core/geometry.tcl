@@ -5,7 +5,7 @@ namespace eval swc {
   variable south_gap 30.0
   variable band 400.0
   variable north_strip 30.0
-  variable column 30.0
+  variable column 70.0
   variable side_margin 14.88
   variable site_width 0.48
   variable row_height 3.78
