@@ -63,13 +63,12 @@ set_max_delay -ignore_clock_latency 8.51 -from $resets
 set_false_path -hold -from $resets
 
 # The partitions' scan chains begin and end in the receive and transmit
-# domains, so a scan port reaches a partition register of a PCS clock. Scan
-# data is idle in functional mode, so bound each of these crossings to one core
-# period and drop its hold check.
-set_max_delay -ignore_clock_latency 8.51 -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]
-# No hold requirement on idle scan data into a PCS domain
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]
-# The same bound for chain ends in a PCS domain, from its clock to a scan output
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks {rx_clk* tx_clk}] -to [get_ports scan_out*]
-# No hold requirement on idle scan data out of a PCS domain
-set_false_path -hold -from [get_clocks {rx_clk* tx_clk}] -to [get_ports scan_out*]
+# domains, so a scan port reaches a partition register of a PCS clock. In
+# functional mode scan_en holds every scan multiplexer on its functional
+# input, so these paths carry nothing, and shift mode times them on the one
+# test clock. Drop them here, where the flow leaves scan_en free; a bound of
+# one core period broke once the top's tree reached 4.5 ns, since the input
+# delay counts from the mean core register arrival.
+set_false_path -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]
+# Chain ends in a PCS domain, idle in functional mode for the same reason
+set_false_path -from [get_clocks {rx_clk* tx_clk}] -to [get_ports scan_out*]

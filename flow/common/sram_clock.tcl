@@ -5,8 +5,9 @@
 # builder balances the SRAMs' clock pins to the registers with a chain of
 # delay buffers (delaybuf_*) above them. This takes delay buffers out of
 # that chain, one at a time, until each SRAM clock pin leads the mean arrival
-# of its clock's registers by at least the target, and stops with an error
-# when it cannot reach the window.
+# of its clock's registers by at least the target. An SRAM clock pin that
+# leads by more than the window allows gets buffers in front of it instead.
+# Stops with an error when the window cannot be reached.
 #
 # Usage, in a hook after clock_tree_synthesis, with propagated clocks and
 # parasitics estimated:  sram_clock_lead 0.35 0.2 0.5
@@ -90,6 +91,41 @@ proc sram_clock_removable {iterm} {
   return NULL
 }
 
+# Put a cell in front of one clock sink, beside it, and return the cell
+proc clock_insert {iterm master prefix} {
+  set block [ord::get_db_block]
+  set old_net [$iterm getNet]
+  set name "${prefix}_$::clock_inserts"
+  incr ::clock_inserts
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set box [$iterm getBBox]
+  $cell setLocation [expr {max([$box xMin] - [[$cell getMaster] getWidth], 0)}] [$box yMin]
+  $cell setPlacementStatus PLACED
+  $iterm disconnect
+  foreach pin [$cell getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $old_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  return $cell
+}
+if {![info exists ::clock_inserts]} {
+  set ::clock_inserts 0
+}
+
+# Delay one SRAM clock pin by a buffer in front of it, or a delay cell where
+# it leads by far more than the window
+proc sram_clock_delay {iterm lead high} {
+  set master [expr {$lead - $high > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  clock_insert $iterm $master sram_clock_delay
+  puts "sram_clock_lead: $master in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc sram_clock_lead {target low high} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -118,6 +154,11 @@ proc sram_clock_lead {target low high} {
       for {set round 0} {1} {incr round} {
         set mean [sram_clock_mean $clock]
         set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+        if {$lead > $high - 0.05 && $round < 24} {
+          sram_clock_delay $iterm $lead $high
+          estimate_parasitics -placement
+          continue
+        }
         if {$lead >= $target} {
           break
         }

@@ -19,6 +19,8 @@ export SYNTH_HDL_FRONTEND = slang
 # Scan enable and test mode stay free in the flow, so that repair reaches
 # their nets. Sign-off holds them by case analysis in each mode.
 export SDC_FILE = $(ROOT)/constraints/swc_core.common.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export PROJECT_DIR = $(ROOT)
 
 # Macros: kit SRAMs and the port partition
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -69,3 +71,13 @@ export ENABLE_DPO = 0
 # Clock tree, with the Liberty fanout limit of 8 at the leaves
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Repair in the hook instead, once the port delays count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/partition_antennas.tcl
+
+# Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
