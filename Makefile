@@ -12,9 +12,11 @@ TOP_WORK = $(ROOT)/build/flow/swc_core
 PORT_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/swc_port/base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/swc_core/base
 
-# The top reads the partition's views, written after its clock tree
+# The top reads the partition's views, written from the routed partition,
+# or after its clock tree where routing is too long to wait for (CI)
 PORT_VIEWS = $(PORT_WORK)/views
 VIEW_CORNERS = fast typ slow
+VIEW_STAGE ?= 6_final
 
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_port/config.mk WORK_HOME=$(PORT_WORK)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP_WORK) PORT_VIEWS=$(PORT_VIEWS)
@@ -22,7 +24,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top report-top congestion-top power-sources \
-	signoff-port signoff-top early-port early-top floorplan-check clock-report-port
+	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
+	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop self-test
 
 all: gds
 
@@ -44,14 +47,13 @@ route-port:
 gds-port:
 	$(PORT_FLOW) finish
 
-# Write each corner's view in a session of its own
 cts-port:
 	$(PORT_FLOW) cts
 
 # Write each corner's view in a session of its own
-views: cts-port
+views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,gds-port)
 	for corner in $(VIEW_CORNERS); do \
-	  $(PORT_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_port/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=4_cts \
+	  $(PORT_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_port/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -81,14 +83,69 @@ congestion-top:
 power-sources:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_core/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
 
-# Sign-off of both levels, the partition first
-signoff: signoff-port signoff-top
+# Sign-off: both levels to GDS, the command on each, then the project's own
+# checks on the final databases. Every step runs, and any failure fails it.
+SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing hold-report clock-flat \
+	scan-shift xprop
+
+signoff:
+	$(MAKE) --no-print-directory gds-port
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory gds-top
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$step $$verdict"; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
 
 signoff-port:
 	signoff run signoff/swc_port.toml
 
 signoff-top:
 	signoff run signoff/swc_core.toml
+
+# The project's own checks on the final databases and sign-off's parasitics
+SIGNOFF_OUT = $(ROOT)/build/signoff
+CORNER_NAMES = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+clock-report:
+	@failed=0; \
+	for entry in $(CORNER_NAMES); do \
+	  corner=$${entry%%:*}; name=$${entry#*:}; \
+	  LEVEL=swc_port ODB=$(PORT_RESULTS)/6_final.odb SDC=$(PORT_RESULTS)/6_final.sdc CORNER=$$corner \
+	    SPEF=$(SIGNOFF_OUT)/swc_port/parasitics/$$name.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -exit -no_splash scripts/clock_report.tcl || failed=1; \
+	  LEVEL=swc_core ODB=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_RESULTS)/6_final.sdc CORNER=$$corner \
+	    SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/$$name.spef EXTRA_LIBS=$(PORT_VIEWS)/swc_port_$$corner.lib \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash scripts/clock_report.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+utilization:
+	openroad -exit -no_splash scripts/utilization.tcl
+
+flat-timing:
+	sta -no_splash -exit scripts/flat_timing.tcl
+
+hold-report:
+	sta -no_splash -exit scripts/hold_report.tcl
+
+clock-flat:
+	sta -no_splash -exit scripts/clock_flat.tcl
+
+scan-shift:
+	python3 scripts/scan_shift.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+
+xprop:
+	python3 scripts/xprop.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+
+# Each own check fails on a bad input
+self-test:
+	python3 scripts/scan_shift.py --self-test
+	python3 scripts/xprop.py --self-test
 
 # Constraints and taps before routing
 early-port:
@@ -115,7 +172,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step VIEW_STAGE=4_cts; then \
 	    passed=$$((passed + 1)); verdict=passed; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAILED; \

@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+# Scan shift simulation of the gate netlists
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+# Keep compiled modules out of the source tree
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gates_netlist as gates  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PORT_BASE = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
+TOP_BASE = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
+PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELLS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
+SRAMS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+SRAM_FILES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+              "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+              "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+              "RM_IHPSG13_2P_512x16_c2_bm_bist.v",
+              "RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+# Bits checked at each scan output after the chain has filled
+CHECKED = 64
+
+
+def is_buffer(cell):
+    return cell.startswith("sg13g2_buf") or cell.startswith("sg13g2_dlygate")
+
+
+def is_inverter(cell):
+    return cell.startswith("sg13g2_inv")
+
+
+def is_latch(cell):
+    return cell.startswith("sg13g2_dll") or cell.startswith("sg13g2_dlh")
+
+
+def is_flop(instance):
+    return "CLK" in instance.pins and ("Q" in instance.pins or "Q_N" in instance.pins) \
+        and not instance.cell.endswith("gcp_1")
+
+
+class Tracer:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.cache = {}
+
+    # Follow a clock pin back to a port through buffers, inverters and gates
+    def clock_root(self, module, net):
+        for _ in range(256):
+            if net in module.port_bits() and module.port_bits()[net] == "input":
+                return net
+            driver = module.drivers.get(net)
+            if driver is None:
+                return f"undriven net {net}"
+            instance, pin = driver
+            for name in ("CLK", "A", "A_N"):
+                if name in instance.bit_nets:
+                    net = instance.bit_nets[name]
+                    break
+            else:
+                return f"{instance.cell} {instance.name}"
+        return "a loop"
+
+    # Walk back from a scan output to a scan input
+    def trace(self, module_name, out_bit):
+        key = (module_name, out_bit)
+        if key in self.cache:
+            return self.cache[key]
+        module = self.netlist.connect(module_name)
+        elements = []
+        inverted = 0
+        seen = set()
+        net = module.find(out_bit)
+        start = None
+        broken = None
+        while True:
+            if net in module.port_bits() and module.port_bits()[net] == "input":
+                start = net
+                break
+            if net.startswith("constant"):
+                broken = f"tied to {net[-1]}"
+                break
+            if net in seen:
+                broken = f"loop at net {net}"
+                break
+            seen.add(net)
+            driver = module.drivers.get(net)
+            if driver is None:
+                broken = f"net {net} has no driver"
+                break
+            instance, pin = driver
+            if instance.cell in self.netlist.modules:
+                inner = self.trace(instance.cell, pin)
+                if inner["broken"]:
+                    broken = f"inside {instance.name}: {inner['broken']}"
+                    break
+                for element in reversed(inner["elements"]):
+                    kind, name, domain = element
+                    outer = self.clock_root(module, instance.bit_nets[domain]) if domain in instance.bit_nets else domain
+                    elements.append((kind, f"{instance.name}/{name}", outer))
+                inverted ^= inner["inverted"]
+                net = instance.bit_nets[inner["start"]]
+            elif "SCD" in instance.pins and pin == "Q":
+                domain = self.clock_root(module, instance.bit_nets["CLK"])
+                elements.append(("flop", instance.name, domain))
+                net = instance.bit_nets["SCD"]
+            elif is_latch(instance.cell) and pin == "Q":
+                gate = "GATE_N" if "GATE_N" in instance.bit_nets else "GATE"
+                domain = self.clock_root(module, instance.bit_nets[gate])
+                elements.append(("latch", instance.name, domain))
+                net = instance.bit_nets["D"]
+            elif is_buffer(instance.cell):
+                net = instance.bit_nets["A"]
+            elif is_inverter(instance.cell):
+                inverted ^= 1
+                net = instance.bit_nets["A"]
+            else:
+                broken = f"{instance.cell} {instance.name} drives the chain at net {net}"
+                break
+        if broken and elements:
+            broken += f", at the scan input of {elements[-1][1]}"
+        elements.reverse()
+        result = {"elements": elements, "start": start, "inverted": inverted, "broken": broken}
+        self.cache[key] = result
+        return result
+
+
+def scan_flop_names(netlist, module_name, prefix=""):
+    module = netlist.modules[module_name]
+    names = []
+    plain = []
+    for instance in module.instances:
+        if instance.cell in netlist.modules:
+            inner_names, inner_plain = scan_flop_names(netlist, instance.cell, f"{prefix}{instance.name}/")
+            names.extend(inner_names)
+            plain.extend(inner_plain)
+        elif "SCD" in instance.pins:
+            names.append(prefix + instance.name)
+        elif is_flop(instance):
+            plain.append(prefix + instance.name)
+    return names, plain
+
+
+# Trace every chain of a level and check the stitching
+def trace_level(netlist, top, chains):
+    tracer = Tracer(netlist)
+    module = netlist.connect(top)
+    results = []
+    errors = []
+    on_chain = {}
+    for chain in range(chains):
+        out_bit = f"scan_out[{chain}]"
+        if out_bit not in module.port_bits():
+            errors.append(f"{top} has no port {out_bit}")
+            results.append(None)
+            continue
+        result = tracer.trace(top, out_bit)
+        results.append(result)
+        flops = [e for e in result["elements"] if e[0] == "flop"]
+        latches = [e for e in result["elements"] if e[0] == "latch"]
+        if result["broken"]:
+            errors.append(f"chain {chain} is broken: {result['broken']}")
+        elif result["start"] != f"scan_in[{chain}]":
+            errors.append(f"chain {chain} starts at {result['start']}, not scan_in[{chain}]")
+        if not flops:
+            errors.append(f"chain {chain} has no flip-flop")
+
+        # domain changes must each have a lockup latch clocked by the launching side
+        domains = []
+        crossings = []
+        previous = None
+        pending_latch = None
+        for kind, name, domain in result["elements"]:
+            if kind == "latch":
+                pending_latch = (name, domain)
+                continue
+            if previous is not None and domain != previous[1]:
+                crossings.append(f"{previous[1]} to {domain}")
+                if pending_latch is None or pending_latch[1] != previous[1]:
+                    errors.append(f"chain {chain} changes from {previous[1]} to {domain} "
+                                  f"at {name} without a lockup latch")
+            if not domains or domains[-1] != domain:
+                domains.append(domain)
+            previous = (name, domain)
+            pending_latch = None
+            if name in on_chain:
+                errors.append(f"{name} is on chains {on_chain[name]} and {chain}")
+            on_chain[name] = chain
+        result["length"] = len(flops)
+        result["latches"] = len(latches)
+        result["domains"] = domains
+        result["crossings"] = crossings
+        print(f"trace: {top} chain {chain}: {len(flops)} flip-flops, {len(latches)} lockup latches, "
+              f"domains {' > '.join(domains) if domains else 'none'}"
+              + (f", crossings {', '.join(crossings)}" if crossings else "")
+              + (", inverted" if result["inverted"] else ""), flush=True)
+
+    names, plain = scan_flop_names(netlist, top)
+    missing = [n for n in names if n not in on_chain]
+    for name in missing[:10]:
+        errors.append(f"scan flip-flop {name} is on no chain")
+    if len(missing) > 10:
+        errors.append(f"{len(missing) - 10} more scan flip-flops are on no chain")
+    for name in plain[:10]:
+        errors.append(f"flip-flop {name} has no scan input")
+    total = sum(r["length"] for r in results if r)
+    print(f"trace: {top}: {len(names)} scan flip-flops, {total} on the {chains} chains", flush=True)
+    return results, errors
+
+
+# Give instances plain names and write one SDF per module with a clock to
+# output delay on every flip-flop. Without a delay on Q, a flop behind a
+# deeper zero-delay clock tree samples its neighbour's new value in Icarus.
+def prepare_simulation(netlist, work, edits=None):
+    files = {}
+    for name, module in netlist.modules.items():
+        path = module.path
+        if sum(1 for m in netlist.modules.values() if m.path == path) != 1:
+            gates.fail(f"{path} holds more than one module")
+        renames = {}
+        entries = []
+        for index, instance in enumerate(module.instances):
+            if instance.cell in netlist.modules:
+                continue
+            plain = f"cell_{index}"
+            renames[instance.name_span] = plain + " "
+            if is_flop(instance) and "Q" in instance.pins:
+                entries.append(f'(CELL (CELLTYPE "{instance.cell}") (INSTANCE {plain})\n'
+                               f' (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q (0.1) (0.1)))))\n')
+        netlist_file = os.path.join(work, f"{name}_sim.v")
+        gates.rewrite(netlist, path, renames, (edits or {}).get(name, {}), netlist_file)
+        sdf_file = os.path.join(work, f"{name}.sdf")
+        with open(sdf_file, "w") as handle:
+            handle.write(f'(DELAYFILE\n(SDFVERSION "3.0")\n(DESIGN "{name}")\n(TIMESCALE 1ns)\n')
+            handle.writelines(entries)
+            handle.write(")\n")
+        files[name] = (netlist_file, sdf_file)
+    return files
+
+
+def chain_pattern(chain, cycles):
+    generator = random.Random(1000 + chain)
+    bits = [i % 2 for i in range(16)]
+    walk = [0] * 12
+    walk[chain % 12] = 1
+    bits += walk + [1 - b for b in walk]
+    while len(bits) < cycles:
+        bits.append(generator.randint(0, 1))
+    return bits[:cycles]
+
+
+def simulate(level, top, files, results, chains, work, timeout):
+    lengths = [r["length"] if r else 0 for r in results]
+    cycles = max(lengths) + CHECKED + 4
+    patterns = [chain_pattern(c, cycles) for c in range(chains)]
+    pattern_file = os.path.join(work, f"{level}_scan_in.txt")
+    with open(pattern_file, "w") as handle:
+        for n in range(cycles):
+            handle.write("".join(str(patterns[c][n]) for c in reversed(range(chains))) + "\n")
+    trace_file = os.path.join(work, f"{level}_scan_out.txt")
+    if os.path.exists(trace_file):
+        os.remove(trace_file)
+
+    testbench = os.path.join(ROOT, "tb/gates", f"{top}_gates_tb.v")
+    sources = [testbench]
+    sources += [f[0] for f in files.values()]
+    sources += [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+    sources += [os.path.join(SRAMS, f) for f in SRAM_FILES]
+    for source in sources:
+        if not os.path.isfile(source):
+            gates.fail(f"no file {source}")
+    binary = os.path.join(work, f"{level}_shift.vvp")
+    compile_log = os.path.join(work, f"{level}_shift_compile.log")
+    print(f"sim: compiling {level} for {cycles} shift cycles", flush=True)
+    with open(compile_log, "w") as handle:
+        result = subprocess.run(["iverilog", "-g2012", "-gspecify", "-DFUNCTIONAL",
+                                 "-s", f"{top}_gates_tb", "-o", binary] + sources,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    if result.returncode != 0:
+        gates.fail(f"iverilog failed on {level}, see {compile_log}")
+
+    arguments = ["+mode=shift", f"+cycles={cycles}", f"+pattern={pattern_file}",
+                 f"+trace={trace_file}"]
+    for name, (_, sdf) in files.items():
+        arguments.append(f"+{name}_sdf={sdf}")
+    run_log = os.path.join(work, f"{level}_shift_run.log")
+    print(f"sim: running {level}, log in {run_log}", flush=True)
+    try:
+        with open(run_log, "w") as handle:
+            result = subprocess.run(["vvp", "-n", binary] + arguments,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        gates.fail(f"simulation of {level} ran past {timeout} s")
+    with open(run_log) as handle:
+        log = handle.read()
+    if result.returncode != 0 or "shift done" not in log:
+        gates.fail(f"simulation of {level} did not finish, see {run_log}")
+    if "SDF ERROR" in log:
+        gates.fail(f"SDF annotation failed on {level}, see {run_log}")
+
+    with open(trace_file) as handle:
+        rows = [line.strip() for line in handle if line.strip()]
+    if len(rows) != cycles:
+        gates.fail(f"{trace_file} has {len(rows)} cycles, expected {cycles}")
+    errors = []
+    for chain in range(chains):
+        column = [row[len(row) - 1 - chain] for row in rows]
+        length = lengths[chain]
+        flip = results[chain]["inverted"] if results[chain] else 0
+        expected = [str(b ^ flip) for b in patterns[chain]]
+        window = range(length, cycles)
+        unknown = [n for n in window if column[n] not in "01"]
+        mismatches = [n for n in window if column[n] != expected[n - length]]
+
+        # find the delay at which the output repeats the input
+        measured = None
+        for delay in range(0, cycles - CHECKED + 1):
+            if all(column[n] == expected[n - delay] for n in range(delay, cycles)):
+                measured = delay
+                break
+        first_known = next((n for n in range(cycles) if column[n] in "01"), None)
+        if not unknown and not mismatches:
+            verdict = "passed"
+        else:
+            verdict = "FAILED"
+            if unknown:
+                errors.append(f"{level} chain {chain}: output is {column[unknown[0]]} in cycle {unknown[0]}")
+            if measured is None:
+                errors.append(f"{level} chain {chain}: output never repeats the input "
+                              f"({len(mismatches)} of {len(window)} bits differ)")
+            elif measured < length:
+                errors.append(f"{level} chain {chain}: too short, {measured} cycles for {length} flip-flops")
+            elif measured > length:
+                errors.append(f"{level} chain {chain}: too long, {measured} cycles for {length} flip-flops")
+        print(f"sim: {level} chain {chain}: length {length}, "
+              f"measured {measured if measured is not None else 'none'}, "
+              f"first known output in cycle {first_known}, {verdict}", flush=True)
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain")
+    parser.add_argument("--port", default=os.environ.get("PORT_DB", os.path.join(PORT_BASE, "4_cts.odb")),
+                        help="partition database (.odb) or netlist (.v)")
+    parser.add_argument("--top", default=os.environ.get("TOP_DB", os.path.join(TOP_BASE, "3_place.odb")),
+                        help="top database (.odb) or netlist (.v)")
+    parser.add_argument("--level", choices=["port", "top", "both"], default="both")
+    parser.add_argument("--work", default="build/gates")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--cut-link", type=int, metavar="CHAIN",
+                        help="tie the scan input of one flip-flop in this partition chain to 0 "
+                             "and simulate against the uncut lengths")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check that a cut chain is caught")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    gates.check_tools("iverilog", "vvp")
+    if args.port.endswith(".odb") or args.top.endswith(".odb"):
+        gates.check_tools("openroad")
+
+    if args.self_test:
+        return self_test(args)
+
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    port_netlist = gates.netlist_path(args.port, "swc_port", work)
+    failures = []
+
+    levels = ["port", "top"] if args.level == "both" else [args.level]
+    for level in levels:
+        top = "swc_port" if level == "port" else "swc_core"
+        chains = 4 if level == "port" else 24
+        paths = [port_netlist]
+        if level == "top":
+            paths = [gates.netlist_path(args.top, "swc_core", work), port_netlist]
+        print(f"trace: reading {', '.join(paths)}", flush=True)
+        netlist = gates.Netlist(paths)
+        if top not in netlist.modules:
+            gates.fail(f"no module {top} in {', '.join(paths)}")
+        results, errors = trace_level(netlist, top, chains)
+
+        cut = None
+        if args.cut_link is not None:
+            cut = cut_link(netlist, args.cut_link)
+            if cut is None:
+                gates.fail(f"cannot cut partition chain {args.cut_link}")
+            print(f"cut: tied the scan input of {cut[3]} in {cut[0]} chain {args.cut_link} to 0", flush=True)
+            cut_paths = []
+            for path in paths:
+                if path == cut[1][0]:
+                    copy = os.path.join(work, "cut_" + os.path.basename(path))
+                    gates.rewrite(netlist, path, {}, {cut[1]: cut[2]}, copy)
+                    cut_paths.append(copy)
+                else:
+                    cut_paths.append(path)
+            _, cut_errors = trace_level(gates.Netlist(cut_paths), top, chains)
+            errors += [f"cut netlist: {e}" for e in cut_errors]
+
+        for error in errors:
+            print(f"trace: {error}", flush=True)
+        failures += errors
+        if any(r is None or r["broken"] for r in results):
+            print(f"sim: {level} not simulated, its chains do not trace", flush=True)
+            continue
+        files = prepare_simulation(netlist, work, {cut[0]: {cut[1]: cut[2]}} if cut else None)
+        failures += simulate(level, top, files, results, chains, work, args.timeout)
+
+    for failure in failures:
+        print(f"FAILED: {failure}", flush=True)
+    if failures:
+        print(f"scan shift: {len(failures)} failures", flush=True)
+        return 1
+    print("scan shift: every chain passed", flush=True)
+    return 0
+
+
+# Pick a flip-flop in the middle of a partition chain and tie its scan input low
+def cut_link(netlist, chain):
+    tracer = Tracer(netlist)
+    netlist.connect("swc_port")
+    result = tracer.trace("swc_port", f"scan_out[{chain}]")
+    flops = [e for e in result["elements"] if e[0] == "flop"]
+    if len(flops) < 3:
+        return None
+    name = flops[len(flops) // 2][1]
+    module = netlist.modules["swc_port"]
+    instance = next(i for i in module.instances if i.name == name)
+    return ("swc_port", instance.spans["SCD"], "1'b0", name)
+
+
+def self_test(args):
+    command = [sys.executable, os.path.abspath(__file__), "--level", "port", "--port", args.port,
+               "--work", os.path.join(args.work, "cut"), "--cut-link", "1", "--timeout", str(args.timeout)]
+    print(f"self-test: {' '.join(command)}", flush=True)
+    os.makedirs(os.path.join(args.work, "cut"), exist_ok=True)
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    sys.stdout.write(result.stdout)
+    traced = "cut netlist: chain 1 is broken" in result.stdout
+    simulated = "FAILED: port chain 1:" in result.stdout
+    others = [line for line in result.stdout.splitlines()
+              if line.startswith("FAILED:") and "chain 1" not in line
+              and not line.startswith("FAILED: cut netlist:")]
+    if result.returncode != 0 and traced and simulated and not others:
+        print("self-test: the cut chain fails the trace and the simulation, as it must", flush=True)
+        return 0
+    print("self-test: FAILED, the cut chain was not caught as expected", flush=True)
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
