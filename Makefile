@@ -56,6 +56,7 @@ views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,gds-port)
 	  $(PORT_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_port/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	if [ $(VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/swc_port.gds; fi
 
 $(PORT_VIEWS)/swc_port.lef:
 	$(MAKE) views
@@ -183,7 +184,7 @@ ci:
 	test $$failed -eq 0
 
 bench:
-	signoff run signoff/swc_core.toml --only lock,design,bench,mutants
+	signoff run signoff/swc_core.toml --only lock,design,bench,coverage,mutants
 
 clean:
 	rm -rf build/flow build/signoff

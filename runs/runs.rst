@@ -115,8 +115,9 @@ Verification runs
 
 The testbench's twelve runs pass in `signoff run signoff/swc_core.toml
 --only lock,design,bench,mutants`, with the figure `bench_line_rate_pct` =
-100. The mutant bars pass (26 of 30 over all modules and 14 of 20 in control
-logic, the command's own bars). These mutants survive the current bench.
+100. The mutant bars pass (93.3% over all modules and every control-logic
+mutant caught, against the command's bars of 26 of 30 and 14 of 20). These
+mutants survive the current bench.
 
 .. list-table::
    :header-rows: 1
@@ -134,27 +135,20 @@ logic, the command's own bars). These mutants survive the current bench.
      - `swc_rx_path.sv` line 123: `seg_alloc_valid_q` never reset
      - No test at the pins can see it. A stale 1 lasts only the first cycle
        of the reset, while the ingress is itself in reset.
-   * - 28
-     - `swc_parser.sv` line 25: `capture` inverted in the
-       destination-address register
-     - It changes the address only when words 0 and 1 wait together in
-       the receive FIFO right after a dropped frame. No stimulus found
-       builds that backlog.
-   * - 96
-     - `swc_rx_decoder.sv` line 168: a constant bit inverted in the logic
-       of `tail_valid_next`
-     - It adds one word after a Start inside an open frame, which the
-       ingress discards. It shows only when the receive FIFO is full then.
-   * - 99
-     - `swc_tx_encoder.sv` line 233: `gap < GAP_FULL` stuck at 1
-     - It delays a Start by up to three columns after a long idle. The
-       specification now requires the Start in the first column that the
-       gap and the start level allow, and a bench check for that rule is
-       still to be written.
 
 Mutants 15 (the tag's top bit in the egress) and 101 (a link wait that
 survived a core reset) survived an earlier bench and are now caught by
-`back_to_back` and `reset_core`.
+`back_to_back` and `reset_core`. Mutants 28, 96 and 99 are caught since the
+bench holds the core clock or `tx_clk` for a few periods. In `flood` a
+dropped frame and the next one then wait together in the receive FIFO, and
+mutant 28 sends them to wrong ports. In `crc_stomp` a dropped filler fills
+the receive FIFO before a Start, and mutant 96 loses the next frame. In
+`back_to_back` the encoder must send a waiting Start on the third `tx_clk`
+edge after the clock resumes, and mutant 99 sends it 42 to 55 ns late
+instead of at 29.2 ns.
+
+With these runs the bench covers 98.2% of the RTL's lines and 96.9% of its
+branches (the command's coverage check, bar 90%), with no exclusion.
 
 `make model` passes both Murphi models in about three minutes, and its six
 must-fail variants fail as they must (Verification models).

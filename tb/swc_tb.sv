@@ -63,6 +63,26 @@ module swc_tb;
   localparam int UNPLUG_STOP_AT = 1200;
   localparam realtime UNPLUG_BOUND_NS = 1075.0 + LATENCY_BOUND_NS + 480.0;
 
+  // Core clock hold with the receive FIFO full: the filler takes the eight
+  // entries and is cut, and the clock resumes in steps around the second
+  // Start, two columns after the first
+  localparam int FULL_FILLER_BYTES = 100;
+  localparam int FULL_STEPS = 8;
+  localparam realtime FULL_FIRST_NS = 14.0;
+  localparam realtime FULL_STEP_NS = 2.5;
+  localparam realtime FULL_SETTLE_NS = 2000.0;
+
+  // Core clock hold: a dropped frame of four words and the first three words
+  // of the next one fit the eight-entry receive FIFO
+  localparam int QUEUED_DROP_BYTES = 27;
+  localparam int QUEUED_HOLD_BYTES = 24;
+
+  // Transmit clock pause: frame size, idle columns before the pause, and the
+  // tx_clk edges from the resume to the Start column
+  localparam int PAUSE_FRAME_BYTES = 256;
+  localparam int PAUSE_IDLE_COLUMNS = 64;
+  localparam int RESUME_COLUMNS = 3;
+
   // Old frames may still start on a transmit port this long after the core
   // reset asserts, while the reset crosses into tx_clk
   localparam realtime STALE_WINDOW_NS = 100.0;
@@ -179,6 +199,7 @@ module swc_tb;
   int free_at_start;
   bit ahb_owned;
   bit tx_idle_check;
+  bit core_hold;
 
   // Toggle hclk in the same step as the core_clk rising edge, so that
   // neither domain sees the other's register updates before its own edge
@@ -194,8 +215,11 @@ module swc_tb;
       edges++;
       #(origin + edges * core_period / 2.0 - $realtime);
       if (edges % 2 == 1) begin
-        core_clk = 1'b1;
-        hclk = ~hclk;
+        // A held core clock skips whole periods of both clocks
+        if (!core_hold) begin
+          core_clk = 1'b1;
+          hclk = ~hclk;
+        end
       end
       else begin
         core_clk = 1'b0;
@@ -1213,7 +1237,47 @@ module swc_tb;
     for (int p = 0; p < PORTS; p++) begin
       void'(send_new(p, host_mac((p + 1) % PORTS), -1, 64));
     end
+    wait_sent(30000.0);
+    drain(30000.0);
+
+    // Start inside an open frame while the receive FIFO is full
+    $display("crc_stomp: Start inside an open frame with the receive FIFO full");
+    for (int k = 0; k < FULL_STEPS; k++) begin
+      start_in_full_fifo(k % PORTS, FULL_FIRST_NS + k * FULL_STEP_NS);
+    end
     finish_run(1'b1);
+  endtask
+
+  // Hold the core clock while a dropped frame fills the receive FIFO and is
+  // cut. A Start and its preamble column follow, then at once the Start of
+  // the next frame. The clock resumes close to that second Start, so the
+  // FIFO has room again before the next frame's first word is complete
+  // (two core cycles and two receive columns against four columns), and
+  // the frame must arrive whole.
+  task automatic start_in_full_fifo(input int src, input realtime resume_after);
+    tb_frame opened;
+    wait (!ahb_owned);
+    core_hold = 1'b1;
+    void'(send_new(src, 48'h01_80_C2_00_00_0E, -1, FULL_FILLER_BYTES));
+    opened = make_frame(src, host_mac((src + 1) % PORTS), -1, 64);
+    opened.stop_at = 0;
+    opened.next_follows = 1'b1;
+    predict(opened);
+    opened.may_lose = 1'b1;
+    opened.presented = 1'b0;
+    submit(opened);
+    void'(send_new(src, host_mac((src + 1) % PORTS), -1, 100 + src));
+    while (!opened.started) begin
+      #(1.0);
+    end
+    #(resume_after);
+    core_hold = 1'b0;
+    $display("crc_stomp: core clock resumed %0.1f ns after the first Start", resume_after);
+
+    // Let the frame through before the next hold
+    #(FULL_SETTLE_NS);
+    wait_sent(20000.0);
+    drain(20000.0);
   endtask
 
   // Flooding, table hits with VLANs, and the early drop rules
@@ -1295,7 +1359,34 @@ module swc_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_ctrl_write(p, 32'h0001_0001);
     end
+
+    // Words queued in the receive FIFO behind a dropped frame
+    $display("flood: core clock held while a dropped frame and the next one arrive");
+    for (int k = 0; k < 4; k++) begin
+      queued_behind_drop(k % PORTS, k);
+    end
     finish_run(1'b1);
+  endtask
+
+  // Hold the core clock while a short frame with a reserved address and
+  // a unicast frame arrive, so that both wait in the receive FIFO. Once
+  // the clock runs, the first is dropped and the second must still be
+  // parsed and forwarded by its own addresses.
+  task automatic queued_behind_drop(input int src, input int variant);
+    tb_frame queued;
+    wait (!ahb_owned);
+    core_hold = 1'b1;
+    void'(send_new(src, 48'h01_80_C2_00_00_01 + 48'(variant), -1, QUEUED_DROP_BYTES + variant));
+    queued = send_new(src, host_mac((src + 2) % PORTS), (variant % 2 == 1) ? 1 : -1, 64 + 8 * variant);
+    while (!queued.started || queued.known_bytes < QUEUED_HOLD_BYTES) begin
+      #(2.0);
+    end
+    core_hold = 1'b0;
+    wait_sent(20000.0);
+    drain(20000.0);
+    if (queued.seen_mask() != queued.mask) begin
+      board.fail($sformatf("frame queued behind a dropped frame reached ports %04b, expected %04b", queued.seen_mask(), queued.mask));
+    end
   endtask
 
   // Frame whose loss at congested destinations is allowed
@@ -1681,6 +1772,38 @@ module swc_tb;
     end
   endtask
 
+  // Start after a transmit clock pause. The frame's first words wait in the
+  // FIFO before the encoder can see them, so once the clock runs again the
+  // Start must follow within the write pointer synchronizer (two edges) and
+  // the output register (one edge), whatever the idle time before the pause.
+  task automatic start_after_pause(input tb_frame previous, input int idle_columns, output tb_frame f);
+    realtime resumed;
+    realtime allowed;
+    if ($realtime > previous.tx_end_time[1] + idle_columns * clock_period[PORTS]) begin
+      board.fail($sformatf("bench: pause point %0d columns after the last frame already passed", idle_columns));
+    end
+    #(previous.tx_end_time[1] + idle_columns * clock_period[PORTS] + DRIVE_DELAY - $realtime);
+    clock_hold[PORTS] = 1'b1;
+    f = send_new(0, host_mac(1), -1, PAUSE_FRAME_BYTES);
+    while (!f.finished) begin
+      #(20.0);
+    end
+    #(LATENCY_BOUND_NS);
+    clock_hold[PORTS] = 1'b0;
+    resumed = $realtime;
+    repeat (RESUME_COLUMNS) begin
+      @(posedge tx_clk);
+    end
+    allowed = $realtime;
+    drain(20000.0);
+    $display("back_to_back: pause after %0d idle columns, Start %0.1f ns after the resume, allowed %0.1f ns",
+             idle_columns, f.tx_start_time[1] - resumed, allowed - resumed);
+    if (f.seen_whole[1] && f.tx_start_time[1] > allowed) begin
+      board.fail($sformatf("Start %0.1f ns after the transmit clock resumed with the frame waiting, limit %0.1f ns",
+                           f.tx_start_time[1] - resumed, allowed - resumed));
+    end
+  endtask
+
   // Back-to-back frames, a long frame dequeued late, and latency
   task automatic test_back_to_back();
     localparam int LATENCY_SIZES [4] = '{64, 1518, 65, 100};
@@ -1689,6 +1812,7 @@ module swc_tb;
     tb_frame f;
     tb_frame first_long;
     tb_frame late_long;
+    tb_frame last;
     realtime latency;
     realtime worst;
     set_hosts();
@@ -1710,6 +1834,16 @@ module swc_tb;
     $display("back_to_back: worst cut-through latency %0.1f ns, bound %0.1f ns", worst, LATENCY_BOUND_NS);
     if (worst > LATENCY_BOUND_NS) begin
       board.fail($sformatf("cut-through latency %0.1f ns above the bound of %0.1f ns", worst, LATENCY_BOUND_NS));
+    end
+
+    // Sweep the pause over eight columns of idle, one gap counter period
+    $display("back_to_back: Start after a transmit clock pause");
+    last = send_new(0, host_mac(1), -1, PAUSE_FRAME_BYTES);
+    wait_sent(20000.0);
+    drain(20000.0);
+    for (int k = 0; k < 8; k++) begin
+      start_after_pause(last, PAUSE_IDLE_COLUMNS + k, f);
+      last = f;
     end
 
     // Minimum frames to an idle and to a busy port
@@ -1869,6 +2003,7 @@ module swc_tb;
     model = new();
     ahb_owned = 1'b0;
     tx_idle_check = 1'b0;
+    core_hold = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       rx_hold[p] = 1'b0;
       rx_abort[p] = 1'b0;

@@ -20,6 +20,7 @@ package swc_tb_pkg;
     int silence_columns = 0;
     bit fault_columns = 1'b0;
     bit bad_preamble = 1'b0;
+    bit next_follows = 1'b0;
 
     // Prediction
     bit drop = 1'b0;

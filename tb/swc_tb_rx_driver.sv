@@ -85,8 +85,11 @@ module swc_tb_rx_driver
           add_column(IDLE_D, 4'hF);
         end
       end
-      for (int k = 0; k < 3; k++) begin
-        add_column(IDLE_D, 4'hF);
+      // The next frame's Start may follow at once
+      if (!f.next_follows) begin
+        for (int k = 0; k < 3; k++) begin
+          add_column(IDLE_D, 4'hF);
+        end
       end
     end
   endfunction
@@ -103,10 +106,12 @@ module swc_tb_rx_driver
     // Abandon the frame in progress
     if (rx_abort[PORT]) begin
       rx_abort[PORT] = 1'b0;
-      if (current != null && !current.finished) begin
-        current.cut = 1'b1;
-        current.finished = 1'b1;
-        current.end_time = $realtime;
+      if (current != null) begin
+        if (!current.finished) begin
+          current.cut = 1'b1;
+          current.finished = 1'b1;
+          current.end_time = $realtime;
+        end
       end
       lane_data.delete();
       lane_control.delete();
@@ -149,13 +154,16 @@ module swc_tb_rx_driver
       end
     end
 
-    if (current != null && !current.finished) begin
-      if (last_index >= 0) begin
-        current.known_bytes = last_index + 1;
-      end
-      if (ends || (current.stop_at >= 0 && current.known_bytes >= current.stop_at)) begin
-        current.finished = 1'b1;
-        current.end_time = $realtime;
+    // Nested tests, since a coverage build evaluates both sides of &&
+    if (current != null) begin
+      if (!current.finished) begin
+        if (last_index >= 0) begin
+          current.known_bytes = last_index + 1;
+        end
+        if (ends || (current.stop_at >= 0 && current.known_bytes >= current.stop_at)) begin
+          current.finished = 1'b1;
+          current.end_time = $realtime;
+        end
       end
     end
 

@@ -153,11 +153,13 @@ module swc_tb_tx_monitor
               break;
             end
           end
-          if (state == DATA && current.data.size() > LONGEST_FRAME) begin
-            protocol_error($sformatf("frame longer than %0d bytes", LONGEST_FRAME));
-            current.wire_error = 1'b1;
-            current.end_time = edge_time;
-            deliver();
+          if (state == DATA) begin
+            if (current.data.size() > LONGEST_FRAME) begin
+              protocol_error($sformatf("frame longer than %0d bytes", LONGEST_FRAME));
+              current.wire_error = 1'b1;
+              current.end_time = edge_time;
+              deliver();
+            end
           end
         end
 
