@@ -13,7 +13,7 @@ export PROJECT_DIR
 DESIGN_JSON := $(PROJECT_DIR)/designs/swc_port.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/swc_port.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/swc_port.flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Descriptor queue SRAM

@@ -15,4 +15,4 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-check_constraints cts {rx_rst_n tx_rst_n scan_in* scan_out*}
+check_constraints cts {rx_rst_n tx_rst_n scan_en test_mode scan_in* scan_out*}

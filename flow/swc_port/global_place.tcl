@@ -6,4 +6,4 @@ source $::env(PROJECT_DIR)/flow/common/scan.tcl
 scan_stitch -chains 4 -domains {rx_clk core_clk tx_clk}
 
 check_macros {R270}
-check_constraints global_place {rx_rst_n tx_rst_n scan_in* scan_out*}
+check_constraints global_place {rx_rst_n tx_rst_n scan_en test_mode scan_in* scan_out*}

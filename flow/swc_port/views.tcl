@@ -19,7 +19,8 @@ set tree [expr {[string index $stage 0] >= 4}]
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+# Views time the functional mode, with scan held off
+read_sdc $::env(PROJECT_DIR)/constraints/swc_port.func.sdc
 
 # Drop the port drivers, which write_timing_model would add to every arc,
 # and the source latency, which the top's tree will give
