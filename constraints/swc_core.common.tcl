@@ -17,6 +17,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The kit's fanout limit, also on nets that a partition or an SRAM drives,
+# whose views carry no limit of their own
+set_max_fanout 8 [current_design]
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -118,11 +118,24 @@ if {![info exists ::clock_inserts]} {
   set ::clock_inserts 0
 }
 
-# Delay one SRAM clock pin by a buffer in front of it, or a delay cell where
-# it leads by far more than the window
+# Delay one SRAM clock pin. A buffer drives the pin itself, for its slew,
+# and later cells go in front of the chain, delay cells where the pin leads
+# by far more than the window.
 proc sram_clock_delay {iterm lead high} {
-  set master [expr {$lead - $high > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-  clock_insert $iterm $master sram_clock_delay
+  set target $iterm
+  while {1} {
+    set driver [sram_clock_driver [$target getNet]]
+    if {$driver eq "NULL" || ![string match sram_clock_delay_* [$driver getName]]} break
+    set target [sram_clock_signal_iterm $driver 0]
+  }
+  if {$target eq $iterm} {
+    set master sg13g2_buf_4
+  } elseif {$lead - $high > 0.6} {
+    set master sg13g2_dlygate4sd3_1
+  } else {
+    set master sg13g2_buf_2
+  }
+  clock_insert $target $master sram_clock_delay
   puts "sram_clock_lead: $master in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
