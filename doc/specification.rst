@@ -216,8 +216,18 @@ Receive FIFO
 Each port has an eight-entry asynchronous FIFO from `rx_clk` to `core_clk`
 (`swc_async_fifo`, Gray-coded pointers, two-flop synchronizers). At line
 rate a word arrives every 25.6 ns, or every 3.0 core cycles. When the FIFO
-is full, the decoder discards the rest of the frame and writes a last word
-with `err` = 1 as soon as there is room.
+is full, the decoder holds its next word until there is room. A word that is
+ready while an earlier one still waits is lost, with these effects.
+
+* The waiting word belongs to the same frame. The decoder discards the rest
+  of the frame and writes the waiting word as its last word, with `err` = 1.
+* The waiting word is the last word of the previous frame, so the lost word
+  is the first word of a new frame. The previous frame is written unchanged.
+  The decoder discards the new frame and, once the waiting word is written,
+  writes in its place one word with `sof`, `eof` and `err` set (its other
+  fields are not specified). The ingress drops this one-word frame and counts
+  it in `RX_DROPS`. Frames that lose their first word while the same word
+  waits share one such word and count once.
 
 A reset of either side resets both sides. The write side is held in reset
 while the core reset is active, and the read side while the receive reset is

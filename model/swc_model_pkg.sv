@@ -20,7 +20,8 @@ package swc_model_pkg;
     DROP_GROUP_SA,
     DROP_VID_FFF,
     DROP_UNTAGGED,
-    DROP_NO_DESTINATION
+    DROP_NO_DESTINATION,
+    DROP_FIFO_FULL
   } drop_reason_t;
 
   // CRC-32 register after one more byte, reflected form

@@ -60,6 +60,9 @@ module swc_rx_decoder
   logic        idle_or_fault;
   logic        runt;
   logic        at_limit;
+  logic        word_waiting;
+  logic        start_lost;
+  logic        lost_load;
   logic        overflow;
 
   // Register the client interface
@@ -251,7 +254,23 @@ module swc_rx_decoder
   end
 
   // A word that finds the previous one still waiting for room ends the frame
-  assign overflow = release_word && word_valid && fifo_full;
+  assign word_waiting = word_valid && fifo_full;
+  assign overflow = release_word && (word_waiting || start_lost);
+
+  // A first word that finds the last word of the previous frame waiting is
+  // replaced by a one-word errored frame once that word is written, so the
+  // ingress drops and counts the frame
+  assign lost_load = start_lost && !word_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_lost <= 1'b0;
+    end else if (overflow && word.eof) begin
+      start_lost <= 1'b1;
+    end else if (!word_waiting) begin
+      start_lost <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,7 +309,7 @@ module swc_rx_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-    end else if (release_word && !overflow) begin
+    end else if ((release_word && !overflow) || lost_load) begin
       word_valid <= 1'b1;
     end else if (!fifo_full) begin
       word_valid <= 1'b0;
@@ -298,7 +317,11 @@ module swc_rx_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (overflow) begin
+    if (lost_load) begin
+      word.sof <= 1'b1;
+      word.eof <= 1'b1;
+      word.err <= 1'b1;
+    end else if (overflow) begin
       if (!word.eof) begin
         word.dbytes <= 4'd4;
         word.eof <= 1'b1;
@@ -306,6 +329,13 @@ module swc_rx_decoder
       end
     end else if (release_word) begin
       word <= released;
+    end
+  end
+
+  // Check the protocol rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      lost_behind_last: assert (!start_lost || word.eof);
     end
   end
 

@@ -72,6 +72,10 @@ module swc_tb;
   localparam realtime FULL_STEP_NS = 2.5;
   localparam realtime FULL_SETTLE_NS = 2000.0;
 
+  // Core clock hold: frames of 65 to 72 bytes take nine words, so eight fill
+  // the receive FIFO and the ninth waits for room
+  localparam int NINE_WORD_BYTES = 65;
+
   // Core clock hold: a dropped frame of four words and the first three words
   // of the next one fit the eight-entry receive FIFO
   localparam int QUEUED_DROP_BYTES = 27;
@@ -1245,7 +1249,52 @@ module swc_tb;
     for (int k = 0; k < FULL_STEPS; k++) begin
       start_in_full_fifo(k % PORTS, FULL_FIRST_NS + k * FULL_STEP_NS);
     end
+
+    // First word of a frame behind the last word of the previous one
+    $display("crc_stomp: first word of a frame with the receive FIFO full");
+    for (int k = 0; k < FULL_STEPS; k++) begin
+      first_word_in_full_fifo(k % PORTS, NINE_WORD_BYTES + k);
+    end
     finish_run(1'b1);
+  endtask
+
+  // Hold the core clock while a nine-word frame and the next frame arrive.
+  // The next frame's first word finds the last word of the first frame still
+  // waiting. The first frame must arrive whole and good, and the next one
+  // must be dropped and counted once in RX_DROPS.
+  task automatic first_word_in_full_fifo(input int src, input int length);
+    tb_frame complete;
+    tb_frame lost;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    reg_read(port_reg(src, OFFSET_RX_DROPS), drops_before);
+    wait (!ahb_owned);
+    core_hold = 1'b1;
+    complete = send_new(src, host_mac((src + 1) % PORTS), -1, length);
+    lost = make_frame(src, host_mac((src + 2) % PORTS), -1, 64);
+    predict(lost);
+    lost.drop = 1'b1;
+    lost.reason = DROP_FIFO_FULL;
+    submit(lost);
+    while (!lost.finished) begin
+      #(2.0);
+    end
+    core_hold = 1'b0;
+    wait_sent(20000.0);
+    drain(20000.0);
+
+    // Check the frames on both sides of the lost first word
+    reg_read(port_reg(src, OFFSET_RX_DROPS), drops_after);
+    $display("crc_stomp: port %0d, %0d-byte frame reached ports %04b%s, RX_DROPS rose by %0d",
+             src, length, complete.seen_mask(), pick(complete.seen_stomped != 4'd0, " stomped", ""), drops_after - drops_before);
+    if (complete.seen_whole != complete.mask || complete.seen_stomped != 4'd0) begin
+      board.fail($sformatf("%0d-byte frame ahead of a lost first word reached ports %04b whole and %04b stomped, expected %04b good",
+                           length, complete.seen_whole, complete.seen_stomped, complete.mask));
+    end
+    if (drops_after - drops_before != 32'd1) begin
+      board.fail($sformatf("RX_DROPS of port %0d rose by %0d for a frame whose first word found the receive FIFO full, expected 1",
+                           src, drops_after - drops_before));
+    end
   endtask
 
   // Hold the core clock while a dropped frame fills the receive FIFO and is
