@@ -43,3 +43,12 @@ for {set port 0} {$port < 4} {incr port} {
 shift_ports tx_clk tx_rst_n {pcs*_tx_d* pcs*_tx_c*}
 shift_ports hclk {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*} {hreadyout hresp hrdata* irq}
 shift_ports core_clk {core_rst_n scan_en test_mode scan_in*} scan_out*
+
+# Every scan flip-flop takes SCD in shift, but the kit's hold check at D
+# carries no condition on SCE. D is not sampled in this mode, so that check
+# is dropped.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+
+# The tester compares only scan_out in shift, so the other outputs, which
+# carry the shifting registers' contents, have no hold requirement
+set_false_path -hold -to [get_ports -filter "direction == output && name !~ scan_out*"]

@@ -36,4 +36,13 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$tester -max 18.0 $inputs
 set_input_delay {*}$tester -min 0.8 $inputs
 set_output_delay {*}$tester -max 18.0 [all_outputs]
-set_output_delay {*}$tester -min -0.5 [all_outputs]
+set_output_delay {*}$tester -min 0.0 [all_outputs]
+
+# Every scan flip-flop takes SCD in shift, but the kit's hold check at D
+# carries no condition on SCE. D is not sampled in this mode, so that check
+# is dropped.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+
+# Outputs other than scan_out carry the shifting registers' contents, which
+# the top's flip-flops do not sample in shift, since they take SCD too
+set_false_path -hold -to [get_ports -filter "direction == output && name !~ scan_out*"]

@@ -2,8 +2,10 @@ Design review
 =============
 
 The review of the plan found the cases R1 to R12, and a second review of
-the plan the cases S1 to S5. Each case has a fix in the specification or the physical
-plan, and a test or run that covers it. Bench runs are named by their
+the plan the cases S1 to S5. The cases V1 to V3 were found while the
+testbench was extended for coverage and mutants, by stopping the core clock
+until a receive FIFO filled. Each case has a fix in the specification or
+the physical plan, and a test or run that covers it. Bench runs are named by their
 `+test` option. The verification models are described in Verification
 models.
 
@@ -179,4 +181,32 @@ models.
      - Serious
      - A buffer share for each destination with `SEG_LIMIT` = 192.
      - `+test=exhaust`
+     - Passes
+   * - V1
+     - A frame whose first word finds the receive FIFO full, behind the
+       previous frame's waiting last word, vanishes without being counted
+       in `RX_DROPS`.
+     - Minor
+     - The decoder writes a one-word errored frame in its place once the
+       waiting word is written, and the ingress drops and counts it
+       (Receive FIFO in the specification).
+     - `+test=crc_stomp`, eight such frames over the four ports, which
+       failed with 12 errors on the earlier RTL
+     - Fixed in the RTL after the first full layout pass, which still
+       carries the earlier decoder
+   * - V2
+     - A Start column inside an open frame, in the cycle in which the
+       receive FIFO overflows, is lost with the new frame, uncounted.
+     - Minor
+     - Proposed: on an overflow the decoder goes to the preamble state
+       when the column is a Start, and keeps the frame's error.
+     - None yet
+     - Open
+   * - V3
+     - The receive FIFO fills only when the core stalls, so its full-FIFO
+       logic cannot be reached with nominal clocks.
+     - Minor
+     - The testbench holds `core_clk` with `hclk`, or `tx_clk`, for a few
+       periods while the bus and the outputs are idle.
+     - `+test=flood`, `+test=crc_stomp`, `+test=back_to_back`
      - Passes

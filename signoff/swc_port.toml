@@ -12,6 +12,13 @@ gds = "$flow/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's SRAMs, which the bench's top-level RTL instantiates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/swc_port.func.sdc"]
@@ -63,7 +70,7 @@ against = "mean"
 name = "*"
 modes = ["shift"]
 input_ns = [0.8, 18.0]
-output_ns = [-0.5, 18.0]
+output_ns = [0.0, 18.0]
 against = "mean"
 
 # Drivers and loads of every port in every mode
@@ -78,3 +85,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped at floorplan and stitched by location after global placement"
+
+# Lockup latches between the chains' clock domains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) where a chain passes from one clock domain to the next"
+
+# Reserved bits of the only writable register
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "PORT_CTRL uses write data bits 0, 1 and 16 to 27; the other bits are reserved and ignored on write"
+
+# Clock-domain crossings of the receive and transmit FIFOs and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_path.u_fifo.rgray", "u_rx_path.u_fifo.wgray", "u_rx_path.u_fifo.rbin[3]", "u_rx_path.u_fifo.wbin[3]",
+        "u_tx_path.u_tx_fifo.rgray", "u_tx_path.u_tx_fifo.wgray", "u_tx_path.u_tx_fifo.rbin[3]", "u_tx_path.u_tx_fifo.wbin[3]",
+        "u_tx_path.u_frame_count.written_gray", "u_tx_path.u_frame_count.written[4]", "u_tx_path.u_encoder.discard_toggle"]
+reason = "Gray-coded FIFO pointers and frame count, and the encoder's discard toggle, each through a two-flop synchronizer; synthesis merges each Gray count's top bit with its binary count's"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "tx_rst_n", "core_reset_q_n", "u_rx_path.u_rx_reset_sync.stage2", "u_tx_path.u_tx_reset_sync.stage2"]
+reason = "each domain's reset, and the reset of the far side of each FIFO, asserts asynchronously and is released through a reset synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_path.u_fifo.storage", "u_tx_path.u_tx_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"

@@ -75,6 +75,11 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Leave 20% of the slew and capacitance limits for routing, which took an
+# SRAM data pin to 0.65 ns against 0.60 and a read data pin to 67 fF against
+# 64 in run P6
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/partition_antennas.tcl

@@ -74,6 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/cts.tcl
 # A hold margin of 0.03 ns has left nothing at sign-off on this kit
 export HOLD_SLACK_MARGIN = 0.05
+# Leave 20% of the slew and capacitance limits for routing, which took an
+# SRAM data pin to 0.65 ns against 0.60 and a read data pin to 67 fF against
+# 64 in run P6
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
