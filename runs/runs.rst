@@ -109,6 +109,26 @@ not judged before the tree. Area is the standard-cell area as placed.
      - not run
      - as T4
      - `T5-top-congestion.rst`
+   * - T6
+     - top
+     - global route of the placement, 70 um columns
+     -
+     -
+     -
+     - 236 (five rounds)
+     - not run
+     - as T4
+     - `T6-top-columns.rst`
+   * - P6
+     - partition
+     - GDS and full sign-off
+     - +0.087 (functional, slow, extracted)
+     - 0
+     - +0.024 functional; -0.771 in shift
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 559,918, 59.2%
+     - `P6-port-signoff.rst`
 
 Verification runs
 -----------------
