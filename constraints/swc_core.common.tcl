@@ -66,13 +66,12 @@ set_max_delay -ignore_clock_latency 8.51 -from $resets
 # No hold requirement on an asynchronous reset
 set_false_path -hold -from $resets
 
-# The partitions' scan chains begin and end in the receive and transmit
-# domains, so a scan port reaches a partition register of a PCS clock. In
-# functional mode scan_en holds every scan multiplexer on its functional
-# input, so these paths carry nothing, and shift mode times them on the one
-# test clock. Drop them here, where the flow leaves scan_en free; a bound of
-# one core period broke once the top's tree reached 4.5 ns, since the input
-# delay counts from the mean core register arrival.
-set_false_path -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]
-# Chain ends in a PCS domain, idle in functional mode for the same reason
-set_false_path -from [get_clocks {rx_clk* tx_clk}] -to [get_ports scan_out*]
+# The partitions' scan chains begin in the receive domain, so a scan input
+# reaches a partition register of a PCS clock. Scan data is idle in
+# functional mode, so bound each of these crossings to one line clock period
+# and drop its hold check. The input delay counts from the mean core register
+# arrival, about 4.5 ns at the slow corner, so one core period would not hold
+# the port delay and the wire.
+set_max_delay -ignore_clock_latency 12.798 -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]
+# No hold requirement on idle scan data into a PCS domain
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {rx_clk* tx_clk}]

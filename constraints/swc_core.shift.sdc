@@ -46,9 +46,9 @@ shift_ports core_clk {core_rst_n scan_en test_mode scan_in*} scan_out*
 
 # Every scan flip-flop takes SCD in shift, but the kit's hold check at D
 # carries no condition on SCE. D is not sampled in this mode, so that check
-# is dropped.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
-
-# The tester compares only scan_out in shift, so the other outputs, which
-# carry the shifting registers' contents, have no hold requirement
-set_false_path -hold -to [get_ports -filter "direction == output && name !~ scan_out*"]
+# is dropped between registers; ports keep theirs.
+# The synthesized netlist has no scan flip-flops yet.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+if {[llength $scan_data]} {
+  set_false_path -hold -from [all_registers] -to $scan_data
+}

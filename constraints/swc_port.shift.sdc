@@ -40,9 +40,9 @@ set_output_delay {*}$tester -min 0.0 [all_outputs]
 
 # Every scan flip-flop takes SCD in shift, but the kit's hold check at D
 # carries no condition on SCE. D is not sampled in this mode, so that check
-# is dropped.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
-
-# Outputs other than scan_out carry the shifting registers' contents, which
-# the top's flip-flops do not sample in shift, since they take SCD too
-set_false_path -hold -to [get_ports -filter "direction == output && name !~ scan_out*"]
+# is dropped between registers; ports keep theirs.
+# The synthesized netlist has no scan flip-flops yet.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+if {[llength $scan_data]} {
+  set_false_path -hold -from [all_registers] -to $scan_data
+}
