@@ -84,18 +84,52 @@ proc summary {values} {
   return [list [expr {$sum / [llength $sorted]}] [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# Insertion and skew of each clock at its registers
+# Latency of the registers behind a partition's clock pin, from its view
+proc view_latency {pin_name} {
+  if {![info exists ::env(EXTRA_LIBS)]} {
+    fail_to_run "no partition view for $pin_name (EXTRA_LIBS)"
+  }
+  foreach lib $::env(EXTRA_LIBS) {
+    set channel [open $lib r]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} continue
+    set at [string first max_clock_tree_path $text $start]
+    if {$at >= 0 && [regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  fail_to_run "no clock tree latency for $pin_name in $::env(EXTRA_LIBS)"
+}
+
+# Insertion and skew of each clock at its registers. At the top a
+# partition's registers count at its clock pin's arrival plus the latency
+# of its own tree.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set values {}
   foreach pin [all_registers -clock $name -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
     # SRAM clock pins are judged by their lead below
-    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[string match RM_IHPSG13_* $cell] || $cell eq "swc_port"} {
       continue
     }
     set value [arrival $pin]
     if {$value ne ""} {
       lappend values $value
+    }
+  }
+  set top_count [llength $values]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == swc_port"]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    set lib_pin [get_property $pin lib_pin_name]
+    if {$name ni $pin_clocks || ![string match *clk $lib_pin]} continue
+    set value [arrival $pin]
+    if {$value ne ""} {
+      lappend values [expr {$value + [view_latency $lib_pin]}]
+      puts [format "clock_report: %s at %.3f ns, its registers at %.3f" [get_full_name $pin] $value [lindex $values end]]
     }
   }
   if {[llength $values] == 0} {
@@ -108,7 +142,9 @@ foreach clock [all_clocks] {
       set limit $bound
     }
   }
-  check [expr {$high <= $limit}] [format "insertion %s: mean %.3f, %.3f to %.3f ns over %d registers, limit %.1f" $name $mean $low $high [llength $values] $limit]
+  set partitions [expr {[llength $values] - $top_count}]
+  set counted [expr {$partitions ? "$top_count registers and $partitions partitions" : "[llength $values] registers"}]
+  check [expr {$high <= $limit}] [format "insertion %s: mean %.3f, %.3f to %.3f ns over %s, limit %.1f" $name $mean $low $high $counted $limit]
   check [expr {$high - $low <= [dict get $target skew]}] [format "skew %s: %.3f ns, limit %.2f" $name [expr {$high - $low}] [dict get $target skew]]
 }
 
