@@ -86,7 +86,18 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_tx",
+      "+test=reset_ahb",
+      "+test=crc_stomp",
+      "+test=flood",
+      "+test=exhaust",
+      "+test=ahb",
+      "+test=back_to_back",
+      "+test=broadcast_free",
+      "+test=unplug"
     ]
   },
   "spec": "doc/specification.rst",

@@ -617,7 +617,13 @@ module swc_tb;
   task automatic bring_up();
     logic [31:0] status;
 
-    // Every reset asserted from time zero
+    // Assert every reset with a falling edge before the first clock edge,
+    // so that asynchronous resets act from any start state
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_rst_n = 4'b1111;
+    tx_rst_n = 1'b1;
+    #(0.5);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = 4'b0000;
