@@ -85,8 +85,10 @@ models.
        registers, ties and hold buffers.
      - A global route of the top floorplan with no overflow, with a run
        record and its congestion map
-     - Fails: 799 overflows on the 1.5:1 die, most at the bank columns
-       and their entries (run T5), and 856 on the earlier floorplan (T2).
+     - Global route passes: no overflow with 70 um columns (run T7;
+       run T6 left 236 in the band after five rounds, run T5 799 with
+       30 um columns). The top's detailed route has not converged yet
+       (run T7).
    * - R8
      - An SRAM clock can arrive after the clock of its output register and
        fail the read path.
@@ -95,8 +97,13 @@ models.
        leaf buffer.
      - The clock report's SRAM lead check (`scripts/clock_report.tcl`)
        and flat timing
-     - Fails in the partition (run P3: the descriptor queue leads by
-       0.12 ns). Top tree and flat timing not built yet.
+     - Fails. In the partition the clock-tree hook sets the lead to 0.39
+       ns on placement parasitics, and extracted it reads 0.25 to 0.37 ns
+       at the slow corner but 0.17 to 0.24 at typical and 0.12 to 0.17 at
+       fast (run P7; 0.12 ns at slow in run P3). The lead shrinks with the
+       corner's delays, so the hook must aim near 0.47 ns at the slow
+       corner. The top's SRAMs lead their column registers by 0.22 to
+       0.85 ns (run T7). Flat timing waits for the routed top.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -134,8 +141,10 @@ models.
        corner.
      - The clock report's port-register spread for each clock and corner
        (`scripts/clock_report.tcl`), and sign-off's clock check
-     - Passes in the partition at the slow corner (run P3). Other corners,
-       the top's tree and sign-off not run yet.
+     - Partition passes sign-off's clock check at every corner (run P7).
+       At the top the port registers sit within 0.10 ns of their mean at
+       the slow corner on placement parasitics (run T7); the routed top
+       and its sign-off are not run yet.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

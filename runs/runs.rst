@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record in this folder. Slack is the
 worst `core_clk` setup slack at the slow corner with 5% derates and the
-setup uncertainty, taken with ideal clocks before the clock tree. Hold is
-not judged before the tree. Area is the standard-cell area as placed.
+setup uncertainty. Up to run T5 it was taken with ideal clocks before the
+clock tree; later rows say where it was taken. Hold is not judged before
+the tree. Area is the standard-cell area as placed or routed.
+`signoff.csv` holds the figures that the last full sign-off run recorded.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +131,26 @@ not judged before the tree. Area is the standard-cell area as placed.
      - 0 (kit's deck), LVS clean
      - 559,918, 59.2%
      - `P6-port-signoff.rst`
+   * - T7
+     - top
+     - clock tree, global route, detailed route stopped
+     - +0.010 (global route)
+     - 0
+     - met at global route
+     - 0
+     - 26,058 router violations after three iterations
+     - 44.2% at global route
+     - `T7-top-first-route.rst`
+   * - P7
+     - partition
+     - GDS and full sign-off
+     - +0.054 (slow, extracted)
+     - 0
+     - +0.019
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 555,709, 58.8%
+     - `P7-port-signoff.rst`
 
 Verification runs
 -----------------
