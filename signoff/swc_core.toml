@@ -120,3 +120,9 @@ sources.VSS = [
   ["TopMetal2", 1.0, 2291.78], ["TopMetal2", 3744.44, 2291.78], ["TopMetal2", 1.0, 2367.38], ["TopMetal2", 3744.44, 2367.38],
   ["TopMetal2", 1.0, 2442.98], ["TopMetal2", 3744.44, 2442.98],
 ]
+
+# Lockup latches between the chains' clock domains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) where a chain passes from one clock domain to the next"
