@@ -66,7 +66,10 @@ partition has no supply ring, since the top feeds its straps directly.
 Scan replacement grows every flip-flop from 49 to 64 um2, so the area is
 taken after the swap. Placement then adds the buffers that the fanout limit
 of 8 calls for. The floorplan check holds the placed database to 54% within
-3 points.
+3 points. Once the fanout limit also held the ports' nets and the scan
+enable, placement added 3,301 buffers in 425 nets, and the routed partition
+stands at 58.8% (run P7), above that bound. `scripts/utilization.tcl`
+reports it as a miss.
 
 Descriptor queue SRAM
 ---------------------
@@ -225,11 +228,16 @@ Scan
 Every flip-flop is swapped for its scan twin at floorplan, before the power
 grid exists, and the scan enables are tied to `scan_en`. After global
 placement the flops are stitched into four chains, `scan_in[k]` to
-`scan_out[k]`, each behind a buffer at its pin.
+`scan_out[k]`, each behind a buffer at its pin. The flow leaves `scan_en`
+free (`constraints/swc_port.flow.sdc`), so that repair buffers its 4,439
+loads; with it held at 0, as the functional constraints do, repair left one
+unbuffered net (run P6).
 
-The flops are ordered by clock domain, `rx_clk` first, then `core_clk` and
-`tx_clk`, and within a domain in a snake over bands 40 um high, from north
-to south. The sequence is cut into four chains of equal length. Where a
+The flops are ordered by clock domain, `rx_clk` first, then `tx_clk` and
+`core_clk`, and within a domain in a snake over bands 40 um high, from north
+to south. The sequence is cut into four chains of equal length, so every
+chain ends in the core domain that the scan outputs are timed against
+(chain 3 ended in `tx_clk`, 1.2 ns early, in run P6). Where a
 chain changes domain, a lockup latch (`sg13g2_dllrq_1`, reset tied off) is
 clocked by the launching flop's clock. Each synchronizer first stage is
 followed at once by its second stage, so no chain ends on a first stage.
