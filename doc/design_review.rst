@@ -87,8 +87,8 @@ models.
        record and its congestion map
      - Global route passes: no overflow with 70 um columns (run T7;
        run T6 left 236 in the band after five rounds, run T5 799 with
-       30 um columns). The top's detailed route has not converged yet
-       (run T7).
+       30 um columns). The top's detailed route still had 7,374
+       violations after six iterations (run T7).
    * - R8
      - An SRAM clock can arrive after the clock of its output register and
        fail the read path.

@@ -3,8 +3,9 @@ T7: the top through its clock tree and routing
 
 Run T7 took the top from synthesis to detailed routing with `make
 route-top` at four threads (commit 43ad420), on the partition's views
-written after its clock tree in run P5's flow. The run stopped in detailed
-routing, which was not converging when the session ended.
+written after its clock tree in run P5's flow. Detailed routing was still
+running when the session ended, with 7,374 violations after six
+iterations.
 
 Clock tree
 ----------
@@ -62,17 +63,44 @@ Detailed route
    [INFO DRT-0199]   Number of violations = 58442.
    [INFO DRT-0199]   Number of violations = 27619.
    [INFO DRT-0199]   Number of violations = 26058.
-   Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5 To..l1
-   Metal Spacing     3612      0    123    462      0    665     37
-   Short             7602      1   2131   1863      6   9542     13
+   [INFO DRT-0199]   Number of violations = 10705.
+   [INFO DRT-0199]   Number of violations = 8118.
+   [INFO DRT-0199]   Number of violations = 7374.
+   Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5 To..l1
+   Metal Spacing      898      0     96    112    197     16
+   Short             1661      0    443    369   3576      4
 
-Each iteration took 23 minutes, and the third barely lowered the count, so
-the route does not converge. The global route reserved nothing above Metal3
-(adjustment 0), so its zero overflow left the router no room, and most
-shorts are on Metal5 and Metal2. The next run must give the router that
-room: a reserve of about 0.15 above Metal3, which the 70 um columns now
-allow at the bank entries, a lower density in the band's centre, where the
-crossbar clusters, and a check at global route before routing in detail.
+The iterations took 15 to 40 minutes each at four threads, and after the
+fourth the count falls slowly. The router's report after the sixth
+iteration puts most violations in one area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - x (um)
+     - y (um)
+     - Violations
+   * - Metal2
+     - 1,500 to 2,000
+     - 1,500 to 1,750
+     - 1,803
+   * - Metal5
+     - 1,000 to 2,000
+     - 1,500 to 1,750
+     - 1,996
+   * - Metal5
+     - 1,000 to 2,000
+     - 1,750 to 2,000
+     - 1,138
+
+That is the crossbar's cluster at the band's centre and the entries of
+banks 3 to 7 above it, where global routing had shown its last overflow
+in run T6. The global route reserved nothing above Metal3 (adjustment 0),
+so its zero overflow left the router no room there. The next run must give
+the router that room: a reserve of about 0.15 above Metal3, which the 70 um
+columns now allow at the bank entries, a lower density in the band's
+centre, and a check at global route before routing in detail.
 
 Not done in this run: the top's GDS, its parasitic extraction and every
 sign-off check. Utilization (`scripts/utilization.tcl` on the global-route

@@ -138,7 +138,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0
      - met at global route
      - 0
-     - 26,058 router violations after three iterations
+     - 7,374 router violations after six iterations
      - 44.2% at global route
      - `T7-top-first-route.rst`
    * - P7

@@ -25,8 +25,8 @@ The design is **not signed off**. The partition is built to GDS and has a
 full `signoff` run (P7) that is clean in DRC, LVS, antennas, equivalence,
 routing and timing in every mode and corner. The top is placed, its clocks
 are balanced and it routes globally without overflow, but its detailed
-route did not converge (run T7), so the top has no GDS and no full
-`signoff` run yet. RTL freeze is not declared: case V2 of the review table
+route was still at 7,374 violations after six iterations when the session
+ended (run T7), so the top has no GDS and no full `signoff` run yet. RTL freeze is not declared: case V2 of the review table
 still asks for an RTL change, and the top's layout is still open.
 
 The figures below come from the runs named in the table: run P7 (partition
@@ -77,9 +77,10 @@ Closed:
 
 Open:
 
-* The top's detailed route does not converge (26,058 violations after
-  three iterations, run T7). The next run reserves routing room above
-  Metal3 and spreads the band's centre, judged at global route first.
+* The top's detailed route converges too slowly (7,374 violations after
+  six iterations, in the band's centre and the bank entries above it, run
+  T7). The next run reserves routing room above Metal3 and spreads the
+  band's centre, judged at global route first.
 * The top's SRAM clocks miss their lead window against their own column's
   registers (run T7).
 * With no routed top, flat timing, the flat hold report, the flat clock
