@@ -207,10 +207,16 @@ models.
      - A Start column inside an open frame, in the cycle in which the
        receive FIFO overflows, is lost with the new frame, uncounted.
      - Minor
-     - Proposed: on an overflow the decoder goes to the preamble state
-       when the column is a Start, and keeps the frame's error.
-     - None yet
-     - Open
+     - On an overflow at a Start column the decoder still goes to the
+       preamble state and takes the new frame's preamble error, so the new
+       frame is received, or dropped and counted in `RX_DROPS` when its
+       first word also finds the FIFO full (Receive FIFO in the
+       specification).
+     - `+test=crc_stomp`, ten such Starts over the four ports, eight with
+       the core clock resumed 2 to 20 ns after the Start and two with it
+       held to the frame's end, which failed on the earlier RTL
+     - Fixed in the RTL after the first full layout pass, which still
+       carries the earlier decoder
    * - V3
      - The receive FIFO fills only when the core stalls, so its full-FIFO
        logic cannot be reached with nominal clocks.

@@ -221,6 +221,10 @@ ready while an earlier one still waits is lost, with these effects.
 
 * The waiting word belongs to the same frame. The decoder discards the rest
   of the frame and writes the waiting word as its last word, with `err` = 1.
+  When the lost word is the one that a Start column closes, that Start still
+  begins the next frame, which is received as usual. If the first word of
+  that frame also finds the last word waiting, it is handled as in the next
+  case.
 * The waiting word is the last word of the previous frame, so the lost word
   is the first word of a new frame. The previous frame is written unchanged.
   The decoder discards the new frame and, once the waiting word is written,

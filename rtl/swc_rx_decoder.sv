@@ -284,7 +284,9 @@ module swc_rx_decoder
       tail_nbytes <= '0;
       tail_err <= 1'b0;
     end else if (overflow) begin
-      state <= IDLE;
+      // A Start in the overflow cycle still opens the next frame
+      state <= is_start ? PREAMBLE : IDLE;
+      frame_err <= frame_err_next;
       low_filled <= 1'b0;
       high_filled <= 1'b0;
       tail_valid <= 1'b0;

@@ -72,6 +72,15 @@ module swc_tb;
   localparam realtime FULL_STEP_NS = 2.5;
   localparam realtime FULL_SETTLE_NS = 2000.0;
 
+  // Core clock hold with a Start inside an open frame: the filler's ninth
+  // word waits behind eight in the receive FIFO, and the Start column comes
+  // with half or all of its tenth. A resume this soon after the Start frees
+  // an entry before the next frame's first word is complete.
+  localparam int OPEN_STOP_BYTES = 76;
+  localparam realtime OPEN_RESUME_NS [4] = '{2.0, 8.0, 14.0, 20.0};
+  localparam int OPEN_HELD_STEP = 8;
+  localparam int OPEN_STEPS = 10;
+
   // Core clock hold: frames of 65 to 72 bytes take nine words, so eight fill
   // the receive FIFO and the ninth waits for room
   localparam int NINE_WORD_BYTES = 65;
@@ -1256,6 +1265,12 @@ module swc_tb;
       start_in_full_fifo(k % PORTS, FULL_FIRST_NS + k * FULL_STEP_NS);
     end
 
+    // Start inside an open frame in the cycle in which the FIFO overflows
+    $display("crc_stomp: Start inside an open frame as the receive FIFO overflows");
+    for (int k = 0; k < OPEN_STEPS; k++) begin
+      start_in_overflow(k % PORTS, OPEN_STOP_BYTES + 4 * (k % 2), k);
+    end
+
     // First word of a frame behind the last word of the previous one
     $display("crc_stomp: first word of a frame with the receive FIFO full");
     for (int k = 0; k < FULL_STEPS; k++) begin
@@ -1333,6 +1348,71 @@ module swc_tb;
     #(FULL_SETTLE_NS);
     wait_sent(20000.0);
     drain(20000.0);
+  endtask
+
+  // Hold the core clock while a filler with a reserved address fills the
+  // receive FIFO and stops without a terminate, so that the next frame's
+  // Start lands in the cycle in which the filler overflows the FIFO. The
+  // filler is cut and dropped. The next frame must arrive whole when the
+  // clock resumes soon after its Start, and must be dropped and counted
+  // when the clock stays held to its end.
+  task automatic start_in_overflow(input int src, input int stop_bytes, input int step);
+    tb_frame filler;
+    tb_frame next;
+    bit held;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    held = step >= OPEN_HELD_STEP;
+    reg_read(port_reg(src, OFFSET_RX_DROPS), drops_before);
+    wait (!ahb_owned);
+    core_hold = 1'b1;
+    filler = make_frame(src, 48'h01_80_C2_00_00_0D, -1, FULL_FILLER_BYTES);
+    filler.stop_at = stop_bytes;
+    filler.next_follows = 1'b1;
+    send(filler);
+    next = make_frame(src, host_mac((src + 1) % PORTS), -1, 100 + step);
+    predict(next);
+    if (held) begin
+      next.drop = 1'b1;
+      next.reason = DROP_FIFO_FULL;
+    end
+    submit(next);
+
+    // Resume the clock after the Start, or once the frame has ended
+    while (!next.started) begin
+      #(1.0);
+    end
+    if (held) begin
+      while (!next.finished) begin
+        #(2.0);
+      end
+    end
+    else begin
+      #(OPEN_RESUME_NS[step / 2]);
+    end
+    core_hold = 1'b0;
+
+    // Let the ingress count the drops before the counter is read
+    #(FULL_SETTLE_NS);
+    wait_sent(20000.0);
+    drain(20000.0);
+
+    // Check the frame after the Start and the drops it explains
+    reg_read(port_reg(src, OFFSET_RX_DROPS), drops_after);
+    $display("crc_stomp: port %0d, filler of %0d bytes, next frame reached ports %04b%s, RX_DROPS rose by %0d",
+             src, stop_bytes, next.seen_mask(), pick(next.seen_stomped != 4'd0, " stomped", ""), drops_after - drops_before);
+    if (held) begin
+      if (next.seen_mask() != 4'd0 || drops_after - drops_before != 32'd2) begin
+        board.fail($sformatf("frame whose Start came as the receive FIFO overflowed, held to its end, reached ports %04b and RX_DROPS rose by %0d, expected none and 2",
+                             next.seen_mask(), drops_after - drops_before));
+      end
+    end
+    else begin
+      if (next.seen_whole != next.mask || next.seen_stomped != 4'd0 || drops_after - drops_before != 32'd1) begin
+        board.fail($sformatf("frame whose Start came as the receive FIFO overflowed reached ports %04b whole and %04b stomped with RX_DROPS up by %0d, expected %04b good and 1",
+                             next.seen_whole, next.seen_stomped, drops_after - drops_before, next.mask));
+      end
+    end
   endtask
 
   // Flooding, table hits with VLANs, and the early drop rules
