@@ -328,10 +328,16 @@ buffers out above the partitions, then delays the root of the top's
 register tree with delay cells and buffers until the top's registers
 meet the mean of the partitions' registers, whose latency it reads from the
 partition's slow view. `hclk` is delayed at its root to the same arrival,
-for the crossing. Each SRAM clock pin then gets buffers in front of it, or
-loses delay buffers above it, until it leads the core registers by 0.35 ns.
-The partition's own hook does the last step for its descriptor queue SRAM
-(`flow/common/sram_clock.tcl`). The balance is judged on placement
+for the crossing. Each SRAM's lead is then set against its own read
+registers, which hang on several leaves and spread by up to 0.35 ns. Buffers
+go in front of the early leaves' read registers until they meet the latest
+within about 0.1 ns, and the SRAM clock pin then loses delay buffers above
+it, or gets buffers in front of it, until it leads the earliest read
+register by 0.44 ns, or by less where the latest would leave the window.
+The partition's own hook does the same for its descriptor queue SRAM
+(`flow/common/sram_clock.tcl`). The lead shrinks with every cell delay at
+the faster corners, to about half at the fast corner, so a lead that meets
+the window at the slow corner can fall below 0.2 ns there. The balance is judged on placement
 parasitics at the slow corner, and the clock reports judge it again on the
 routed layout at every corner.
 

@@ -1,31 +1,85 @@
 # SRAM clock lead after the clock tree
 #
-# The clock plan clocks each SRAM 0.2 to 0.5 ns ahead of the registers of
-# its clock, so that the read data, which binds, gains that time. The tree
-# builder balances the SRAMs' clock pins to the registers with a chain of
-# delay buffers (delaybuf_*) above them. This takes delay buffers out of
-# that chain, one at a time, until each SRAM clock pin leads the mean arrival
-# of its clock's registers by at least the target. An SRAM clock pin that
-# leads by more than the window allows gets buffers in front of it instead.
-# Stops with an error when the window cannot be reached.
+# The clock plan clocks each SRAM 0.2 to 0.5 ns ahead of the registers that
+# take its read data, so that the read data, which binds, gains that time.
+# The read registers of one SRAM hang on several leaves of the tree and
+# spread by up to 0.35 ns, more than the window. Early leaves therefore get
+# a buffer in front of their read registers first, until the registers meet
+# within a tolerance. The tree builder balances the SRAM clock pin to the
+# registers with delay buffers (delaybuf_*) above it. These are taken out,
+# one at a time, until the pin leads the earliest read register by the
+# target, and a pin that leads by far more gets buffers in front of it
+# instead. A pin left outside the window gets a warning, and the clock report
+# fails it.
 #
 # Usage, in a hook after clock_tree_synthesis, with propagated clocks and
-# parasitics estimated:  sram_clock_lead 0.35 0.2 0.5
+# parasitics estimated:  sram_clock_lead 0.44 0.2 0.5
 
-proc sram_clock_mean {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne "" && [string is double $value]} {
-      set sum [expr {$sum + $value}]
-      incr count
+proc sram_clock_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    return ""
+  }
+  return $value
+}
+
+# Clock pins of the registers that a net reaches, through buffers
+proc sram_clock_registers {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth < 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[string match sg13g2_buf* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[sram_clock_registers [$out getNet] [expr {$depth - 1}]]
+        }
+      }
     }
   }
-  if {$count == 0} {
-    utl::error FLW 921 "sram_clock_lead: no register of $clock has an arrival"
+  return $found
+}
+
+# Clock pins of the registers behind one port's read data
+proc sram_clock_readers {inst port} {
+  set readers {}
+  foreach iterm [$inst getITerms] {
+    if {[string match "${port}_DOUT*" [[$iterm getMTerm] getName]]} {
+      lappend readers {*}[sram_clock_registers [$iterm getNet] 3]
+    }
   }
-  return [expr {$sum / $count}]
+  return [lsort -unique $readers]
+}
+
+proc sram_clock_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Earliest and latest arrival over a list of clock pins
+proc sram_clock_span {iterms} {
+  set low ""
+  set high ""
+  foreach iterm $iterms {
+    set value [sram_clock_arrival [sram_clock_pin $iterm]]
+    if {$value eq ""} {
+      utl::error FLW 921 "sram_clock_lead: [[$iterm getInst] getName] has no clock arrival"
+    }
+    if {$low eq "" || $value < $low} {
+      set low $value
+    }
+    if {$high eq "" || $value > $high} {
+      set high $value
+    }
+  }
+  list $low $high
 }
 
 # The instance that drives a net, or NULL
@@ -91,12 +145,22 @@ proc sram_clock_removable {iterm} {
   return NULL
 }
 
+# A cell name that the block does not hold yet
+proc clock_insert_name {prefix} {
+  set block [ord::get_db_block]
+  while {[$block findInst "${prefix}_$::clock_inserts"] ne "NULL" || [$block findNet "${prefix}_${::clock_inserts}_net"] ne "NULL"} {
+    incr ::clock_inserts
+  }
+  set name "${prefix}_$::clock_inserts"
+  incr ::clock_inserts
+  return $name
+}
+
 # Put a cell in front of one clock sink, beside it, and return the cell
 proc clock_insert {iterm master prefix} {
   set block [ord::get_db_block]
   set old_net [$iterm getNet]
-  set name "${prefix}_$::clock_inserts"
-  incr ::clock_inserts
+  set name [clock_insert_name $prefix]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -139,6 +203,85 @@ proc sram_clock_delay {iterm lead high} {
   puts "sram_clock_lead: $master in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Put one cell in front of several sinks of one net, at their centre
+proc clock_insert_group {iterms master prefix} {
+  set block [ord::get_db_block]
+  set old_net [[lindex $iterms 0] getNet]
+  set name [clock_insert_name $prefix]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set count [llength $iterms]
+  $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $cell setPlacementStatus PLACED
+  foreach pin [$cell getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $old_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $cell
+}
+
+# Delay the early read registers of one SRAM port, leaf by leaf, toward the
+# latest. A group gets a buffer only where it lags by more than the step.
+# Where a buffer overshoots the latest register, a stronger one with less
+# delay takes its place, so that the tree grows no later.
+proc sram_clock_equalize {readers step name} {
+  set masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  lassign [sram_clock_span $readers] first latest
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set early [dict create]
+    foreach iterm $readers {
+      set value [sram_clock_arrival [sram_clock_pin $iterm]]
+      if {$latest - $value > $step} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    if {[dict size $early] == 0} break
+    set cells {}
+    dict for {net iterms} $early {
+      lassign [sram_clock_span $iterms] group_first group_last
+      set master [expr {$latest - $group_last > 0.25 ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+      lappend cells [list [clock_insert_group $iterms $master sram_clock_equalize] $iterms]
+    }
+    incr inserted [llength $cells]
+    estimate_parasitics -placement
+
+    # Strengthen the buffers that overshoot
+    for {set fix 0} {$fix < 4} {incr fix} {
+      set swapped 0
+      foreach entry $cells {
+        lassign $entry cell iterms
+        lassign [sram_clock_span $iterms] group_first group_last
+        set index [lsearch $masters [[$cell getMaster] getName]]
+        if {$group_last > $latest + 0.02 && $index < [llength $masters] - 1} {
+          $cell swapMaster [[ord::get_db] findMaster [lindex $masters [expr {$index + 1}]]]
+          incr swapped
+        }
+      }
+      if {$swapped == 0} break
+      estimate_parasitics -placement
+    }
+  }
+  lassign [sram_clock_span $readers] first last
+  puts [format "sram_clock_lead: %s read registers at %.3f to %.3f ns, %d buffers" $name $first $last $inserted]
+  list $first $last
+}
+
 proc sram_clock_lead {target low high} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -146,33 +289,33 @@ proc sram_clock_lead {target low high} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "CLOCK" && ![string match *CLK [$mterm getName]]} {
+      set port_name [[$iterm getMTerm] getName]
+      if {![regexp {^([AB])_CLK$} $port_name -> port] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      if {[$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin_name "[$inst getName]/[$mterm getName]"
+      set pin_name "[$inst getName]/$port_name"
       set pin [get_pins $pin_name]
-      set clocks [get_property $pin clocks]
-      # BIST clock pins are tied off
-      if {[llength $clocks] == 0} {
+      # Write-only ports and BIST clocks have no read registers
+      set readers [sram_clock_readers $inst $port]
+      if {[llength [get_property $pin clocks]] == 0 || [llength $readers] == 0} {
         continue
       }
-      if {[llength $clocks] != 1} {
-        utl::error FLW 922 "sram_clock_lead: $pin_name has [llength $clocks] clocks"
-      }
-      set clock [get_name [lindex $clocks 0]]
+      lassign [sram_clock_equalize $readers 0.07 $pin_name] first last
+
+      # Lead the earliest register by the target, or by less where the
+      # registers spread so far that the latest would leave the window
+      set aim [expr {max($low + 0.03, min($target, $high - 0.02 - ($last - $first)))}]
       for {set round 0} {1} {incr round} {
-        set mean [sram_clock_mean $clock]
-        set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
-        if {$lead > $high - 0.05 && $round < 24} {
+        lassign [sram_clock_span $readers] first last
+        set arrival [sram_clock_arrival $pin]
+        set lead [expr {$first - $arrival}]
+        set lead_last [expr {$last - $arrival}]
+        if {$lead_last > $high - 0.02 && $lead > $low + 0.1 && $round < 24} {
           sram_clock_delay $iterm $lead $high
           estimate_parasitics -placement
           continue
         }
-        if {$lead >= $target} {
+        if {$lead >= $aim} {
           break
         }
         set buffer [sram_clock_removable $iterm]
@@ -182,11 +325,11 @@ proc sram_clock_lead {target low high} {
         sram_clock_bypass $buffer
         estimate_parasitics -placement
       }
-      set verdict [expr {$lead >= $low && $lead <= $high ? "within" : "OUTSIDE"}]
-      puts [format "sram_clock_lead: %s leads the %s registers' mean %.3f by %.3f ns, %s %.1f to %.1f" \
-        $pin_name $clock $mean $lead $verdict $low $high]
+      set verdict [expr {$lead >= $low && $lead_last <= $high ? "within" : "OUTSIDE"}]
+      puts [format "sram_clock_lead: %s leads its %d read registers by %.3f to %.3f ns, %s %.1f to %.1f" \
+        $pin_name [llength $readers] $lead $lead_last $verdict $low $high]
       if {$verdict ne "within"} {
-        utl::error FLW 923 "sram_clock_lead: $pin_name lead $lead ns is outside $low to $high"
+        utl::warn FLW 923 "sram_clock_lead: $pin_name leads by $lead to $lead_last ns, outside $low to $high"
       }
     }
   }

@@ -120,5 +120,5 @@ swc_delay_to core_clk [swc_root_loads core_clk $first] $partition_mean
 # Bring hclk to the core registers for their crossing
 swc_delay_to hclk [swc_root_loads hclk] [swc_register_mean core_clk]
 
-# Lead the registers with each SRAM clock
-sram_clock_lead 0.35 0.2 0.5
+# Lead each SRAM's read registers with its clock
+sram_clock_lead 0.44 0.2 0.5

@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# The descriptor queue SRAM's clock 0.2 to 0.5 ns ahead of its registers
-sram_clock_lead 0.35 0.2 0.5
+# Clock the descriptor queue SRAM 0.2 to 0.5 ns ahead of its read registers
+sram_clock_lead 0.44 0.2 0.5
 
 repair_timing_helper
 detailed_placement
