@@ -85,6 +85,12 @@ the north bus pins and the south PCS pins.
 Rows are cut 10 um around the macro. No standard cell is placed in that
 halo, which keeps the west side free for the pin escape routing.
 
+The 24 read registers are moved after global placement to the halo's west
+edge, each at the height of its `B_DOUT` pin, and detailed placement
+legalizes them there. The read data nets are driven by the macro alone, and
+repair does not buffer them, so their length must be kept short by placement
+(one of them carried 64.8 fF against the pin's 64 fF in run P7).
+
 Pins
 ----
 
