@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = swc_core
 export PLATFORM = ihp-sg13g2
 
 # Threads and seeds
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # Sources from the design description, less the partition, which comes in
@@ -59,7 +59,7 @@ export PDN_TCL = $(FLOW)/pdn.tcl
 export POST_PDN_TCL = $(FLOW)/pdn_partitions.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/global_place.tcl
@@ -82,7 +82,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/global_route.tcl
 
 # Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
