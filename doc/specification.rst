@@ -608,6 +608,10 @@ The register map is in Interface, under Registers.
 * A frame that starts in the first two `rx_clk` cycles after its receive
   reset is released can be dropped whole, since the release passes a
   synchronizer.
+* The core reset synchronizer and the release register have no reset of
+  their own, so `core_rst_n` must be held low for at least four core
+  cycles before its state is defined. The testbench turns its assertions on
+  only after the fourth core clock edge with `core_rst_n` low.
 * The core leaves reset three core cycles after `core_rst_n` rises at the
   pin (two synchronizer flops and the release register), and the AHB side
   sees it two cycles later. An AHB access whose data phase ends before

@@ -248,6 +248,16 @@ module swc_tb;
     $finish;
   end
 
+  // Hold every assertion off until the core reset has passed its synchronizer.
+  // Those flops have no reset, so from a random start the top and partition
+  // resets can read as released for the first three core edges.
+  initial begin
+    $assertoff;
+    wait (clocks_configured);
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  end
+
   // Encoders must send idle while the transmit reset is asserted
   always @(posedge tx_clk) begin
     #(DRIVE_DELAY);
