@@ -81,8 +81,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Global route
+# Global route. With a tenth of the upper layers reserved, 30 rounds of
+# rerouting left 7 gcells over capacity in run T8, falling by half every 5.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
