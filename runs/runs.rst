@@ -151,6 +151,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (kit's deck), LVS clean
      - 555,709, 58.8%
      - `P7-port-signoff.rst`
+   * - P8
+     - partition
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.119 (slow, extracted)
+     - 0
+     - +0.036
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 556,095, 58.9%
+     - `P8-port-signoff.rst`
 
 Verification runs
 -----------------
