@@ -9,7 +9,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # Clock the descriptor queue SRAM 0.2 to 0.5 ns ahead of its read registers
-sram_clock_lead 0.44 0.2 0.5
+sram_clock_lead 0.42 0.2 0.5
 
 repair_timing_helper
 detailed_placement
