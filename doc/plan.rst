@@ -183,7 +183,12 @@ the earlier partitions of 750 x 1,512 um on a die 3,121 um wide. On the
 1.5:1 die, run T5 still overflowed at the bank entries, where each 30 um
 column mouth offers fewer upright tracks than the 141 nets that enter it, so
 the router spilled onto TopMetal1 over the SRAMs' south ends. Run T6 widened
-every column to 70 um, which the free north-east corner allows.
+every column to 70 um, which the free north-east corner allows. With no
+reserve above Metal3, run T7 then routed globally without overflow, but the
+detailed router was left 7,374 violations after six iterations in the
+band's centre, where every track of Metal5 was in use. Run T8 lowered the
+placement density from 0.60 to 0.50, which spreads the band's logic, and
+reserved a tenth of every layer above Metal3 for the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +214,9 @@ every column to 70 um, which the free north-east corner allows.
    * - 1.5:1 die, 70 um columns (T6)
      - 236
      - Band centre on Metal3 and Metal5 (95 gcells)
+   * - 70 um columns, density 0.50, 10% reserve above Metal3 (T8)
+     - 0 after about 40 rounds
+     - Last overflow beside partition 1's north-east corner
 
 Pins
 ----

@@ -1,0 +1,69 @@
+T8: the top routed
+==================
+
+Run T8 took the top from synthesis to GDS at eight threads on the
+partition's views from its routed database (run P7), with the changes that
+run T7 called for: a placement density of 0.50 in place of 0.60, a reserve
+of a tenth of every layer above Metal3 at global route, and SRAM leads set
+against each SRAM's own read registers.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   clock_balance: core_clk registers at 4.328 ns, target 4.333
+   clock_balance: hclk registers at 4.321 ns, target 4.328
+   sram_clock_lead: u_bank1.u_macro/A_CLK read registers at 4.441 to 4.648 ns, 17 buffers
+   sram_clock_lead: u_bank1.u_macro/A_CLK leads its 64 read registers by 0.261 to 0.468 ns, within 0.2 to 0.5
+   sram_clock_lead: u_bank7.u_macro/A_CLK leads its 64 read registers by 0.301 to 0.386 ns, within 0.2 to 0.5
+
+Every SRAM port of the top now leads its read registers by 0.26 to 0.47 ns
+at the slow corner on placement parasitics (T7: 0.22 to 0.85 ns). The hook
+puts 3 to 17 buffers in front of an SRAM's early read registers, leaf by
+leaf, before it sets the SRAM's own delay. Its first version delayed the
+early registers with whatever buffer the shortfall called for and
+overshot, so that the registers of one bank still spread over 0.25 ns and
+the flow stopped. A buffer that overshoots the latest register is now
+swapped for a stronger one. After the tree, repair met setup by +0.003 ns
+and inserted 168 hold buffers.
+
+Global route
+------------
+
+The first global route met its capacity after 19 rounds, but repair after
+it then stalled. After 40 minutes it was still inside repair's fanout pass,
+rerouting each net it split (a stack trace showed
+`RepairDesign::makeFanoutRepeater` in `GlobalRouter::updateDirtyRoutes`).
+The nets it worked on were those that the partition diodes had taken past
+the fanout limit of 8. The diode hook now places diodes only as far as that
+limit allows, beside the farthest gates first (3,618 diodes, 1,220 gates
+left to the router's antenna repair), and repair runs before routing on
+placement parasitics (827 buffers in 323 nets).
+
+.. code-block:: text
+
+   partition_antennas: 3618 diodes, 1220 gates left to the router's antenna repair
+   [INFO RSZ-0034] Found 320 slew violations.
+   [INFO RSZ-0038] Inserted 827 buffers in 323 nets.
+   Total          3648053       1142773           31.33%             1 /  0 /  7
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With those buffers, 30 rounds left 7 gcells over capacity (823, 394, 117,
+38 and 17 after rounds 5 to 25), so the limit was raised to 60. The third
+global route met capacity after about 40 rounds. Repair after it inserted
+539 buffers for slew and capacitance on the routed lengths, and timing
+repair met setup by +0.004 ns and hold with 11 buffers. The router's
+antenna repair then added 1,009 diodes, and its check found no violation.
+The stage took 48 minutes.
+
+.. code-block:: text
+
+   Total          3648053       1149676           31.51%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9295466 um
+   [INFO RSZ-0038] Inserted 539 buffers in 311 nets.
+       final |       4 |      43 |       12 |      0 |    19 |    +0.0% |    0.004 |     -140.9 |        0.0 |      0 | u_seg_manager.u_refcount.write_count\[1\]$_DFF_P_/D
+   [INFO ANT-0002] Found 0 net violations.
+
+The wire length grew from 7.69 m (T7) to 9.30 m with the lower density and
+the reserve.
