@@ -161,6 +161,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (kit's deck), LVS clean
      - 556,095, 58.9%
      - `P8-port-signoff.rst`
+   * - P9
+     - partition
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.148 (slow, extracted)
+     - 0
+     - +0.032
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 556,596, 58.9%
+     - `P9-port-signoff.rst`
 
 Verification runs
 -----------------
