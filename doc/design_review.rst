@@ -97,13 +97,12 @@ models.
        leaf buffer.
      - The clock report's SRAM lead check (`scripts/clock_report.tcl`)
        and flat timing
-     - Fails. In the partition the clock-tree hook sets the lead to 0.39
-       ns on placement parasitics, and extracted it reads 0.25 to 0.37 ns
-       at the slow corner but 0.17 to 0.24 at typical and 0.12 to 0.17 at
-       fast (run P7; 0.12 ns at slow in run P3). The lead shrinks with the
-       corner's delays, so the hook must aim near 0.47 ns at the slow
-       corner. The top's SRAMs lead their column registers by 0.22 to
-       0.85 ns (run T7). Flat timing waits for the routed top.
+     - Partition passes: its hook now sets the lead against the SRAM's own
+       read registers, and extracted it reads 0.41 to 0.45 ns at slow,
+       0.28 to 0.31 at typical and 0.20 to 0.23 at fast (run P9; run P7
+       missed at typical and fast). The top's SRAMs lead their read
+       registers by 0.26 to 0.47 ns at slow on placement parasitics (run
+       T8); its extracted figures and flat timing are in run T8's record.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -201,8 +200,7 @@ models.
        (Receive FIFO in the specification).
      - `+test=crc_stomp`, eight such frames over the four ports, which
        failed with 12 errors on the earlier RTL
-     - Fixed in the RTL after the first full layout pass, which still
-       carries the earlier decoder
+     - Passes, and the partition's layout carries the fix since run P8
    * - V2
      - A Start column inside an open frame, in the cycle in which the
        receive FIFO overflows, is lost with the new frame, uncounted.
@@ -215,8 +213,7 @@ models.
      - `+test=crc_stomp`, ten such Starts over the four ports, eight with
        the core clock resumed 2 to 20 ns after the Start and two with it
        held to the frame's end, which failed on the earlier RTL
-     - Fixed in the RTL after the first full layout pass, which still
-       carries the earlier decoder
+     - Passes, and the partition's layout carries the fix since run P8
    * - V3
      - The receive FIFO fills only when the core stalls, so its full-FIFO
        logic cannot be reached with nominal clocks.

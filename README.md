@@ -21,82 +21,78 @@ P7) is in `doc/figures/port_final.png`.
 
 ## Status
 
-The design is **not signed off**. The partition is built to GDS and has a
-full `signoff` run (P7) that is clean in DRC, LVS, antennas, equivalence,
-routing and timing in every mode and corner. The top is placed, its clocks
-are balanced and it routes globally without overflow, but its detailed
-route was still at 7,374 violations after six iterations when the session
-ended (run T7), so the top has no GDS and no full `signoff` run yet. RTL freeze is not declared: case V2 of the review table
-still asks for an RTL change, and the top's layout is still open.
+The design is **not signed off**. The partition is: run P9 builds it from
+RTL to GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with
+all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
+simulation and timing in both modes at every corner among them. The top is
+routed with no router violation (run T8), but its sign-off has not been run
+in full, so every check of the top stays in `signoff/pending`.
 
-The figures below come from the runs named in the table: run P7 (partition
-built at commit 0ae2ed6, signed off at commit 5ad4283), run T7 (top at commit
-43ad420, clock report at commit 5ad4283) and the bench at commit e1f872e.
+RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
+RTL change after it needs a reason from a report, a review or a failing
+test. The open items below are layout and clock items of the top, which
+call for no RTL change.
+
+The figures below come from the runs named in the table: run P9 (partition
+at commit 975e35b, signed off with the constraints and bench of that
+commit), run T8 (top flow at commit cd68f50) and the bench at
+commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.054 ns setup (extracted, slow corner); top +0.010 ns at global route | P7, T7 |
-| Hold, every mode and corner | met | partition +0.019 ns, both modes, all three corners; top met at global route, functional mode | P7, T7 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.004 ns at global route | P9, T8 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top met at global route | P9, T8 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches; the partition's own check passes with all twelve runs | bench |
-| Partition cells | about 16,000 | 24,020 after synthesis (21,904 without synthesis buffers) | P7 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
+| Partition cells | about 16,000 | 24,161 after synthesis | P9 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
-| Partition utilization | 54% | 58.8% routed | P7 |
+| Partition utilization | 54% | 58.9% routed | P9 |
 | Top utilization | 52% | 44.2% at global route | T7 |
-| Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T7 |
-| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.19 ns at the slow corner, extracted | P7 |
+| Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
+| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
 | Top `core_clk` insertion, skew across the block | 5.1 ns, 0.8 ns | 4.98 ns, 0.64 ns (placement parasitics) | T7 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.25 to 0.37 ns at slow, 0.12 to 0.24 at typical and fast, missed; top 0.22 to 0.85 ns at slow, missed | P7, T7 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast, extracted; top 0.26 to 0.47 ns at slow on placement parasitics | P9, T8 |
 | Hold buffers | under 8% (partition), 10% (top) | partition 0.3% of cell area on the clock-tree database of the build before P6 (`scripts/hold_report.tcl`); not measured on a routed layout | none routed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.68 mV); top not measured | P7 |
-| DRC and LVS | clean | partition clean; top has no GDS | P7 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top not measured | P9 |
+| DRC and LVS | clean | partition clean; top not run | P9 |
 
 Closed:
 
 * Specification, interface and design review table (`doc/`).
-* RTL of both levels at full size, with all 15 SRAMs behind wrappers.
+* RTL of both levels at full size, with all 15 SRAMs behind wrappers, frozen
+  at commit 4602f1a.
 * Self-checking testbench with twelve runs, all passing, and the reference
   model. The mutant bars and the coverage bar are met, and CI runs both.
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
-* The partition, from RTL to GDS, with scan and its clock tree. Its full
-  `signoff` run passes 25 checks, among them DRC, LVS, antennas,
-  equivalence, crossings, IR drop and timing in both modes at every corner.
-  Of the three that fail, coverage passes since with all twelve bench runs,
-  and the other two are in `signoff/pending`.
-* The top's floorplan routes globally without overflow (review finding R7),
-  and its clock hook balances the partitions, the top's registers and
-  `hclk` within the plan's bounds.
+* The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
+  PASS (run P9). Its own checks pass too, but utilization: the clock report
+  at every corner on sign-off's parasitics (SRAM lead included), the scan
+  shift simulation through all four chains, and the four-state run.
+* The top's floorplan routes globally and in detail without violations
+  (review finding R7, run T8), and its clock hook balances the partitions,
+  the top's registers, `hclk` and every SRAM's lead within the plan's
+  bounds on placement parasitics.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
   `scripts/scan_shift.py` and `scripts/xprop.py`, each seen to fail on a bad
-  input. On the partition's final layout the scan shift simulation passes
-  all four chains and no control output is unknown after reset.
+  input.
 
 Open:
 
-* The top's detailed route converges too slowly (7,374 violations after
-  six iterations, in the band's centre and the bank entries above it, run
-  T7). The next run reserves routing room above Metal3 and spreads the
-  band's centre, judged at global route first.
-* The top's SRAM clocks miss their lead window against their own column's
-  registers (run T7).
-* With no routed top, flat timing, the flat hold report, the flat clock
-  report and the top's scan shift and four-state runs have no final input
-  yet. These and every check of the top stand in `signoff/pending`.
-* One read-data pin of the partition's SRAM carries 64.8 fF against 64 fF
-  (run P7).
-* Gate-level simulation fails from random starts: the top's crossbar
-  assertions read random state before the doubly synchronized core reset
-  has acted (run P7).
-* The partition's SRAM clock lead, set on placement parasitics at the slow
-  corner, shrinks below 0.2 ns at the typical and fast corners (run P7).
-* Utilization is above plan in the partition (58.8%, the fanout limit's
+* The top's GDS and its full `signoff` run, and with them flat timing, the
+  flat hold report with hold-buffer area, the flat clock report and the
+  top's scan shift and four-state runs. These stand in `signoff/pending`
+  with the state that run T8 reached.
+* The partition's SRAM lead meets the fast corner's lower bound by 3 ps
+  only, because it scales with the corner's delays (run P9).
+* Utilization is above plan in the partition (58.9%, the fanout limit's
   buffers) and below it at the top (44.2%, set by the 1.5:1 outline).
-* Review case V2 (a Start inside an open frame while the receive FIFO
-  overflows) needs an RTL change and a bench case.
+* 1,220 top gates driven by a partition have no diode of their own, since
+  the fanout limit leaves no room, and rely on the router's antenna repair
+  (run T8). The kit's stricter antenna deck has not been run on the top.
 * Two mutants survive the bench, and neither can be seen at the pins
   (Runs, under Verification runs).
 
