@@ -67,3 +67,49 @@ The stage took 48 minutes.
 
 The wire length grew from 7.69 m (T7) to 9.30 m with the lower density and
 the reserve.
+
+Detailed route
+--------------
+
+Detailed routing at eight threads met every rule after 22 iterations and
+66 minutes, against T7's 7,374 violations after six iterations at four
+threads. The router's antenna check then found 199 violations, and the
+flow's antenna loop added 642 diodes and routed again, which took another
+21 iterations and ended clean. A third check found 36 violations, and 187
+more diodes went in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - T7
+     - T8
+   * - 0
+     - 58,442
+     - 44,312
+   * - 1
+     - 27,619
+     - 17,858
+   * - 3
+     - 10,705
+     - 3,987
+   * - 5
+     - 7,374
+     - 1,725
+   * - 21
+     - not reached
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 3941 seconds: detailed_route ...
+   [INFO GRT-0012] Found 199 antenna violations.
+   [INFO GRT-0015] Inserted 642 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 36 antenna violations.
+   [INFO GRT-0015] Inserted 187 diodes.
+
+Most of the antenna violations after detailed routing are likely on nets
+that a partition drives into more than four top gates, where the diode hook
+left 1,220 gates to the router. This was not traced net by net.

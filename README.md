@@ -12,12 +12,12 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after global routing](doc/figures/top_route.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the top after its
-clock tree and global route (run T7): the four partitions along the south
+clock tree and global route (run T8): the four partitions along the south
 edge, the eight banks, the address table, the link RAM and the free-list
 RAM turned with their pins facing west behind 70 um register columns, and
 the top's own logic in the band between them (crossbar red, lookup green,
 segment manager blue, registers and AHB purple). The routed partition (run
-P7) is in `doc/figures/port_final.png`.
+P9) is in `doc/figures/port_final.png`.
 
 ## Status
 
