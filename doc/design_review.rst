@@ -85,10 +85,10 @@ models.
        registers, ties and hold buffers.
      - A global route of the top floorplan with no overflow, with a run
        record and its congestion map
-     - Global route passes: no overflow with 70 um columns (run T7;
-       run T6 left 236 in the band after five rounds, run T5 799 with
-       30 um columns). The top's detailed route still had 7,374
-       violations after six iterations (run T7).
+     - Passes: the top routes globally without overflow and in detail
+       without violation (run T8; run T7 left 7,374 router violations
+       after six iterations, run T6 236 gcells of overflow after five
+       rounds).
    * - R8
      - An SRAM clock can arrive after the clock of its output register and
        fail the read path.
@@ -101,8 +101,10 @@ models.
        read registers, and extracted it reads 0.41 to 0.45 ns at slow,
        0.28 to 0.31 at typical and 0.20 to 0.23 at fast (run P9; run P7
        missed at typical and fast). The top's SRAMs lead their read
-       registers by 0.26 to 0.47 ns at slow on placement parasitics (run
-       T8); its extracted figures and flat timing are in run T8's record.
+       registers by 0.23 to 0.49 ns at slow but miss the window at
+       typical (0.12 to 0.31 ns) and fast (0.02 to 0.22 ns) on placement
+       parasitics (run T8). The top's extracted figures and flat timing
+       wait for its sign-off run.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -140,10 +142,11 @@ models.
        corner.
      - The clock report's port-register spread for each clock and corner
        (`scripts/clock_report.tcl`), and sign-off's clock check
-     - Partition passes sign-off's clock check at every corner (run P7).
-       At the top the port registers sit within 0.10 ns of their mean at
-       the slow corner on placement parasitics (run T7); the routed top
-       and its sign-off are not run yet.
+     - Partition passes sign-off's clock check at every corner (run P9).
+       At the top the port registers sit within 0.002 ns of their mean at
+       every corner on placement parasitics, and `tx_clk` reaches the
+       four partitions' pins within 0.20 ns (run T8). The top's sign-off
+       is not run yet.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

@@ -113,3 +113,29 @@ more diodes went in.
 Most of the antenna violations after detailed routing are likely on nets
 that a partition drives into more than four top gates, where the diode hook
 left 1,220 gates to the router. This was not traced net by net.
+
+Clock report
+------------
+
+`scripts/clock_report.tcl` read the global-route database at each corner
+with the partition's view of that corner, on placement parasitics
+(`excerpts/T8-top-clock-report.txt`).
+
+.. code-block:: text
+
+   pass insertion core_clk: mean 4.366, 4.149 to 4.708 ns over 3464 registers and 4 partitions, limit 5.1
+   pass skew core_clk: 0.559 ns, limit 0.80
+   pass skew tx_clk: 0.202 ns, limit 0.80
+   pass sram u_bank0.u_macro A_CLK: leads its 64 read registers by 0.228 to 0.402 ns, window 0.2 to 0.5   (slow)
+   FAIL sram u_bank0.u_macro A_CLK: leads its 64 read registers by 0.148 to 0.282 ns, window 0.2 to 0.5   (typical)
+   FAIL sram u_bank5.u_macro A_CLK: leads its 64 read registers by 0.054 to 0.121 ns, window 0.2 to 0.5   (fast)
+
+Insertion, skew, `hclk` and the `tx_clk` balance pass at every corner, and
+every SRAM lead passes at the slow corner. At typical all SRAM ports but
+bank 3 miss the lower bound, and at fast all of them do, since the lead
+shrinks with the corner's delays. The partition meets the window at every
+corner with 0.41 to 0.45 ns at slow over read registers that spread by
+0.04 ns (run P9). The top's read registers still spread by up to 0.2 ns
+after the equalizing buffers, so a lead near 0.45 ns at slow would put the
+latest register past 0.5 ns. The leaf groups of the top's read registers
+must be tighter before the lead can be raised.

@@ -48,11 +48,11 @@ commit 975e35b.
 | Partition cells | about 16,000 | 24,161 after synthesis | P9 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 58.9% routed | P9 |
-| Top utilization | 52% | 44.2% at global route | T7 |
+| Top utilization | 52% | 44.7% at global route | T8 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
-| Top `core_clk` insertion, skew across the block | 5.1 ns, 0.8 ns | 4.98 ns, 0.64 ns (placement parasitics) | T7 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast, extracted; top 0.26 to 0.47 ns at slow on placement parasitics | P9, T8 |
+| Top `core_clk` insertion, skew across the block | 5.1 ns, 0.8 ns | 4.71 ns, 0.56 ns at the slow corner (global-route database, placement parasitics) | T8 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast, extracted; top 0.23 to 0.49 ns at slow, but 0.12 to 0.31 ns at typical and 0.02 to 0.22 ns at fast, missed (placement parasitics) | P9, T8 |
 | Hold buffers | under 8% (partition), 10% (top) | partition 0.3% of cell area on the clock-tree database of the build before P6 (`scripts/hold_report.tcl`); not measured on a routed layout | none routed |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top not measured | P9 |
 | DRC and LVS | clean | partition clean; top not run | P9 |
@@ -72,8 +72,8 @@ Closed:
   shift simulation through all four chains, and the four-state run.
 * The top's floorplan routes globally and in detail without violations
   (review finding R7, run T8), and its clock hook balances the partitions,
-  the top's registers, `hclk` and every SRAM's lead within the plan's
-  bounds on placement parasitics.
+  the top's registers and `hclk` within the plan's bounds at every corner
+  on placement parasitics.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
@@ -86,8 +86,12 @@ Open:
   flat hold report with hold-buffer area, the flat clock report and the
   top's scan shift and four-state runs. These stand in `signoff/pending`
   with the state that run T8 reached.
-* The partition's SRAM lead meets the fast corner's lower bound by 3 ps
-  only, because it scales with the corner's delays (run P9).
+* The top's SRAM leads meet the window at the slow corner but fall below
+  0.2 ns at typical and fast (run T8, placement parasitics). A lead that
+  scales with the corner's delays needs 0.42 to 0.5 ns at the slow corner,
+  and the top's read registers still spread by up to 0.2 ns. The
+  partition's lead meets the fast corner's lower bound by 3 ps only (run
+  P9).
 * Utilization is above plan in the partition (58.9%, the fanout limit's
   buffers) and below it at the top (44.2%, set by the 1.5:1 outline).
 * 1,220 top gates driven by a partition have no diode of their own, since
