@@ -75,8 +75,9 @@ Detailed routing at eight threads met every rule after 22 iterations and
 66 minutes, against T7's 7,374 violations after six iterations at four
 threads. The router's antenna check then found 199 violations, and the
 flow's antenna loop added 642 diodes and routed again, which took another
-21 iterations and ended clean. A third check found 36 violations, and 187
-more diodes went in.
+21 iterations and ended clean. The third check found 36 violations (187
+diodes, clean after 9 more iterations), and the fourth found 9 (39
+diodes), each costing a new routing pass of 10 to 45 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,9 @@ more diodes went in.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO GRT-0012] Found 36 antenna violations.
    [INFO GRT-0015] Inserted 187 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 9 antenna violations.
+   [INFO GRT-0015] Inserted 39 diodes.
 
 Most of the antenna violations after detailed routing are likely on nets
 that a partition drives into more than four top gates, where the diode hook
@@ -139,3 +143,37 @@ corner with 0.41 to 0.45 ns at slow over read registers that spread by
 after the equalizing buffers, so a lead near 0.45 ns at slow would put the
 latest register past 0.5 ns. The leaf groups of the top's read registers
 must be tighter before the lead can be raised.
+
+Final database and GDS
+----------------------
+
+A fifth antenna check found one violation (9 diodes), the last routing
+pass ended clean, and the router's last antenna check found none. The flow
+then wrote the final database and merged the GDS with run P9's partition
+GDS (144 MB). Detailed routing took 2 hours 50 minutes in all, of which the
+antenna loop took 1 hour 45 minutes.
+
+The flow's final report (`excerpts/T8-top-final-report.txt`, its own
+extraction, the flow constraints with `scan_en` free) shows what the
+antenna loop and the rerouting did to the electrical and timing figures
+that global route had met:
+
+.. code-block:: text
+
+   worst slack max -1.31
+   tns max -18.19
+   max slew violation count 220
+   max fanout violation count 111
+   max cap violation count 18
+   setup violation count 47
+   hold violation count 29
+
+The worst path ends at `u_seg_manager.u_refcount.read_value[2]`, behind an
+`o21ai_1` whose output slew is 1.05 ns. The worst slews (up to 3.15 ns
+against 2.51 ns) are on nets that carry partition or router diodes, and the
+fanout violations are most likely the router's diodes, which the fanout
+limit does not bound. An ECO stage on the routed database must repair
+slew, capacitance, fanout, setup and hold, and route incrementally, before
+the top's sign-off run can pass. Sign-off's own run was started on this
+database but did not end before the session did, so no sign-off figure of
+the top exists yet.

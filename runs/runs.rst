@@ -171,6 +171,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (kit's deck), LVS clean
      - 556,596, 58.9%
      - `P9-port-signoff.rst`
+   * - T8
+     - top
+     - GDS, sign-off not ended
+     - +0.004 (global route); -1.31 (flow's final report)
+     - -18.19 (final report)
+     - met at global route; 29 endpoints missed in the final report
+     - 0
+     - 0 router violations, 0 antenna violations; kit's deck not run
+     - 44.7% at global route
+     - `T8-top-route.rst`
 
 Verification runs
 -----------------

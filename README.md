@@ -25,8 +25,11 @@ The design is **not signed off**. The partition is: run P9 builds it from
 RTL to GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with
 all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
 simulation and timing in both modes at every corner among them. The top is
-routed with no router violation (run T8), but its sign-off has not been run
-in full, so every check of the top stays in `signoff/pending`.
+routed with no router or antenna violation and has a GDS (run T8), but the
+flow's final report shows 1.31 ns of negative setup slack and slew,
+fanout, capacitance and hold violations that the antenna loop left, and its
+sign-off has not been run, so every check of the top stays in
+`signoff/pending`.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
@@ -40,8 +43,8 @@ commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.004 ns at global route | P9, T8 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top met at global route | P9, T8 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.004 ns at global route, -1.31 ns in the flow's final report | P9, T8 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top met at global route, 29 endpoints missed in the flow's final report | P9, T8 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
@@ -55,7 +58,7 @@ commit 975e35b.
 | SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast, extracted; top 0.23 to 0.49 ns at slow, but 0.12 to 0.31 ns at typical and 0.02 to 0.22 ns at fast, missed (placement parasitics) | P9, T8 |
 | Hold buffers | under 8% (partition), 10% (top) | partition 0.3% of cell area on the clock-tree database of the build before P6 (`scripts/hold_report.tcl`); not measured on a routed layout | none routed |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top not measured | P9 |
-| DRC and LVS | clean | partition clean; top not run | P9 |
+| DRC and LVS | clean | partition clean; top has a GDS, not checked | P9, T8 |
 
 Closed:
 
@@ -82,10 +85,11 @@ Closed:
 
 Open:
 
-* The top's GDS and its full `signoff` run, and with them flat timing, the
+* An ECO stage on the top's routed database for the slew, fanout,
+  capacitance, setup and hold violations that the flow's antenna loop left
+  (run T8), then the top's full `signoff` run, and with it flat timing, the
   flat hold report with hold-buffer area, the flat clock report and the
-  top's scan shift and four-state runs. These stand in `signoff/pending`
-  with the state that run T8 reached.
+  top's scan shift and four-state runs. These stand in `signoff/pending`.
 * The top's SRAM leads meet the window at the slow corner but fall below
   0.2 ns at typical and fast (run T8, placement parasitics). A lead that
   scales with the corner's delays needs 0.42 to 0.5 ns at the slow corner,
