@@ -341,7 +341,9 @@ Registers
 The AHB-Lite subordinate decodes `haddr[15:0]`. Only 32-bit accesses
 (`hsize` = 2) to aligned addresses are supported. Any other access, an
 unmapped address, and every access while the core is in reset gets a
-two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored.
+two-cycle ERROR response. `hburst`, `hprot` and `hmastlock` are ignored,
+and so is `htrans[0]`, because a BUSY transfer gets the IDLE response and a
+SEQ transfer is served as a NONSEQ one.
 
 .. list-table::
    :header-rows: 1

@@ -147,6 +147,72 @@ def scan_flop_names(netlist, module_name, prefix=""):
     return names, plain
 
 
+# Follow a scan enable pin back to a port, through buffers, inverters and
+# module pins, and count the inversions
+def enable_root(netlist, module_name, net, depth=0):
+    module = netlist.connect(module_name)
+    inverted = 0
+    for _ in range(256):
+        if net in module.port_bits() and module.port_bits()[net] == "input":
+            return net, inverted, None
+        if net.startswith("constant"):
+            return None, inverted, f"tied to {net[-1]}"
+        driver = module.drivers.get(net)
+        if driver is None:
+            return None, inverted, f"net {net} has no driver"
+        instance, pin = driver
+        if is_buffer(instance.cell):
+            net = instance.bit_nets["A"]
+        elif is_inverter(instance.cell):
+            inverted ^= 1
+            net = instance.bit_nets["A"]
+        else:
+            return None, inverted, f"driven by {instance.cell} {instance.name}"
+    return None, inverted, "a loop"
+
+
+# Every scan flip-flop must take its scan input whenever scan_en is high, so
+# that D is never sampled in the shift mode, whose constraints drop the hold
+# check at D
+def check_scan_enable(netlist, top):
+    errors = []
+    checked = 0
+
+    # scopes lists the enclosing module and instance, innermost first
+    def visit(module_name, prefix, scopes):
+        nonlocal checked
+        module = netlist.connect(module_name)
+        for instance in module.instances:
+            if instance.cell in netlist.modules:
+                visit(instance.cell, f"{prefix}{instance.name}/", [(module_name, instance)] + scopes)
+                continue
+            if "SCE" not in instance.bit_nets:
+                continue
+            checked += 1
+            port, inverted, broken = enable_root(netlist, module_name, instance.bit_nets["SCE"])
+            for parent_name, holder in scopes:
+                if broken:
+                    break
+                if port not in holder.bit_nets:
+                    broken = f"reaches {holder.name}/{port}, which is not connected"
+                    break
+                port, more, broken = enable_root(netlist, parent_name, holder.bit_nets[port])
+                inverted ^= more
+            if not broken and port != "scan_en":
+                broken = f"reaches port {port}"
+            if not broken and inverted:
+                broken = "is inverted"
+            if broken:
+                errors.append(f"scan enable of {prefix}{instance.name} {broken}, not scan_en")
+
+    visit(top, "", [])
+    print(f"trace: {top}: {checked} scan flip-flops, {len(errors)} with another scan enable than scan_en",
+          flush=True)
+    if checked == 0:
+        errors.append(f"{top} has no scan flip-flop")
+    return errors[:20] + ([f"and {len(errors) - 20} more"] if len(errors) > 20 else [])
+
+
 # Trace every chain of a level and check the stitching
 def trace_level(netlist, top, chains):
     tracer = Tracer(netlist)
@@ -356,8 +422,12 @@ def main():
     parser.add_argument("--cut-link", type=int, metavar="CHAIN",
                         help="tie the scan input of one flip-flop in this partition chain to 0 "
                              "and simulate against the uncut lengths")
+    parser.add_argument("--cut-enable", action="store_true",
+                        help="tie the scan enable of one partition flip-flop to 0 and check the enables")
+    parser.add_argument("--trace-only", action="store_true",
+                        help="trace the chains and check the scan enables, without simulation")
     parser.add_argument("--self-test", action="store_true",
-                        help="check that a cut chain is caught")
+                        help="check that a cut chain and a cut scan enable are caught")
     args = parser.parse_args()
     os.chdir(ROOT)
     gates.check_tools("iverilog", "vvp")
@@ -384,6 +454,19 @@ def main():
         if top not in netlist.modules:
             gates.fail(f"no module {top} in {', '.join(paths)}")
         results, errors = trace_level(netlist, top, chains)
+        errors += check_scan_enable(netlist, top)
+
+        if args.cut_enable:
+            cut = cut_link(netlist, 1)
+            if cut is None:
+                gates.fail("cannot find a flip-flop in partition chain 1")
+            module = netlist.modules["swc_port"]
+            instance = next(i for i in module.instances if i.name == cut[3])
+            copy = os.path.join(work, "cut_enable_" + os.path.basename(port_netlist))
+            gates.rewrite(netlist, port_netlist, {}, {instance.spans["SCE"]: "1'b0"}, copy)
+            print(f"cut: tied the scan enable of {cut[3]} in swc_port to 0", flush=True)
+            cut_paths = [copy if path == port_netlist else path for path in paths]
+            errors += [f"cut netlist: {e}" for e in check_scan_enable(gates.Netlist(cut_paths), top)]
 
         cut = None
         if args.cut_link is not None:
@@ -408,6 +491,9 @@ def main():
         if any(r is None or r["broken"] for r in results):
             print(f"sim: {level} not simulated, its chains do not trace", flush=True)
             continue
+        if args.trace_only:
+            print(f"sim: {level} not simulated (--trace-only)", flush=True)
+            continue
         files = prepare_simulation(netlist, work, {cut[0]: {cut[1]: cut[2]}} if cut else None)
         failures += simulate(level, top, files, results, chains, work, args.timeout)
 
@@ -416,6 +502,9 @@ def main():
     if failures:
         print(f"scan shift: {len(failures)} failures", flush=True)
         return 1
+    if args.trace_only:
+        print("scan shift: every chain traces and every scan enable is scan_en; nothing was simulated", flush=True)
+        return 0
     print("scan shift: every chain passed", flush=True)
     return 0
 
@@ -446,10 +535,24 @@ def self_test(args):
     others = [line for line in result.stdout.splitlines()
               if line.startswith("FAILED:") and "chain 1" not in line
               and not line.startswith("FAILED: cut netlist:")]
-    if result.returncode != 0 and traced and simulated and not others:
-        print("self-test: the cut chain fails the trace and the simulation, as it must", flush=True)
+    if not (result.returncode != 0 and traced and simulated and not others):
+        print("self-test: FAILED, the cut chain was not caught as expected", flush=True)
+        return 1
+    print("self-test: the cut chain fails the trace and the simulation, as it must", flush=True)
+
+    command = [sys.executable, os.path.abspath(__file__), "--level", "port", "--port", args.port,
+               "--work", os.path.join(args.work, "cut"), "--cut-enable", "--trace-only"]
+    print(f"self-test: {' '.join(command)}", flush=True)
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    sys.stdout.write(result.stdout)
+    caught = [line for line in result.stdout.splitlines()
+              if line.startswith("FAILED: cut netlist: scan enable of") and "tied to 0" in line]
+    others = [line for line in result.stdout.splitlines()
+              if line.startswith("FAILED:") and not line.startswith("FAILED: cut netlist:")]
+    if result.returncode != 0 and len(caught) == 1 and not others:
+        print("self-test: the cut scan enable fails the check, as it must", flush=True)
         return 0
-    print("self-test: FAILED, the cut chain was not caught as expected", flush=True)
+    print("self-test: FAILED, the cut scan enable was not caught as expected", flush=True)
     return 1
 
 

@@ -1,16 +1,22 @@
 include = "signoff/swc_core.limits.toml"
 design = "design.json"
 
+# The flat top is large: every tool may take four times its default time
+patience = 4
+
 # Core and AHB clocks come from one PLL with aligned rising edges
 related_clocks = [["core_clk", "hclk"]]
 
 [vars]
-flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
+# Synthesis in the flow's own variant, the layout from the last ECO round
+# on the routed top (ECO_ROUNDS in the Makefile)
+base = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
+flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/eco2"
 port_flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
 port_views = "build/flow/swc_port/views"
 
 [files]
-synth = "$flow/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
@@ -71,6 +77,14 @@ scheme = "other"
 from = ["pcs*_rx_rst_n", "tx_rst_n"]
 reason = "each partition releases these resets through its own reset synchronizers in every clock domain"
 
+# Scan data into the partitions' chains, which begin in the receive domain
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan data is idle in the functional mode, where scan_en is held low; the chains shift only in the shift mode, whose single test clock drives every clock pin"
+
 # Scan is swapped in at floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -122,6 +136,12 @@ sources.VSS = [
 ]
 
 # Lockup latches between the chains' clock domains
+# AHB-Lite inputs that the subordinate does not decode
+[[allow]]
+what = "unread_input"
+names = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "hmastlock", "htrans[0]"]
+reason = "bursts, protection and locked transfers are served like single transfers, BUSY like IDLE and SEQ like NONSEQ, as the interface specification's register section states"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
