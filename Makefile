@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top report-top congestion-top power-sources \
+	synth-top place-top route-top gds-top eco-top final-top report-top congestion-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop self-test
 
@@ -73,6 +73,34 @@ route-top: place-top
 gds-top: route-top
 	$(TOP_FLOW) finish
 
+# ECO rounds on the routed top (flow/swc_core/eco.tcl). Each round is a
+# variant of its own that starts from the round before, or from the flow's
+# own result, with sign-off's extraction of it, and ends with the flow's
+# final report and GDS. The last round is the top's final database.
+ECO_ROUNDS = eco1
+TOP_VARIANT = $(lastword $(ECO_ROUNDS))
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/swc_core/$(TOP_VARIANT)
+TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
+ECO_VARIANT ?= eco1
+ECO_FROM ?= base
+
+eco-top:
+	signoff run signoff/swc_core.toml --only parasitics -D flow=$(TOP_VARIANTS)/$(ECO_FROM) \
+	  --out build/signoff/$(ECO_FROM) > build/signoff_$(ECO_FROM).log || true
+	test -s build/signoff/$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
+	ECO_FROM=$(ECO_FROM) ECO_SPEF_DIR=$(ROOT)/build/signoff/$(ECO_FROM)/parasitics \
+	  $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco_finish.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_finish
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+final-top: gds-top
+	from=base; \
+	for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory eco-top ECO_VARIANT=$$round ECO_FROM=$$from || exit 1; \
+	  from=$$round; \
+	done
+
 # Size, slack and congestion of the placed top
 report-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_core/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -92,7 +120,7 @@ SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing ho
 signoff:
 	$(MAKE) --no-print-directory gds-port
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory final-top
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -119,14 +147,14 @@ clock-report:
 	  LEVEL=swc_port ODB=$(PORT_RESULTS)/6_final.odb SDC=$(PORT_RESULTS)/6_final.sdc CORNER=$$corner \
 	    SPEF=$(SIGNOFF_OUT)/swc_port/parasitics/$$name.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -exit -no_splash scripts/clock_report.tcl || failed=1; \
-	  LEVEL=swc_core ODB=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_RESULTS)/6_final.sdc CORNER=$$corner \
+	  LEVEL=swc_core ODB=$(TOP_FINAL)/6_final.odb SDC=$(TOP_FINAL)/6_final.sdc CORNER=$$corner \
 	    SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/$$name.spef EXTRA_LIBS=$(PORT_VIEWS)/swc_port_$$corner.lib \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash scripts/clock_report.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 utilization:
-	openroad -exit -no_splash scripts/utilization.tcl
+	CORE_ODB=$(TOP_FINAL)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl
 
 flat-timing:
 	sta -no_splash -exit scripts/flat_timing.tcl
@@ -138,15 +166,19 @@ clock-flat:
 	sta -no_splash -exit scripts/clock_flat.tcl
 
 scan-shift:
-	python3 scripts/scan_shift.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
 xprop:
-	python3 scripts/xprop.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+	python3 scripts/xprop.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
 # Each own check fails on a bad input
 self-test:
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/xprop.py --self-test
+	# Flat timing on the top's wires alone must stop on the unjoined partition pins
+	if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
+	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
+	grep -q "drivers have only part of their wires" build/flat_self_test.log
 
 # Constraints and taps before routing
 early-port:

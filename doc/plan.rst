@@ -369,6 +369,35 @@ The routing tracks of Metal1 to Metal5 follow the cell grid, 0.48 um in x
 and 0.42 um in y. If detailed routing later stalls on Metal2, raise its
 reserve in `flow/swc_core/fastroute.tcl` before anything else.
 
+ECO on the routed top
+---------------------
+
+The flow's last repair runs at global route, so the detailed route's
+detours and the router's antenna diodes reach the final layout unrepaired.
+In run T8 they left 1.98 ns of negative setup slack and 933 slew
+violations at sign-off's slow corner. The top therefore ends with ECO
+rounds on its routed database (`make final-top`). Each round is a flow
+variant of its own, named in `ECO_ROUNDS`, which starts from the round
+before, or from the flow's result, with sign-off's extraction of it.
+`flow/swc_core/eco.tcl` does the repair and routing:
+
+#. Repair slew, capacitance and fanout, then setup at the slow corner and
+   hold at the fast corner, with the flow's margins. The hold repair also
+   holds the AHB outputs 0.5 ns at the receiver, which the scan shift mode
+   requires and the flow's functional constraints do not.
+#. Legalize the new and resized cells with every other cell locked.
+#. Remove the wires of every net whose pins changed or moved, and route
+   those nets again: incremental global route on every track, with the
+   guides of the round before, then detailed route.
+
+`flow/swc_core/eco_finish.tcl` then repeats the antenna repair and
+detailed route in a session of its own until the antenna check is clean,
+and fills the rows. The flow's final report and GDS steps follow.
+
+A round's repair sees the extracted parasitics of a net that it splits and
+none on the nets that it adds, so its slack is a guess until the next
+extraction.
+
 Constraints
 -----------
 

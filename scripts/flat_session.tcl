@@ -10,6 +10,7 @@
 #   PORT_ODB, CORE_ODB   those databases (the latest stage in each level's flow results)
 #   MODES, CORNERS       (func shift, slow typ fast)
 #   THREADS              threads of each session (3)
+#   FLAT_SPEF            one SPEF in place of the joined one (for the self-test)
 #   WORK                 scratch and reports (build/sta)
 
 # Print each line as it comes, because sta's exit drops what is buffered
@@ -159,6 +160,28 @@ proc flat::prepare {corners} {
   foreach level {swc_port swc_core} {
     dict set inputs $level [level_inputs $level $corners]
   }
+
+  # Join the levels' wires at the partition pins into one file per corner.
+  # Read one level at a time, a net that crosses a pin keeps only the last
+  # file's half, and its driver or loads on the other side go unannotated.
+  set folder [work stitched]
+  foreach corner $corners {
+    set top_spef [dict get $inputs swc_core spef $corner]
+    set port_spef [dict get $inputs swc_port spef $corner]
+    set flat_spef $folder/flat.$corner.spef
+    set fresh [expr {[file exists $flat_spef] && [file mtime $flat_spef] >= [file mtime $top_spef]
+      && [file mtime $flat_spef] >= [file mtime $port_spef]}]
+    if {!$fresh} {
+      puts "$flat::tool: joining $top_spef and $port_spef"
+      set log $folder/flat.$corner.log
+      if {[catch {exec python3 [file join $flat::root scripts spef_stitch.py] --top $top_spef \
+            --partition $port_spef --out $flat_spef > $log 2>@1}]} {
+        file delete $flat_spef
+        fail_to_run "joining the parasitics failed, see $log"
+      }
+    }
+    dict set inputs flat $corner $flat_spef
+  }
   set ::env(FLAT_INPUTS) $inputs
   return $inputs
 }
@@ -266,12 +289,9 @@ proc flat::load {} {
     }
   }
 
-  # Annotate the wires of each level
-  set core_spef [dict get $inputs swc_core spef $corner]
-  read_parasitics $core_spef
-  foreach partition $flat::partitions {
-    read_parasitics [dict get $inputs swc_port spef $corner] -path $partition
-  }
+  # Annotate the wires of both levels, joined at the partition pins
+  set flat_spef [setting FLAT_SPEF [dict get $inputs flat $corner]]
+  read_parasitics $flat_spef
 
   # Constrain as sign-off does
   set ::clock_tree_built 1
@@ -315,13 +335,22 @@ proc flat::load {} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
 
-  # Read the top's wires again, because a load set after them is not seen until then
-  read_parasitics $core_spef
+  # Read the wires again, because a load set after them is not seen until then
+  read_parasitics $flat_spef
 
   # Count the drivers left without wires. Unused SRAM outputs and the tree's
-  # dummy loads have none, and the nets that cross a partition pin are only
-  # partly annotated, because each level's file stops at the pin.
+  # dummy loads have none, but a net with only part of its wires means that
+  # the levels were not joined.
+  sta::redirect_string_begin
   report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail_to_run "cannot read the parasitic annotation report"
+  }
+  if {$partial > 0} {
+    fail_to_run "$partial drivers have only part of their wires in $flat_spef"
+  }
 
   set estimated [expr {[dict get $inputs swc_port estimated] || [dict get $inputs swc_core estimated]}]
   set flat::estimate $estimated
