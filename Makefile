@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top eco-top final-top report-top congestion-top power-sources \
+	synth-top place-top route-top gds-top eco-top eco-finish-top final-top report-top congestion-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop self-test
 
@@ -90,6 +90,10 @@ eco-top:
 	test -s build/signoff/$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
 	ECO_FROM=$(ECO_FROM) ECO_SPEF_DIR=$(ROOT)/build/signoff/$(ECO_FROM)/parasitics \
 	  $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) --no-print-directory eco-finish-top ECO_VARIANT=$(ECO_VARIANT)
+
+# The round's antenna loop, filler, final report and GDS, from its routed database
+eco-finish-top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco_finish.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_finish
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
@@ -176,7 +180,7 @@ self-test:
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/xprop.py --self-test
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
-	if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
+	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
 	grep -q "drivers have only part of their wires" build/flat_self_test.log
 

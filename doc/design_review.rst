@@ -100,11 +100,14 @@ models.
      - Partition passes: its hook now sets the lead against the SRAM's own
        read registers, and extracted it reads 0.41 to 0.45 ns at slow,
        0.28 to 0.31 at typical and 0.20 to 0.23 at fast (run P9; run P7
-       missed at typical and fast). The top's SRAMs lead their read
-       registers by 0.23 to 0.49 ns at slow but miss the window at
-       typical (0.12 to 0.31 ns) and fast (0.02 to 0.22 ns) on placement
-       parasitics (run T8). The top's extracted figures and flat timing
-       wait for its sign-off run.
+       missed at typical and fast). The top misses: on sign-off's
+       extraction of run T8 its SRAMs lead their read registers by 0.33
+       to 0.66 ns at slow (nine of eleven ports over 0.5 ns), 0.15 to
+       0.30 ns at typical (one port under 0.2 ns) and 0.11 to 0.27 ns at
+       fast (seven ports under 0.2 ns). The lead shrinks about 2.4 times
+       from slow to fast, so the window holds at every corner only for a
+       lead of 0.48 to 0.5 ns at slow, and the top's read registers still
+       spread by up to 0.2 ns.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -145,8 +148,9 @@ models.
      - Partition passes sign-off's clock check at every corner (run P9).
        At the top the port registers sit within 0.002 ns of their mean at
        every corner on placement parasitics, and `tx_clk` reaches the
-       four partitions' pins within 0.20 ns (run T8). The top's sign-off
-       is not run yet.
+       four partitions' pins within 0.20 ns (run T8). The top passes
+       sign-off's clock check at every corner on run T8's extraction, and
+       the clock report's port-register spread is at most 0.004 ns there.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

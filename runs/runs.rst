@@ -181,6 +181,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 router violations, 0 antenna violations; kit's deck not run
      - 44.7% at global route
      - `T8-top-route.rst`
+   * - T9
+     - top
+     - sign-off in parts on T8's layout; ECO round `eco1`
+     - -1.982 (sign-off, slow, extracted)
+     - -57.76 (sign-off, 80 endpoints)
+     - -0.085 functional, -0.315 shift (AHB outputs)
+     - 0
+     - LVS clean; kit's deck: 2,322 NW.b1 and one TM2.bR in the parts that ended
+     - 44.7% at global route
+     - `T9-top-eco.rst`
 
 Verification runs
 -----------------

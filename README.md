@@ -24,12 +24,19 @@ P9) is in `doc/figures/port_final.png`.
 The design is **not signed off**. The partition is: run P9 builds it from
 RTL to GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with
 all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
-simulation and timing in both modes at every corner among them. The top is
-routed with no router or antenna violation and has a GDS (run T8), but the
-flow's final report shows 1.31 ns of negative setup slack and slew,
-fanout, capacitance and hold violations that the antenna loop left, and its
-sign-off has not been run, so every check of the top stays in
-`signoff/pending`.
+simulation and timing in both modes at every corner among them.
+
+The top is routed to GDS with no router or antenna violation (run T8), and
+sign-off has judged that layout in parts (run T9). Its logic checks
+(equivalence, RTL match, structure, crossings, size), gate-level
+simulation, LVS, placement, macros, grid, routing, antennas, power, IR
+drop, clocks and constraints pass. Slack and electrical checks fail: setup
+misses by 1.98 ns at the slow corner, hold by up to 0.31 ns, and 933 pins
+break the slew limit, most of them on nets that the router's antenna
+repair loaded with diodes. An ECO stage on the routed database
+(`flow/swc_core/eco.tcl`) repairs these, and its first round was still in
+detailed routing when this status was written. The top's DRC has not
+ended, and it has had no full sign-off run.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
@@ -38,13 +45,14 @@ call for no RTL change.
 
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
-commit), run T8 (top flow at commit cd68f50) and the bench at
+commit), run T8 (top flow at commit cd68f50), run T9 (sign-off and the
+project's checks on run T8's layout, at commit 074ab0e) and the bench at
 commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.004 ns at global route, -1.31 ns in the flow's final report | P9, T8 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top met at global route, 29 endpoints missed in the flow's final report | P9, T8 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top -1.98 ns at the slow corner (sign-off, extracted), +1.63 ns at typical | P9, T9 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top -0.085 ns (functional, fast) and -0.31 ns on the AHB outputs in shift mode | P9, T9 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
@@ -54,11 +62,11 @@ commit 975e35b.
 | Top utilization | 52% | 44.7% at global route | T8 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
-| Top `core_clk` insertion, skew across the block | 5.1 ns, 0.8 ns | 4.71 ns, 0.56 ns at the slow corner (global-route database, placement parasitics) | T8 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast, extracted; top 0.23 to 0.49 ns at slow, but 0.12 to 0.31 ns at typical and 0.02 to 0.22 ns at fast, missed (placement parasitics) | P9, T8 |
-| Hold buffers | under 8% (partition), 10% (top) | partition 0.3% of cell area on the clock-tree database of the build before P6 (`scripts/hold_report.tcl`); not measured on a routed layout | none routed |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top not measured | P9 |
-| DRC and LVS | clean | partition clean; top has a GDS, not checked | P9, T8 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.42 ns, 0.49 ns over registers and partitions at the slow corner, extracted; 1.19 ns across all sinks at the fast corner with the SRAM clock pins (flat) | T9 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.33 to 0.66 ns at slow, 0.15 to 0.30 ns at typical, 0.11 to 0.27 ns at fast, missed (all extracted) | P9, T9 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.49% of each level's cell area (flat hold report, fast corner) | T9 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.56% (6.8 mV) | P9, T9 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not ended | P9, T9 |
 
 Closed:
 
@@ -75,32 +83,58 @@ Closed:
   shift simulation through all four chains, and the four-state run.
 * The top's floorplan routes globally and in detail without violations
   (review finding R7, run T8), and its clock hook balances the partitions,
-  the top's registers and `hclk` within the plan's bounds at every corner
-  on placement parasitics.
+  the top's registers and `hclk` within the plan's bounds at every corner.
+* The top's logic, gate-level simulation, LVS, placement, grid, routing,
+  antenna, power, IR-drop, clock and constraint checks pass on run T8's
+  layout (run T9). The top's 24 scan chains (21,307 flip-flops) shift
+  correctly, every scan flip-flop's enable is `scan_en`, and no control
+  output is unknown after reset, on run T8's database.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
   `scripts/scan_shift.py` and `scripts/xprop.py`, each seen to fail on a bad
-  input.
+  input. Flat timing joins both levels' extracted wires at the partition
+  pins (`scripts/spef_stitch.py`), and with that agrees with sign-off's
+  timing of the top on the partition's views.
 
 Open:
 
-* An ECO stage on the top's routed database for the slew, fanout,
-  capacitance, setup and hold violations that the flow's antenna loop left
-  (run T8), then the top's full `signoff` run, and with it flat timing, the
-  flat hold report with hold-buffer area, the flat clock report and the
-  top's scan shift and four-state runs. These stand in `signoff/pending`.
-* The top's SRAM leads meet the window at the slow corner but fall below
-  0.2 ns at typical and fast (run T8, placement parasitics). A lead that
-  scales with the corner's delays needs 0.42 to 0.5 ns at the slow corner,
-  and the top's read registers still spread by up to 0.2 ns. The
-  partition's lead meets the fast corner's lower bound by 3 ps only (run
-  P9).
+* The first ECO round on the routed top (`make final-top`), which repairs
+  setup, hold, slew and capacitance on sign-off's extraction, was still in
+  detailed routing (1,489 nets) when this status was written. It needs its
+  antenna loop, GDS and then the top's full `signoff` run, with DRC, and
+  the project's checks on its database. Every miss stands in
+  `signoff/pending`.
+* The repair in an ECO round cannot insert buffers on nets that carry
+  extracted parasitics (RSZ-0075), so setup stayed at -0.57 ns on the
+  segment manager's link pipeline (`u_seg_manager.u_link_read`) after
+  sizing. The final report of the round decides whether a second round
+  or a change of placement there is needed.
+* The top's SRAM leads miss the window (17 ports over three corners on
+  sign-off's extraction of run T8). The lead shrinks about 2.4 times from
+  slow to fast, so the window holds at every corner only for 0.48 to
+  0.5 ns at slow, and the top's read registers spread by up to 0.2 ns.
+  The SRAM pins' delay chains and the read registers' leaves need a new
+  clock tree of the top. The partition's lead meets the fast corner's
+  lower bound by 3 ps only (run P9). The earliest SRAM clock pins arrive
+  1.19 ns ahead of the latest registers at fast, over the 0.8 ns that the
+  plan allows across the block.
+* The kit's DRC deck, in the parts that ended on run T8's GDS, marks
+  NW.b1 (PWell under 1.8 um between NWells of different nets) 258 times
+  inside each of the nine 512x64 SRAMs, although the macro's GDS alone is
+  clean, and TM2.bR once on two TopMetal2 straps 4.27 um apart along the
+  north edge. Both need the top's grid and SRAM supply connections looked
+  at before its next full build.
+* The router's antenna repair loads nets with more diodes than the routed
+  wires need (up to six a gate), and repair then buffers them for the
+  fanout limit, which sign-off does not apply to diodes.
 * Utilization is above plan in the partition (58.9%, the fanout limit's
-  buffers) and below it at the top (44.2%, set by the 1.5:1 outline).
+  buffers) and below it at the top (44.7%, set by the 1.5:1 outline).
 * 1,220 top gates driven by a partition have no diode of their own, since
   the fanout limit leaves no room, and rely on the router's antenna repair
-  (run T8). The kit's stricter antenna deck has not been run on the top.
+  (run T8). Sign-off's antenna check cannot see the partition's inputs,
+  whose LEF has no gate area, and the kit's stricter antenna deck has not
+  been run on the top.
 * Two mutants survive the bench, and neither can be seen at the pins
   (Runs, under Verification runs).
 
@@ -119,12 +153,15 @@ one line per step and ends with a count of passed and failed steps.
 `.ci/run` calls it after checking the tools.
 
 `make signoff` builds the partition to GDS, writes its views from the routed
-database (one corner per session), builds the top to GDS, runs `signoff run`
+database (one corner per session), builds the top to GDS and runs its ECO
+rounds (`make final-top`, one variant per round, each on sign-off's
+extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
 xprop`), and counts the steps that failed. It takes hours. `make self-test`
-shows the scan and four-state checks failing on a cut chain and a forced
-unknown.
+shows the scan and four-state checks failing on a cut chain, a cut scan
+enable and a forced unknown, and flat timing stopping on the top's wires
+alone.
 
 Other targets: `make place`, `make route` and `make gds` for both levels
 (`-port` or `-top` for one), `make views` for the partition's views, `make
