@@ -46,7 +46,8 @@ call for no RTL change.
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
 commit), run T8 (top flow at commit cd68f50), run T9 (sign-off and the
-project's checks on run T8's layout, at commit 074ab0e) and the bench at
+project's checks on run T8's layout, with the configuration and scripts of
+commits 376cffb to 04d8fa0) and the bench at
 commit 975e35b.
 
 | Target | Specification | Measured | Run |
