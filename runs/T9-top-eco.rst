@@ -86,8 +86,14 @@ with its own `--out`). The logic checks and gate-level simulation passed
 once two entries were added to `signoff/swc_core.toml`: nine AHB inputs
 that the subordinate does not decode (`hburst`, `hprot`, `hmastlock`,
 `htrans[0]`), and the scan data into the partitions' receive domains in
-the functional mode. LVS passed in 41 minutes. The kit's DRC deck had not
-ended after two hours at four threads.
+the functional mode. LVS passed in 41 minutes. The kit's DRC deck was
+stopped after two hours and twenty minutes at four threads, with two of its
+parts unfinished, to free the cores for the ECO round's detailed route.
+The parts that ended marked NW.b1 258 times inside each of the nine
+512x64 SRAMs (a PWell 1.66 um wide between NWells that the deck takes for
+different nets; the same deck finds nothing on the macro's own GDS) and
+TM2.bR once, on two TopMetal2 straps 4.27 um apart along the north edge
+(excerpt in `excerpts/T8-top-drc-partial.txt`).
 
 Flat timing first read each level's SPEF on its own, with `read_spef
 -path` for each partition. A net that crosses a partition pin then kept
