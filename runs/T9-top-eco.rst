@@ -93,7 +93,10 @@ The parts that ended marked NW.b1 258 times inside each of the nine
 512x64 SRAMs (a PWell 1.66 um wide between NWells that the deck takes for
 different nets; the same deck finds nothing on the macro's own GDS) and
 TM2.bR once, on two TopMetal2 straps 4.27 um apart along the north edge
-(excerpt in `excerpts/T8-top-drc-partial.txt`).
+(excerpt in `excerpts/T8-top-drc-partial.txt`). A clip of the top's GDS
+around one bank reproduces the 258 markers, also with every standard cell
+removed, so they come from the SRAM's NWells together with the top's
+wires over it. The cause is not found yet.
 
 Flat timing first read each level's SPEF on its own, with `read_spef
 -path` for each partition. A net that crosses a partition pin then kept
