@@ -140,3 +140,17 @@ at typical and 0.11 to 0.27 ns at fast (`excerpts/T8-top-clock-report-extracted.
 The top's scan shift simulation passed through all 24 chains and 21,307
 flip-flops, every scan flip-flop's enable traced to `scan_en`, and the
 four-state run found every control output known after reset.
+
+The three flat checks then ran in every mode and corner on the same inputs
+(`excerpts/T8-top-flat-all.txt`). In the functional mode they agree with
+sign-off. In the shift mode flat timing finds 408 to 448 hold misses, down
+to -2.72 ns at slow, which sign-off of the top does not see, because the
+partition's views were written in the functional mode: the receive FIFO's
+Gray pointers into their synchronizers' first stages, and `pcs*_rx_rst_n`
+into the receive reset synchronizers. Each partition's own shift mode
+drives all three clock pins from one test clock, but at the top its
+`rx_clk` pin is clocked about 2 ns before its `core_clk` pin. Whether
+these endpoints need hold in the shift mode, where they are not on a scan
+chain, is not decided yet. The flat clock report finds the `core_clk`
+sinks spread over 2.56 ns at slow, because the earliest SRAM clock pins
+arrive from 1.86 ns, against registers at up to 4.42 ns.

@@ -53,7 +53,7 @@ commit 975e35b.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top -1.98 ns at the slow corner (sign-off, extracted), +1.63 ns at typical | P9, T9 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top -0.085 ns (functional, fast) and -0.31 ns on the AHB outputs in shift mode | P9, T9 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top -0.085 ns (functional, fast) and -0.31 ns on the AHB outputs in shift mode; flat, shift mode -2.72 ns inside the partitions | P9, T9 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
@@ -63,9 +63,9 @@ commit 975e35b.
 | Top utilization | 52% | 44.7% at global route | T8 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.42 ns, 0.49 ns over registers and partitions at the slow corner, extracted; 1.19 ns across all sinks at the fast corner with the SRAM clock pins (flat) | T9 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.42 ns, 0.49 ns over registers and partitions at the slow corner, extracted; 2.56 ns across all sinks with the SRAM clock pins (flat, slow) | T9 |
 | SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.33 to 0.66 ns at slow, 0.15 to 0.30 ns at typical, 0.11 to 0.27 ns at fast, missed (all extracted) | P9, T9 |
-| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.49% of each level's cell area (flat hold report, fast corner) | T9 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.49% of each level's cell area (flat hold report) | T9 |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.56% (6.8 mV) | P9, T9 |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC not ended | P9, T9 |
 
@@ -118,14 +118,21 @@ Open:
   The SRAM pins' delay chains and the read registers' leaves need a new
   clock tree of the top. The partition's lead meets the fast corner's
   lower bound by 3 ps only (run P9). The earliest SRAM clock pins arrive
-  1.19 ns ahead of the latest registers at fast, over the 0.8 ns that the
-  plan allows across the block.
+  2.3 ns ahead of the registers at slow (flat clock report: `core_clk`
+  sinks over 2.56 ns, against the 0.8 ns that the plan allows across the
+  block).
 * The kit's DRC deck, in the parts that ended on run T8's GDS, marks
   NW.b1 (PWell under 1.8 um between NWells of different nets) 258 times
   inside each of the nine 512x64 SRAMs, although the macro's GDS alone is
   clean, and TM2.bR once on two TopMetal2 straps 4.27 um apart along the
   north edge. Both need the top's grid and SRAM supply connections looked
   at before its next full build.
+* Flat timing in the shift mode finds hold misses down to -2.72 ns at the
+  slow corner (408 endpoints) inside the partitions, on the receive FIFO's
+  synchronizer first stages and the receive reset synchronizers, which the
+  top's sign-off with the functional views does not time. At the top the
+  partitions' `rx_clk` pins are clocked about 2 ns before their `core_clk`
+  pins. Whether these non-scan endpoints need hold in shift is not decided.
 * The router's antenna repair loads nets with more diodes than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
