@@ -75,7 +75,26 @@ The round that ran to the end repaired on sign-off's extraction of run T8:
    eco: 802 new, resized or moved cells; 1489 nets to route again
 
 The slack after repair is read on the extracted parasitics of the nets
-that it split and with no wires on the nets that it added.
+that it split and with no wires on the nets that it added. Setup repair
+could only resize (RSZ-0075: no buffer on a net with extracted
+parasitics), and stopped at -0.572 ns on two endpoints of the segment
+manager's link pipeline (`u_seg_manager.u_link_read.in_flight[1]`). On
+run T8 that path runs through weak gates that drive long wires of the
+512:1 reference-count read (an `a22oi_1` into 201 fF, 2.08 ns).
+
+The incremental global route placed the 1,489 nets in about six minutes.
+Detailed routing then ran from 12:10 and was not finished when this record
+was written at 14:45: the violations fell over 19 iterations, the last
+ones on Metal2 in the band's centre near (1,537, 1,533) um, with iterations
+of 5 to 20 minutes while the violations were in a few crowded gcells.
+
+.. code-block:: text
+
+   58893 11782 10173 3992 2062 1149 700 495 431 381 163 27 15 15 4 4 2 2 2
+
+The round's database after detailed routing (`6_0_eco_route.odb`), its
+antenna loop, final report and GDS are still to come, so no check has
+judged the round yet.
 
 Other checks on run T8
 ----------------------
