@@ -83,18 +83,22 @@ run T8 that path runs through weak gates that drive long wires of the
 512:1 reference-count read (an `a22oi_1` into 201 fF, 2.08 ns).
 
 The incremental global route placed the 1,489 nets in about six minutes.
-Detailed routing then ran from 12:10 and was not finished when this record
-was written at 14:45: the violations fell over 19 iterations, the last
-ones on Metal2 in the band's centre near (1,537, 1,533) um, with iterations
-of 5 to 20 minutes while the violations were in a few crowded gcells.
+Detailed routing then met every rule after 30 iterations and 2 hours 55
+minutes at eight threads. The last violations sat on Metal2 in the band's
+centre near (1,537, 1,533) um, and while they lasted an iteration took 5
+to 20 minutes, since only a few workers had gcells to route.
 
 .. code-block:: text
 
-   58893 11782 10173 3992 2062 1149 700 495 431 381 163 27 15 15 4 4 2 2 2
+   58893 11782 10173 3992 2062 1149 700 495 431 381 163 27 15 15 4 4 2 2 2 1 1 1 1 1 1 1 1 1 1 0
 
-The round's database after detailed routing (`6_0_eco_route.odb`), its
-antenna loop, final report and GDS are still to come, so no check has
-judged the round yet.
+The routed database (`6_0_eco_route.odb`) was saved. In the antenna loop's
+own session the check then found 169 nets over the rule, repair added 385
+diodes, and the next detailed route went 6,024, 699, 527 violations in its
+first iterations before this session ended and stopped it. The antenna
+loop, the final report and the GDS of the round are still to come (`make
+eco-finish-top ECO_VARIANT=eco1` resumes from the saved database), so no
+check has judged the round yet.
 
 Other checks on run T8
 ----------------------

@@ -183,7 +183,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - `T8-top-route.rst`
    * - T9
      - top
-     - sign-off in parts on T8's layout; ECO round `eco1`
+     - sign-off in parts on T8's layout; ECO round `eco1` routed, its antenna loop unfinished
      - -1.982 (sign-off, slow, extracted)
      - -57.76 (sign-off, 80 endpoints)
      - -0.085 functional, -0.315 shift (AHB outputs)

@@ -34,8 +34,9 @@ drop, clocks and constraints pass. Slack and electrical checks fail: setup
 misses by 1.98 ns at the slow corner, hold by up to 0.31 ns, and 933 pins
 break the slew limit, most of them on nets that the router's antenna
 repair loaded with diodes. An ECO stage on the routed database
-(`flow/swc_core/eco.tcl`) repairs these, and its first round was still in
-detailed routing when this status was written. The top's DRC has not
+(`flow/swc_core/eco.tcl`) repairs these. Its first round is routed without
+violations, but its antenna loop was still running when this status was
+written. The top's DRC has not
 ended, and it has had no full sign-off run.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
@@ -101,11 +102,12 @@ Closed:
 Open:
 
 * The first ECO round on the routed top (`make final-top`), which repairs
-  setup, hold, slew and capacitance on sign-off's extraction, was still in
-  detailed routing (1,489 nets) when this status was written. It needs its
-  antenna loop, GDS and then the top's full `signoff` run, with DRC, and
-  the project's checks on its database. Every miss stands in
-  `signoff/pending`.
+  setup, hold, slew and capacitance on sign-off's extraction, rerouted
+  1,489 nets without violations in 2 hours 55 minutes, and its saved
+  database then broke the antenna rule on 169 nets. It needs its antenna
+  loop (`make eco-finish-top ECO_VARIANT=eco1`), GDS and then the top's
+  full `signoff` run, with DRC, and the project's checks on its database.
+  Every miss stands in `signoff/pending`.
 * The repair in an ECO round cannot insert buffers on nets that carry
   extracted parasitics (RSZ-0075), so setup stayed at -0.57 ns on the
   segment manager's link pipeline (`u_seg_manager.u_link_read`) after
