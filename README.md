@@ -36,8 +36,9 @@ break the slew limit, most of them on nets that the router's antenna
 repair loaded with diodes. An ECO stage on the routed database
 (`flow/swc_core/eco.tcl`) repairs these. Its first round is routed without
 violations, but its antenna loop was still running when this status was
-written. The top's DRC has not
-ended, and it has had no full sign-off run.
+written. The kit's DRC deck on run T8's GDS was stopped unfinished, and
+its finished parts found NW.b1 and TM2.bR markers (see Open). The top has
+had no full sign-off run.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
