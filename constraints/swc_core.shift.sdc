@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Pass every reset from its pin and force the clock gates on
 set_case_analysis 1 [get_ports test_mode]
+# Hold every reset inactive, since an asserted reset clears the chains.
+# With the synchronizers bypassed, the reset pins would otherwise reach the
+# partitions' registers as data of the 40 ns test clock.
+set_case_analysis 1 [get_ports {core_rst_n hresetn tx_rst_n pcs*_rx_rst_n}]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -47,8 +51,10 @@ shift_ports core_clk {core_rst_n scan_en test_mode scan_in*} scan_out*
 # Every scan flip-flop takes SCD in shift, but the kit's hold check at D
 # carries no condition on SCE. D is not sampled in this mode, so that check
 # is dropped between registers; ports keep theirs.
-# The synthesized netlist has no scan flip-flops yet.
-set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+# The synthesized netlist has no scan flip-flops yet. The search is
+# hierarchical, so that a flat session with the partitions' netlists finds
+# theirs too.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 if {[llength $scan_data]} {
   set_false_path -hold -from [all_registers] -to $scan_data
 }

@@ -407,7 +407,10 @@ mean arrival, and the bounds on the asynchronous resets. The flow reads it
 alone, with `scan_en` and `test_mode` free, so that placement buffers their
 nets. `constraints/swc_core.func.sdc` adds case analysis with both at 0 and
 `constraints/swc_core.shift.sdc` times every clock pin at 40 ns with both at
-1.
+1 and every reset pin held inactive, as the tester holds them while it
+shifts. Its hold exception on the scan flip-flops' D pins is found
+hierarchically, so that flat timing with the partitions' netlists applies it
+to their scan flip-flops as well.
 
 The crossings between the PCS clocks and `core_clk` lie inside the
 partitions, except through the scan ports. A partition's chains begin in the

@@ -130,12 +130,15 @@ Open:
   clean, and TM2.bR once on two TopMetal2 straps 4.27 um apart along the
   north edge. Both need the top's grid and SRAM supply connections looked
   at before its next full build.
-* Flat timing in the shift mode finds hold misses down to -2.72 ns at the
-  slow corner (408 endpoints) inside the partitions, on the receive FIFO's
-  synchronizer first stages and the receive reset synchronizers, which the
-  top's sign-off with the functional views does not time. At the top the
-  partitions' `rx_clk` pins are clocked about 2 ns before their `core_clk`
-  pins. Whether these non-scan endpoints need hold in shift is not decided.
+* Flat timing in the shift mode found hold misses down to -2.72 ns at the
+  slow corner on run T8, inside the partitions. They came from the top's
+  shift constraints: the reset pins were left free, so with the
+  synchronizers bypassed they reached the partitions' registers as data, and
+  the hold exception on scan flip-flops' D pins matched only the top's own
+  cells. With the resets held inactive, as the specification's Modes section
+  says, and the exception found hierarchically, the same session on run T8
+  passes (hold +0.036 ns, `runs/excerpts/T8-top-flat-shift-resets.txt`); the
+  other corners and the ECO rounds have not been run with it yet.
 * The router's antenna repair loads nets with more diodes than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
