@@ -89,6 +89,7 @@ eco-top:
 	  --out build/signoff/$(ECO_FROM) > build/signoff_$(ECO_FROM).log || true
 	test -s build/signoff/$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
 	ECO_FROM=$(ECO_FROM) ECO_SPEF_DIR=$(ROOT)/build/signoff/$(ECO_FROM)/parasitics \
+	  ECO_EDITS=$(wildcard $(ROOT)/flow/swc_core/edits_$(ECO_VARIANT).tcl) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-finish-top ECO_VARIANT=$(ECO_VARIANT)
 

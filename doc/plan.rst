@@ -394,6 +394,14 @@ before, or from the flow's result, with sign-off's extraction of it.
 detailed route in a session of its own until the antenna check is clean,
 and fills the rows. The flow's final report and GDS steps follow.
 
+A round can also carry edits of its own, in `flow/swc_core/edits_ROUND.tcl`,
+which run ahead of the repair. Round eco2 removes a 3 um TopMetal2 strap
+that the floorplan's grid left over the SRAM row 4.27 um from a 6 um strap
+(TM2.bR wants 5.0), and delays both 2P RAMs' write-only clock pins, which
+the tree had left about 2.3 ns ahead of the registers at the slow corner,
+to the read ports' lead of 0.44 ns. It also lets setup repair change a
+cell's footprint.
+
 A round's repair sees the extracted parasitics of a net that it splits and
 none on the nets that it adds, so its slack is a guess until the next
 extraction.

@@ -75,6 +75,13 @@ set before [eco_snapshot]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# The round's own edits, ahead of repair
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+  source $::env(ECO_EDITS)
+  eco_report "after the round's edits"
+}
+
 repair_design_helper
 eco_report "after repair_design"
 repair_timing_helper -setup

@@ -1,0 +1,101 @@
+# Edits of ECO round eco2
+
+source [file join $::env(PROJECT_DIR) flow common sram_clock.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remove the grid's narrow TopMetal2 strap. The floorplan's grid left a
+# 3 um VSS strap over the SRAM row, 4.27 um from the 6 um VDD strap beside
+# it, where TM2.bR wants 5.0. The other straps are 6 um wide, so a narrower
+# one goes, with its TopVia2 cuts and its pin shape.
+set strap_width [expr {round(6.0 * $dbu)}]
+set trimmed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+      if {min([$wire getDX], [$wire getDY]) >= $strap_width} continue
+      lappend trimmed [list $net [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
+set cuts 0
+set pins 0
+foreach strap $trimmed {
+  lassign $strap net x0 y0 x1 y1
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+      set cx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set cy [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} continue
+      odb::dbSBox_destroy $wire
+      incr cuts
+    }
+  }
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == $x0 && [$box yMin] == $y0 && [$box xMax] == $x1 && [$box yMax] == $y1} {
+        odb::dbBPin_destroy $bpin
+        incr pins
+        break
+      }
+    }
+  }
+  puts [format "edits: removed %s TopMetal2 strap (%.2f %.2f) to (%.2f %.2f) um" $net \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+puts "edits: [llength $trimmed] narrow TopMetal2 straps, $cuts vias and $pins pin shapes removed"
+if {[llength $trimmed] != 1} {
+  utl::error FLW 934 "edits: expected one narrow TopMetal2 strap, found [llength $trimmed]"
+}
+
+# Mean arrival at the top's own core_clk registers
+proc edits_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $cell] || $cell eq "swc_port"} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || ![string is double $value]} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# Delay the SRAMs' write-only clock pins. The clock tree left both 2P RAMs'
+# write ports on a leaf of the macro tree, about 2.3 ns ahead of the
+# registers at the slow corner, which takes the block's core_clk sinks past
+# their 0.8 ns spread. They get the lead of the read ports instead.
+set mean [edits_register_mean]
+set aim [expr {$mean - 0.44}]
+puts [format "edits: core_clk registers at %.3f ns, write clocks aimed at %.3f" $mean $aim]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set port_name [[$iterm getMTerm] getName]
+    if {![regexp {^([AB])_CLK$} $port_name -> port] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [sram_clock_readers $inst $port]]} continue
+    set pin [sram_clock_pin $iterm]
+    if {[llength [get_property $pin clocks]] == 0} continue
+    for {set round 0} {$round < 12} {incr round} {
+      set short [expr {$aim - [sram_clock_arrival $pin]}]
+      if {$short < 0.1} break
+      sram_clock_delay $iterm [expr {$short + 0.5}] 0.5
+    }
+    puts [format "edits: %s/%s at %.3f ns after %d cells" [$inst getName] $port_name [sram_clock_arrival $pin] $round]
+  }
+}
+
+# Let setup repair change a cell's footprint, since every moved cell is
+# legalized and rerouted in this round anyway
+set ::env(MATCH_CELL_FOOTPRINT) 0
