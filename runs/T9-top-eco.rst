@@ -93,12 +93,26 @@ to 20 minutes, since only a few workers had gcells to route.
    58893 11782 10173 3992 2062 1149 700 495 431 381 163 27 15 15 4 4 2 2 2 1 1 1 1 1 1 1 1 1 1 0
 
 The routed database (`6_0_eco_route.odb`) was saved. In the antenna loop's
-own session the check then found 169 nets over the rule, repair added 385
-diodes, and the next detailed route went 6,024, 699, 527 violations in its
-first iterations before this session ended and stopped it. The antenna
-loop, the final report and the GDS of the round are still to come (`make
-eco-finish-top ECO_VARIANT=eco1` resumes from the saved database), so no
-check has judged the round yet.
+own session the check then found 169 nets over the rule and repair added
+385 diodes. That detailed route was stopped by the end of a session after
+three iterations, and `make eco-finish-top ECO_VARIANT=eco1` later ran the
+loop again from the saved database in 46 minutes at eight threads: three
+rounds of repair and detailed route, after which the antenna check and the
+router found nothing.
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 169 net violations.   [INFO GRT-0015] Inserted 385 diodes.
+   6024 699 527 134 59 42 30 28 28 0
+   [INFO ANT-0002] Found 6 net violations.     [INFO GRT-0015] Inserted 28 diodes.
+   952 159 114 30 13 11 11 0
+   [INFO ANT-0002] Found 1 net violations.     [INFO GRT-0015] Inserted 6 diodes.
+   362 150 155 44 0
+   eco: antennas clean after 3 rounds of repair
+   [INFO DPL-0001] Placed 695263 filler instances.
+
+The flow's final report and GDS steps then wrote the round's `6_final.odb`
+and `6_final.gds`. Sign-off of the round is recorded in run T10.
 
 Other checks on run T8
 ----------------------
