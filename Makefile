@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top eco-top eco-finish-top final-top report-top congestion-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
-	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop self-test
+	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check self-test
 
 all: gds
 
@@ -120,7 +120,7 @@ power-sources:
 # Sign-off: both levels to GDS, the command on each, then the project's own
 # checks on the final databases. Every step runs, and any failure fails it.
 SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing hold-report clock-flat \
-	scan-shift xprop
+	scan-shift xprop nwell-check
 
 signoff:
 	$(MAKE) --no-print-directory gds-port
@@ -176,8 +176,13 @@ scan-shift:
 xprop:
 	python3 scripts/xprop.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
+# NWell rules on the top's GDS with the SRAMs as drawn
+nwell-check:
+	$(PYTHON_EXE) scripts/nwell_check.py $(TOP_FINAL)/6_final.gds swc_core --out build/nwell_check/top
+
 # Each own check fails on a bad input
 self-test:
+	$(PYTHON_EXE) scripts/nwell_check.py --self-test --out build/nwell_check
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/xprop.py --self-test
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
