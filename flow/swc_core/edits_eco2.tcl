@@ -1,6 +1,6 @@
 # Edits of ECO round eco2
 
-source [file join $::env(PROJECT_DIR) flow common sram_clock.tcl]
+source [file join $::env(PROJECT_DIR) flow swc_core eco_edits.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,25 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size up weak buffers on failing paths. Repair split heavy nets with 1x and
-# 2x buffers, and on run T9's extraction 59 of them drive slews of 0.4 to
-# 1.9 ns on failing paths, among them the lookup's request fanout and the
-# segment manager's reset. A swap keeps the extracted parasitics of both
-# nets, which the resizer's own moves do not.
-set sized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_buf_1 sg13g2_buf_2}} continue
-  set pin [get_pins [$inst getName]/X]
-  set slack [get_property $pin slack_max]
-  if {$slack eq "" || ![string is double $slack] || $slack >= 0} continue
-  set slew [get_property $pin slew_max]
-  if {$slew < 0.4} continue
-  set stronger [expr {$slew > 1.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  incr sized
-}
-puts "edits: $sized weak buffers on failing paths sized up"
+eco_size_weak_buffers
 
 # Let setup repair change a cell's footprint, since every moved cell is
 # legalized and rerouted in this round anyway
