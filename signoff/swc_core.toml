@@ -64,13 +64,6 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, released and asserted through the two-flop synchronizer in swc_top_reset"
 
-# In test mode the reset bypasses its synchronizer and is timed from the pin
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the raw core reset, which the tester drives as a timed input"
-
 # The PCS and transmit resets go straight to the partitions
 [[crossing]]
 scheme = "other"
