@@ -82,8 +82,10 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   eco_report "after the round's edits"
 }
 
-repair_design_helper
-eco_report "after repair_design"
+if {![env_var_exists_and_non_empty ECO_SKIP_REPAIR_DESIGN]} {
+  repair_design_helper
+  eco_report "after repair_design"
+}
 repair_timing_helper -setup
 eco_report "after setup repair"
 repair_timing_helper -hold
