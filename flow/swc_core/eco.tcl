@@ -91,12 +91,13 @@ eco_report "after setup repair"
 repair_timing_helper -hold
 eco_report "after hold repair"
 
-# Legalize only new and resized cells
+# Legalize only new, resized and moved cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] ne $now} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
