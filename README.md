@@ -26,19 +26,27 @@ RTL to GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with
 all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
 simulation and timing in both modes at every corner among them.
 
-The top is routed to GDS with no router or antenna violation (run T8), and
-sign-off has judged that layout in parts (run T9). Its logic checks
-(equivalence, RTL match, structure, crossings, size), gate-level
-simulation, LVS, placement, macros, grid, routing, antennas, power, IR
-drop, clocks and constraints pass. Slack and electrical checks fail: setup
-misses by 1.98 ns at the slow corner, hold by up to 0.31 ns, and 933 pins
-break the slew limit, most of them on nets that the router's antenna
-repair loaded with diodes. An ECO stage on the routed database
-(`flow/swc_core/eco.tcl`) repairs these. Its first round is routed without
-violations, but its antenna loop was still running when this status was
-written. The kit's DRC deck on run T8's GDS was stopped unfinished, and
-its finished parts found NW.b1 and TM2.bR markers (see Open). The top has
-had no full sign-off run.
+The top is built to GDS and then repaired on its routed database by four
+ECO rounds (`make final-top`, runs T9 and T10). The top's first full
+sign-off run, on round `eco3`, passed every check that it ended, logic,
+gate-level simulation, LVS, clocks, constraints, IR drop and hold in both
+modes at every corner among them, except electrical (30 pins over the slew
+limit and 15 over the capacitance limit at the slow corner) and slack (one
+endpoint 0.007 ns short of setup at the slow corner); DRC_STATUS. Round
+`eco4` repaired those: on its layout sign-off's timing, layout and LVS
+checks pass in both modes at every corner, with setup +0.001 ns at the slow
+corner, hold +0.050 ns at the fast corner and no pin over a limit. Round
+`eco4` has not had a full run, so its DRC and the function checks rest on
+round `eco3`'s run, which differs from it by 38 buffers and 83 rerouted
+nets.
+
+Sign-off's DRC marks NW.b1 2,322 times inside the nine 512x64 SRAMs. The
+command checks each kit SRAM as a black box that keeps its NWell but drops
+the taps, contacts and lower metal that tie the NWell strips together, so
+every strip of the bit-cell array becomes a net of its own, 1.66 um from
+the next. The layout as drawn has none: `scripts/nwell_check.py` runs the
+kit's deck (table nwell) on the real GDS and finds no marker on round
+`eco3`. The item stays open in `signoff/pending` as a fault of the tool.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
@@ -47,10 +55,9 @@ call for no RTL change.
 
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
-commit), run T8 (top flow at commit cd68f50), run T9 (sign-off and the
-project's checks on run T8's layout, with the configuration and scripts of
-commits 376cffb to 04d8fa0) and the bench at
-commit 975e35b.
+commit), run T8 (top flow at commit cd68f50), run T10 (the ECO rounds and
+their sign-off, at commits b510895 to COMMIT_T10) and the bench at commit
+975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
