@@ -394,17 +394,37 @@ before, or from the flow's result, with sign-off's extraction of it.
 detailed route in a session of its own until the antenna check is clean,
 and fills the rows. The flow's final report and GDS steps follow.
 
-A round can also carry edits of its own, in `flow/swc_core/edits_ROUND.tcl`,
-which run ahead of the repair. Round eco2 removes a 3 um TopMetal2 strap
-that the floorplan's grid left over the SRAM row 4.27 um from a 6 um strap
-(TM2.bR wants 5.0), and delays both 2P RAMs' write-only clock pins, which
-the tree had left about 2.3 ns ahead of the registers at the slow corner,
-to the read ports' lead of 0.44 ns. It also lets setup repair change a
-cell's footprint.
-
 A round's repair sees the extracted parasitics of a net that it splits and
 none on the nets that it adds, so its slack is a guess until the next
-extraction.
+extraction, and always a hopeful one. It cannot buffer a net that carries
+extracted parasitics (RSZ-0075), and where repair_design buffers a long
+net it puts a 1x buffer at the driver's end. A round therefore carries
+edits of its own, in `flow/swc_core/edits_ROUND.tcl` with procedures in
+`flow/swc_core/eco_edits.tcl`, which run ahead of the repair and read the
+extracted parasitics as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+   * - eco2
+     - Removes a 3 um TopMetal2 strap that the floorplan's grid left over
+       the SRAM row 4.27 um from a 6 um strap (TM2.bR wants 5.0). Delays
+       both 2P RAMs' write-only clock pins, which the tree had left about
+       2.3 ns ahead of the registers at the slow corner, to the read
+       ports' lead of 0.44 ns. Swaps 1x and 2x buffers on failing paths
+       with output slews over 0.4 ns for 4x or 8x ones.
+   * - eco3
+     - The same swaps, and an 8x buffer beside every logic gate on a
+       failing path whose output slew exceeds 0.8 ns.
+   * - eco4
+     - An 8x driver on every net over the slew or capacitance limit, a
+       chain of 8x repeaters toward its loads where they lie over 350 um
+       away, and a tie cell moved beside its load. The round skips
+       repair_design.
+
+Rounds eco2 to eco4 also let setup repair change a cell's footprint.
 
 Constraints
 -----------

@@ -94,63 +94,57 @@ Closed:
 * The top's floorplan routes globally and in detail without violations
   (review finding R7, run T8), and its clock hook balances the partitions,
   the top's registers and `hclk` within the plan's bounds at every corner.
-* The top's logic, gate-level simulation, LVS, placement, grid, routing,
-  antenna, power, IR-drop, clock and constraint checks pass on run T8's
-  layout (run T9). The top's 24 scan chains (21,307 flip-flops) shift
-  correctly, every scan flip-flop's enable is `scan_en`, and no control
-  output is unknown after reset, on run T8's database.
+* ECO rounds on the routed top (`make final-top`, `flow/swc_core/eco.tcl`
+  with each round's edits). Round `eco4` meets setup, hold, slew and
+  capacitance in both modes at every corner at sign-off, and its LVS,
+  placement, grid, routing, antenna, power, IR-drop, clock and constraint
+  checks pass (run T10).
+* The top's first full sign-off run, on round `eco3` (run T10), with
+  `--record`: logic, equivalence, crossings, bench, coverage, mutants,
+  gate-level simulation, LVS and every layout check pass.
+* The top's 24 scan chains (21,307 flip-flops) shift correctly, every scan
+  flip-flop's enable is `scan_en`, and no control output is unknown after
+  reset (rounds `eco3` and `eco4`).
+* The shift mode's constraints hold the resets inactive, as the
+  specification's Modes section says, and flat timing of the shift mode
+  passes hold on every partition port (run T10; run T9 had read -2.72 ns).
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
-  `scripts/scan_shift.py` and `scripts/xprop.py`, each seen to fail on a bad
-  input. Flat timing joins both levels' extracted wires at the partition
-  pins (`scripts/spef_stitch.py`), and with that agrees with sign-off's
-  timing of the top on the partition's views.
+  `scripts/scan_shift.py`, `scripts/xprop.py` and
+  `scripts/nwell_check.py`, each seen to fail on a bad input. Flat timing
+  joins both levels' extracted wires at the partition pins
+  (`scripts/spef_stitch.py`).
 
 Open:
 
-* The first ECO round on the routed top (`make final-top`), which repairs
-  setup, hold, slew and capacitance on sign-off's extraction, rerouted
-  1,489 nets without violations in 2 hours 55 minutes, and its saved
-  database then broke the antenna rule on 169 nets. It needs its antenna
-  loop (`make eco-finish-top ECO_VARIANT=eco1`), GDS and then the top's
-  full `signoff` run, with DRC, and the project's checks on its database.
-  Every miss stands in `signoff/pending`.
-* The repair in an ECO round cannot insert buffers on nets that carry
-  extracted parasitics (RSZ-0075), so setup stayed at -0.57 ns on the
-  segment manager's link pipeline (`u_seg_manager.u_link_read`) after
-  sizing. The final report of the round decides whether a second round
-  or a change of placement there is needed.
-* The top's SRAM leads miss the window (17 ports over three corners on
-  sign-off's extraction of run T8). The lead shrinks about 2.4 times from
-  slow to fast, so the window holds at every corner only for 0.48 to
-  0.5 ns at slow, and the top's read registers spread by up to 0.2 ns.
-  The SRAM pins' delay chains and the read registers' leaves need a new
-  clock tree of the top. The partition's lead meets the fast corner's
-  lower bound by 3 ps only (run P9). The earliest SRAM clock pins arrive
-  2.3 ns ahead of the registers at slow (flat clock report: `core_clk`
-  sinks over 2.56 ns, against the 0.8 ns that the plan allows across the
-  block).
-* The kit's DRC deck, in the parts that ended on run T8's GDS, marks
-  NW.b1 (PWell under 1.8 um between NWells of different nets) 258 times
-  inside each of the nine 512x64 SRAMs, although the macro's GDS alone is
-  clean, and TM2.bR once on two TopMetal2 straps 4.27 um apart along the
-  north edge. Both need the top's grid and SRAM supply connections looked
-  at before its next full build.
-* Flat timing in the shift mode found hold misses down to -2.72 ns at the
-  slow corner on run T8, inside the partitions. They came from the top's
-  shift constraints: the reset pins were left free, so with the
-  synchronizers bypassed they reached the partitions' registers as data, and
-  the hold exception on scan flip-flops' D pins matched only the top's own
-  cells. With the resets held inactive, as the specification's Modes section
-  says, and the exception found hierarchically, the same session on run T8
-  passes (hold +0.036 ns, `runs/excerpts/T8-top-flat-shift-resets.txt`); the
-  other corners and the ECO rounds have not been run with it yet.
+* Sign-off's DRC fails NW.b1 2,322 times inside the kit's 512x64 SRAMs,
+  because its black-box view of a kit SRAM keeps the NWell without the taps
+  and metal that tie it (a fault of the tool, see Status); the kit's deck
+  on the drawn GDS finds no NWell marker (`make nwell-check`). DRC_OPEN
+* Round `eco4` has had no full sign-off run: its DRC and function checks
+  rest on round `eco3`'s.
+* Flat timing misses setup by up to 0.223 ns at the slow corner on two
+  paths from the crossbar's read select into a partition's transmit path,
+  where a `sg13g2_nand4_1` drives 109 fF, and hold by 0.008 ns at the fast
+  corner on three descriptor-queue SRAM address pins inside the partitions
+  (round `eco4`). Sign-off on the partition's views sees neither. The first
+  needs a buffer after that gate in another ECO round, which the rounds so
+  far added only on paths that sign-off failed; the second needs more hold
+  margin inside the partition, which met them by 0.032 ns alone.
+* The top's SRAM leads miss the window at every corner (clock report on
+  sign-off's extraction). The lead shrinks about 2.4 times from slow to
+  fast, so the window holds at every corner only for 0.48 to 0.5 ns at
+  slow, and the top's read registers spread by up to 0.25 ns. The SRAM
+  pins' delay chains and the read registers' leaves need a new clock tree
+  of the top. The flat clock report finds the `core_clk` sinks within
+  1.11 ns at slow against 0.8 ns (0.65 ns at typical and 0.50 ns at fast
+  pass).
 * The router's antenna repair loads nets with more diodes than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
 * Utilization is above plan in the partition (58.9%, the fanout limit's
-  buffers) and below it at the top (44.7%, set by the 1.5:1 outline).
+  buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * 1,220 top gates driven by a partition have no diode of their own, since
   the fanout limit leaves no room, and rely on the router's antenna repair
   (run T8). Sign-off's antenna check cannot see the partition's inputs,
@@ -179,10 +173,11 @@ rounds (`make final-top`, one variant per round, each on sign-off's
 extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
-xprop`), and counts the steps that failed. It takes hours. `make self-test`
-shows the scan and four-state checks failing on a cut chain, a cut scan
-enable and a forced unknown, and flat timing stopping on the top's wires
-alone.
+xprop nwell-check`), and counts the steps that failed. It takes hours.
+`make self-test` shows the scan and four-state checks failing on a cut
+chain, a cut scan enable and a forced unknown, flat timing stopping on the
+top's wires alone, and the NWell check failing on the kit's SRAM without
+its contacts.
 
 Other targets: `make place`, `make route` and `make gds` for both levels
 (`-port` or `-top` for one), `make views` for the partition's views, `make
