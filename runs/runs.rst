@@ -191,6 +191,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - LVS clean; kit's deck: 2,322 NW.b1 and one TM2.bR in the parts that ended
      - 44.7% at global route
      - `T9-top-eco.rst`
+   * - T10
+     - top
+     - ECO rounds `eco2` to `eco4`; full sign-off run on `eco3`, sign-off's timing, layout and LVS on `eco4`
+     - -0.007 (`eco3`), +0.001 (`eco4`; sign-off, slow, extracted)
+     - -0.007 (`eco3`, 1 endpoint), 0 (`eco4`)
+     - +0.050 (`eco4`, fast, both modes)
+     - 0
+     - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs (`eco3`), none on the drawn GDS; DRC_T10
+     - 607,124, 45.1%
+     - `T10-top-eco-rounds.rst`
 
 Verification runs
 -----------------

@@ -9,15 +9,16 @@ port partition `swc_port`, hardened once and placed four times, and the top,
 which holds the buffer, the address table, the segment manager and an
 AHB-Lite subordinate. The core runs at 117.5 MHz.
 
-![Top after global routing](doc/figures/top_route.png)
+![Top after its last ECO round](doc/figures/top_final.png)
 
-The picture, drawn by `scripts/layout_picture.py`, shows the top after its
-clock tree and global route (run T8): the four partitions along the south
-edge, the eight banks, the address table, the link RAM and the free-list
-RAM turned with their pins facing west behind 70 um register columns, and
-the top's own logic in the band between them (crossbar red, lookup green,
-segment manager blue, registers and AHB purple). The routed partition (run
-P9) is in `doc/figures/port_final.png`.
+The picture, drawn by `scripts/layout_picture.py`, shows the routed top
+after its last ECO round (round `eco4`, run T10): the four partitions along
+the south edge, the eight banks, the address table, the link RAM and the
+free-list RAM turned with their pins facing west behind 70 um register
+columns, and the top's own logic in the band between them (crossbar red,
+lookup green, segment manager blue, registers and AHB purple). The routed
+partition (run P9) is in `doc/figures/port_final.png`, and the top after
+its global route (run T8) in `doc/figures/top_route.png`.
 
 ## Status
 
@@ -61,22 +62,22 @@ their sign-off, at commits b510895 to COMMIT_T10) and the bench at commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top -1.98 ns at the slow corner (sign-off, extracted), +1.63 ns at typical | P9, T9 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top -0.085 ns (functional, fast) and -0.31 ns on the AHB outputs in shift mode; flat, shift mode -2.72 ns inside the partitions | P9, T9 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.001 ns at the slow corner (sign-off, extracted, round `eco4`), +1.63 ns at typical; flat -0.223 ns on two paths into a partition | P9, T10 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top +0.050 ns (sign-off, both modes, fast, round `eco4`); flat -0.008 ns on three SRAM address pins inside the partitions (fast) | P9, T10 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
 | Partition cells | about 16,000 | 24,161 after synthesis | P9 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 58.9% routed | P9 |
-| Top utilization | 52% | 44.7% at global route | T8 |
+| Top utilization | 52% | 45.1% routed (round `eco4`) | T10 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.42 ns, 0.49 ns over registers and partitions at the slow corner, extracted; 2.56 ns across all sinks with the SRAM clock pins (flat, slow) | T9 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.33 to 0.66 ns at slow, 0.15 to 0.30 ns at typical, 0.11 to 0.27 ns at fast, missed (all extracted) | P9, T9 |
-| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.49% of each level's cell area (flat hold report) | T9 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.56% (6.8 mV) | P9, T9 |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not ended | P9, T9 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.46 ns, 0.50 ns over registers and partitions at the slow corner, extracted; 1.11 ns across all sinks with the SRAM clock pins (flat, slow), 0.65 ns (typical), 0.50 ns (fast) | T10 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.20 to 0.62 ns at slow, 0.12 to 0.40 ns at typical, 0.08 to 0.27 ns at fast, 19 ports missed over three corners (all extracted, round `eco3`) | P9, T10 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.84% of each level's cell area (flat hold report, round `eco3`) | T10 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.56% (6.7 mV, round `eco4`) | P9, T10 |
+| DRC and LVS | clean | partition clean; top LVS clean (rounds `eco3` and `eco4`), DRC DRC_TABLE | P9, T10 |
 
 Closed:
 
