@@ -101,13 +101,14 @@ models.
        read registers, and extracted it reads 0.41 to 0.45 ns at slow,
        0.28 to 0.31 at typical and 0.20 to 0.23 at fast (run P9; run P7
        missed at typical and fast). The top misses: on sign-off's
-       extraction of run T8 its SRAMs lead their read registers by 0.33
-       to 0.66 ns at slow (nine of eleven ports over 0.5 ns), 0.15 to
-       0.30 ns at typical (one port under 0.2 ns) and 0.11 to 0.27 ns at
-       fast (seven ports under 0.2 ns). The lead shrinks about 2.4 times
-       from slow to fast, so the window holds at every corner only for a
-       lead of 0.48 to 0.5 ns at slow, and the top's read registers still
-       spread by up to 0.2 ns.
+       extraction of ECO round eco3 (run T10) its SRAMs lead their read
+       registers by 0.20 to 0.62 ns at slow (six of eleven ports over
+       0.5 ns), 0.12 to 0.40 ns at typical and 0.08 to 0.27 ns at fast
+       (eleven ports under 0.2 ns). The lead shrinks about 2.4 times from
+       slow to fast, so the window holds at every corner only for a lead
+       of 0.48 to 0.5 ns at slow, and the top's read registers still
+       spread by up to 0.25 ns. Sign-off's setup and hold pass on those
+       paths (round eco4).
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -149,8 +150,9 @@ models.
        At the top the port registers sit within 0.002 ns of their mean at
        every corner on placement parasitics, and `tx_clk` reaches the
        four partitions' pins within 0.20 ns (run T8). The top passes
-       sign-off's clock check at every corner on run T8's extraction, and
-       the clock report's port-register spread is at most 0.004 ns there.
+       sign-off's clock check at every corner on run T8's extraction and
+       on ECO rounds eco3 and eco4 (run T10), and the clock report's
+       port-register spread is at most 0.004 ns on run T8.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.
