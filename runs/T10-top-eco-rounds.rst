@@ -209,5 +209,8 @@ eco4 (`excerpts/T10-eco4-own-checks.txt`):
 * The clock report still finds SRAM leads outside 0.2 to 0.5 ns at every
   corner, as on run T8.
 * The top's 24 scan chains shift, and no control output is unknown after
-  reset.
+  reset, on both rounds.
 * Utilization is 45.1% at the top.
+* The flat clock report on round eco4 also finds the partitions'
+  descriptor-queue SRAMs leading by 0.197 to 0.200 ns at the fast corner,
+  up to 3 ps under the window, where the partition alone meets it by 3 ps.
