@@ -214,3 +214,16 @@ eco4 (`excerpts/T10-eco4-own-checks.txt`):
 * The flat clock report on round eco4 also finds the partitions'
   descriptor-queue SRAMs leading by 0.197 to 0.200 ns at the fast corner,
   up to 3 ps under the window, where the partition alone meets it by 3 ps.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck, changed as sign-off's notes on closing describe so
+that a diode earns no credit, ran on round eco4's GDS in about 45 minutes
+(excerpt in `excerpts/T10-eco4-antenna-strict.txt`; the changed deck is
+made from the kit's by three `sed` edits and is not kept). It marks 29
+gates over the cumulative ratio of 200, six of them over 220 and up to
+459. Several lie just above the partitions' north edge, where round eco4
+put repeaters on the partition pins' nets, and one inside a partition.
+Sign-off's antenna check and the router's pass on the same layout. These
+gates need a diode each in a further round.

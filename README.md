@@ -149,8 +149,12 @@ Open:
 * 1,220 top gates driven by a partition have no diode of their own, since
   the fanout limit leaves no room, and rely on the router's antenna repair
   (run T8). Sign-off's antenna check cannot see the partition's inputs,
-  whose LEF has no gate area, and the kit's stricter antenna deck has not
-  been run on the top.
+  whose LEF has no gate area. The kit's antenna deck, made stricter so that
+  a diode earns no credit, finds 29 gates over the cumulative ratio of 200
+  on round `eco4`'s GDS, six of them over 220 and up to 459, several just
+  above the partitions' north edge and one inside a partition
+  (`runs/excerpts/T10-eco4-antenna-strict.txt`). Sign-off's antenna check
+  and the router's pass there.
 * Two mutants survive the bench, and neither can be seen at the pins
   (Runs, under Verification runs).
 
