@@ -198,7 +198,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - -0.007 (`eco3`, 1 endpoint), 0 (`eco4`)
      - +0.050 (`eco4`, fast, both modes)
      - 0
-     - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs (`eco3`), none on the drawn GDS; DRC_T10
+     - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs (`eco3`), none on the drawn GDS; two deck parts unfinished
      - 607,124, 45.1%
      - `T10-top-eco-rounds.rst`
 

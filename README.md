@@ -33,7 +33,7 @@ sign-off run, on round `eco3`, passed every check that it ended, logic,
 gate-level simulation, LVS, clocks, constraints, IR drop and hold in both
 modes at every corner among them, except electrical (30 pins over the slew
 limit and 15 over the capacitance limit at the slow corner) and slack (one
-endpoint 0.007 ns short of setup at the slow corner); DRC_STATUS. Round
+endpoint 0.007 ns short of setup at the slow corner); DRC found only NW.b1 in the parts that ended, and its two longest parts had not ended when this status was written. Round
 `eco4` repaired those: on its layout sign-off's timing, layout and LVS
 checks pass in both modes at every corner, with setup +0.001 ns at the slow
 corner, hold +0.050 ns at the fast corner and no pin over a limit. Round
@@ -77,7 +77,7 @@ their sign-off, at commits b510895 to COMMIT_T10) and the bench at commit
 | SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.20 to 0.62 ns at slow, 0.12 to 0.40 ns at typical, 0.08 to 0.27 ns at fast, 19 ports missed over three corners (all extracted, round `eco3`) | P9, T10 |
 | Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.84% of each level's cell area (flat hold report, round `eco3`) | T10 |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.56% (6.7 mV, round `eco4`) | P9, T10 |
-| DRC and LVS | clean | partition clean; top LVS clean (rounds `eco3` and `eco4`), DRC DRC_TABLE | P9, T10 |
+| DRC and LVS | clean | partition clean; top LVS clean (rounds `eco3` and `eco4`), sign-off's DRC 2,322 NW.b1 from its black-box view of the kit SRAMs and nothing else in the parts that ended (round `eco3`); NWell rules clean on the drawn GDS | P9, T10 |
 
 Closed:
 
@@ -122,7 +122,9 @@ Open:
 * Sign-off's DRC fails NW.b1 2,322 times inside the kit's 512x64 SRAMs,
   because its black-box view of a kit SRAM keeps the NWell without the taps
   and metal that tie it (a fault of the tool, see Status); the kit's deck
-  on the drawn GDS finds no NWell marker (`make nwell-check`). DRC_OPEN
+  on the drawn GDS finds no NWell marker (`make nwell-check`).
+  Two of the deck's parts (the maximal rule set's front-end and latch-up
+  rules) had not ended on round `eco3` when this was written.
 * Round `eco4` has had no full sign-off run: its DRC and function checks
   rest on round `eco3`'s.
 * Flat timing misses setup by up to 0.223 ns at the slow corner on two
