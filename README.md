@@ -57,8 +57,8 @@ call for no RTL change.
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
 commit), run T8 (top flow at commit cd68f50), run T10 (the ECO rounds and
-their sign-off, with the scripts and configuration of commits b510895 to ef91b20) and the bench at commit
-975e35b.
+their sign-off, with the scripts and configuration of commits b510895 to
+ef91b20) and the bench at commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
