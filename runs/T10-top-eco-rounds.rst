@@ -67,7 +67,7 @@ Each round starts from the round before, with sign-off's extraction of it.
      - 8x drivers and repeaters on the 24 nets over the slew and
        capacitance limits, 38 buffers; a tie cell moved beside its load;
        repair_design skipped
-     - 2 cells resized for setup, no hold buffer
+     - 1 cell resized and pins swapped on 3 for setup, no hold buffer
      - 83, 8 iterations
      - none needed
 

@@ -28,19 +28,19 @@ all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
 simulation and timing in both modes at every corner among them.
 
 The top is built to GDS and then repaired on its routed database by four
-ECO rounds (`make final-top`, runs T9 and T10). The top's first full
-sign-off run, on round `eco3`, passed logic, equivalence, crossings,
-gate-level simulation, LVS, clocks, constraints, IR drop and hold in both
-modes at every corner. It left electrical (30 pins over the slew limit and
-15 over the capacitance limit at the slow corner) and slack (one endpoint
-0.007 ns short of setup at the slow corner) open, and its DRC found only
-NW.b1 in the parts that had ended when this status was written, with two
-parts still running. Round `eco4` repaired slack and electrical: on its
-layout sign-off's timing, layout and LVS checks pass in both modes at
-every corner, with setup +0.001 ns at the slow corner, hold +0.050 ns at
-the fast corner and no pin over a limit. Round `eco4` has not had a full
-run, so its DRC and function checks rest on round `eco3`'s run. It adds 38
-buffers to round `eco3`, resizes two cells, moves one tie cell and
+ECO rounds (`make final-top`, runs T9 and T10). The top's first full sign-
+off run, on round `eco3`, passed logic, equivalence, crossings, gate-level
+simulation, LVS, clocks, constraints, IR drop and hold in both modes at
+every corner. It left electrical (30 pins over the slew limit and 15 over
+the capacitance limit at the slow corner) and slack (one endpoint 0.007 ns
+short of setup at the slow corner) open, and its DRC found only NW.b1 in
+the parts that had ended when this status was written, with two parts still
+running. Round `eco4` repaired slack and electrical: on its layout sign-
+off's timing, layout and LVS checks pass in both modes at every corner,
+with setup +0.001 ns at the slow corner, hold +0.050 ns at the fast corner
+and no pin over a limit. Round `eco4` has not had a full run, so its DRC
+and function checks rest on round `eco3`'s run. It adds 38 buffers to round
+`eco3`, resizes one cell, swaps pins on three, moves one tie cell and
 reroutes 83 nets.
 
 Sign-off's DRC marks NW.b1 2,322 times inside the nine 512x64 SRAMs. The
