@@ -54,13 +54,13 @@ Each round starts from the round before, with sign-off's extraction of it.
      - narrow TopMetal2 strap, 35 TopVia2 cuts and its pin shape removed;
        both 2P RAMs' write clocks delayed from 1.86 to 3.70 ns by eight
        cells each; 16 weak buffers on failing paths sized up
-     - 85 buffers for design rules, 7 cells resized, 17 hold buffers
+     - 85 buffers and 25 cells resized for design rules, 7 cells resized for setup, 17 hold buffers
      - 328, 12 iterations, 13 minutes
      - 15 nets and 1 net, 34 diodes, two rounds
    * - eco3
      - 2 weak buffers sized up; an 8x buffer beside 15 gates on failing
        paths with output slews over 0.8 ns
-     - 12 buffers for design rules, 7 cells resized, 5 hold buffers
+     - 12 buffers and 16 cells resized for design rules, 7 cells resized for setup, 5 hold buffers
      - 142, 5 iterations
      - 5 nets, 9 diodes, one round
    * - eco4
