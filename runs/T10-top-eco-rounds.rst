@@ -84,7 +84,12 @@ Round eco3 signed off
 ---------------------
 
 `signoff run signoff/swc_core.toml --record -j 8 --out
-build/signoff/eco3_full` on round `eco3`:
+build/signoff/eco3_full` on round `eco3` (excerpt in
+`excerpts/T10-eco3-signoff.txt`). Every check but DRC had ended after
+1,588 s. Two of the deck's parts, the maximal rule set's front-end rules
+and the latch-up rules, each at one thread, had not ended after 2 hours
+55 minutes, when this record was written, so the run had written neither
+its verdict nor its figures to `signoff.csv`.
 
 .. code-block:: text
 
@@ -96,7 +101,8 @@ build/signoff/eco3_full` on round `eco3`:
 
 Every other check that had ended passed, LVS (1,588 s), equivalence,
 gate-level simulation, crossings, IR drop, routing and antennas among
-them.
+them. The DRC parts that had ended found only the NW.b1 markers described
+below.
 
 .. list-table::
    :header-rows: 1
