@@ -1,11 +1,11 @@
 T10: ECO rounds eco2 to eco4 and the top's first full sign-off
 ===============================================================
 
-Run T10 judges the first ECO round (`eco1`, run T9) with a full sign-off
-run, takes the top through three further rounds, and signs off round
-`eco3` in full. Every round ran at eight threads with `flow/swc_core/eco.tcl`
-and its own edits (`flow/swc_core/edits_ROUND.tcl`, procedures in
-`flow/swc_core/eco_edits.tcl`).
+Run T10 judges the first ECO round (`eco1`, run T9) with sign-off, takes
+the top through three further rounds, and runs the top's first full
+sign-off on round `eco3`. Every round ran at eight threads with
+`flow/swc_core/eco.tcl` and its own edits (`flow/swc_core/edits_ROUND.tcl`,
+procedures in `flow/swc_core/eco_edits.tcl`).
 
 Round eco1 judged
 -----------------
