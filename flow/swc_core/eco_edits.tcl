@@ -52,13 +52,15 @@ proc eco_buffer_output {iterm master} {
   }
 }
 
-# Buffer the long wires of weak gates on failing paths. Logic gates of the
+# Buffer the long wires of weak gates near failing paths. Logic gates of the
 # segment manager drive wires of 140 to 290 fF with slews of 1.3 to 2 ns,
 # where no stronger cell of the same function exists, and the resizer does
 # not buffer a net with extracted parasitics (RSZ-0075). An 8x buffer beside
 # the driver takes the wire. The cells are made here, since insert_buffer
-# crashed on this database (odb makeNewInstName).
-proc eco_buffer_weak_gates {limit} {
+# crashed on this database (odb makeNewInstName). Gates whose setup slack is
+# under slack_below and whose output slew is over slew_over are taken; with a
+# positive slack_below, the least slack first and at most limit of them.
+proc eco_buffer_weak_gates {limit {slack_below 0.0} {slew_over 0.8}} {
   set weak {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -69,18 +71,23 @@ proc eco_buffer_weak_gates {limit} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set slack [get_property $pin slack_max]
-      if {$slack eq "" || ![string is double $slack] || $slack >= 0} continue
-      if {[get_property $pin slew_max] < 0.8} continue
-      lappend weak $iterm
+      if {$slack eq "" || ![string is double $slack] || $slack >= $slack_below} continue
+      if {[get_property $pin slew_max] < $slew_over} continue
+      lappend weak [list $slack $iterm]
     }
   }
-  if {[llength $weak] > $limit} {
+  if {$slack_below <= 0 && [llength $weak] > $limit} {
     utl::error FLW 935 "edits: [llength $weak] wires to buffer, more than the round's $limit"
   }
-  foreach iterm $weak {
-    eco_buffer_output $iterm sg13g2_buf_8
+  # Round eco3 took its gates in the database's order: keep it there
+  if {$slack_below > 0} {
+    set weak [lsort -real -index 0 $weak]
   }
-  puts "edits: [llength $weak] long wires of weak gates on failing paths buffered"
+  set taken [lrange $weak 0 [expr {$limit - 1}]]
+  foreach entry $taken {
+    eco_buffer_output [lindex $entry 1] sg13g2_buf_8
+  }
+  puts "edits: [llength $taken] of [llength $weak] long wires of weak gates with setup slack under $slack_below ns and slew over $slew_over ns buffered"
 }
 
 # A point moved out of every macro and partition, with a margin
@@ -219,4 +226,92 @@ proc eco_repair_long_nets {limit} {
     }
   }
   puts "edits: [dict size $nets] nets over the limits, $repeaters buffers added, $moved tie cells moved"
+}
+
+# Give each partition's clock pin a driver of its own, beside the pin, with
+# 16x repeaters at most 700 um apart toward the old driver. Round eco4 drove
+# the four partitions' core_clk pins from one 16x buffer over 2.8 mm of wire:
+# the outer two pins saw slews of 1.1 ns at the slow corner (sign-off's
+# extraction, run T10), their views are timed at that slew, and flat timing
+# missed hold inside them on the descriptor queue's address pins, where the
+# long branch into each partition is derated on one side of the path only.
+# The partition's diode beside the pin moves to the new net.
+proc eco_buffer_partition_clocks {pin_name master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 937 "edits: [$inst getName]/$pin_name is not connected"
+    }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver $load
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 938 "edits: the net of [$inst getName]/$pin_name has no driver inside the block"
+    }
+    lassign [$iterm getAvgXY] found px py
+    lassign [$driver getAvgXY] found dx dy
+
+    # The pin and its diode move to a net of their own
+    set name [clock_insert_name partition_clock_buffer]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $wire setSigType CLOCK
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      lassign [$load getAvgXY] found ax ay
+      if {abs($ax - $px) + abs($ay - $py) < 30 * $dbu} {
+        $load disconnect
+        $load connect $wire
+      }
+    }
+    $iterm disconnect
+    $iterm connect $wire
+    [$cell findITerm X] connect $wire
+    [$cell findITerm A] connect $net
+    lassign [eco_clear_of_blocks $px $py] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr added
+
+    # Repeaters toward the old driver, along x first from the pin
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    set count [expr {int(ceil($distance / (700.0 * $dbu))) - 1}]
+    set next $cell
+    for {set step 1} {$step <= $count} {incr step} {
+      set along [expr {$distance * $step / double($count + 1)}]
+      set run_x [expr {abs($dx - $px)}]
+      if {$along <= $run_x} {
+        set rx [expr {$px + ($dx > $px ? 1 : -1) * $along}]
+        set ry $py
+      } else {
+        set rx $dx
+        set ry [expr {$py + ($dy > $py ? 1 : -1) * ($along - $run_x)}]
+      }
+      set name [clock_insert_name partition_clock_buffer]
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set link [odb::dbNet_create $block ${name}_net]
+      $link setSigType CLOCK
+      set input [$next findITerm A]
+      $input disconnect
+      $input connect $link
+      [$repeater findITerm X] connect $link
+      [$repeater findITerm A] connect $net
+      lassign [eco_clear_of_blocks [expr {int($rx)}] [expr {int($ry)}]] x y
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set next $repeater
+      incr added
+    }
+    puts "edits: [$inst getName]/$pin_name driven by $master beside the pin, [expr {$distance / $dbu}] um from [[$driver getInst] getName], $count repeaters"
+  }
+  puts "edits: $added clock buffers for the partitions' $pin_name pins"
 }
