@@ -123,6 +123,16 @@ proc eco_buffer_at {iterm master x y} {
   return $cell
 }
 
+# The point at a distance along an L-shaped route from one point to
+# another, which runs along x first
+proc eco_point_along {x0 y0 x1 y1 along} {
+  set run_x [expr {abs($x1 - $x0)}]
+  if {$along <= $run_x} {
+    return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}] $y0]
+  }
+  list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
+}
+
 # Repair the nets over the slew or capacitance limit. The round's own
 # repair_design buffers such nets with 1x buffers placed at the driver's end,
 # because the nets that it adds carry no parasitics, and on run T11's
@@ -208,15 +218,7 @@ proc eco_repair_long_nets {limit} {
     set count [expr {int(ceil($distance / (700.0 * $dbu)))}]
     set points {}
     for {set step 1} {$step <= $count} {incr step} {
-      set along [expr {$distance * $step / double($count)}]
-      set run_x [expr {abs($cx - $dx)}]
-      if {$along <= $run_x} {
-        set px [expr {$dx + ($cx > $dx ? 1 : -1) * $along}]
-        set py $dy
-      } else {
-        set px $cx
-        set py [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $run_x)}]
-      }
+      lassign [eco_point_along $dx $dy $cx $cy [expr {$distance * $step / double($count)}]] px py
       lappend points [list [expr {int($px)}] [expr {int($py)}]]
     }
     # Insert from the loads back toward the driver
@@ -287,15 +289,7 @@ proc eco_buffer_partition_clocks {pin_name master} {
     set count [expr {int(ceil($distance / (700.0 * $dbu))) - 1}]
     set next $cell
     for {set step 1} {$step <= $count} {incr step} {
-      set along [expr {$distance * $step / double($count + 1)}]
-      set run_x [expr {abs($dx - $px)}]
-      if {$along <= $run_x} {
-        set rx [expr {$px + ($dx > $px ? 1 : -1) * $along}]
-        set ry $py
-      } else {
-        set rx $dx
-        set ry [expr {$py + ($dy > $py ? 1 : -1) * ($along - $run_x)}]
-      }
+      lassign [eco_point_along $px $py $dx $dy [expr {$distance * $step / double($count + 1)}]] rx ry
       set name [clock_insert_name partition_clock_buffer]
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set link [odb::dbNet_create $block ${name}_net]
