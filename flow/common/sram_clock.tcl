@@ -334,3 +334,21 @@ proc sram_clock_lead {target low high} {
     }
   }
 }
+
+# Mean arrival at a level's own registers of a clock, macros left out
+proc clock_register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $cell] || $cell eq "swc_port"} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || ![string is double $value]} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 953 "clock_register_mean: no register of $clock has an arrival"
+  }
+  return [expr {$sum / $count}]
+}

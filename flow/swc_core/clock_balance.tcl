@@ -34,24 +34,6 @@ proc swc_arrival {pin} {
   return $value
 }
 
-# Mean arrival at the top's own registers of a clock, macros left out
-proc swc_register_mean {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $cell] || $cell eq "swc_port"} continue
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || ![string is double $value]} continue
-    set sum [expr {$sum + $value}]
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 953 "clock_balance: no register of $clock has an arrival"
-  }
-  return [expr {$sum / $count}]
-}
-
 # Loads of a clock's port net that lead away from a given sink
 proc swc_root_loads {clock {away ""}} {
   set block [ord::get_db_block]
@@ -80,7 +62,7 @@ proc swc_root_loads {clock {away ""}} {
 # Delay every given root load until the clock's registers reach a target
 proc swc_delay_to {clock loads target} {
   for {set round 0} {$round < 40} {incr round} {
-    set short [expr {$target - [swc_register_mean $clock]}]
+    set short [expr {$target - [clock_register_mean $clock]}]
     if {$short < 0.06} break
     set master [expr {$short > 0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
     foreach iterm $loads {
@@ -88,7 +70,7 @@ proc swc_delay_to {clock loads target} {
     }
     estimate_parasitics -placement
   }
-  puts [format "clock_balance: %s registers at %.3f ns, target %.3f" $clock [swc_register_mean $clock] $target]
+  puts [format "clock_balance: %s registers at %.3f ns, target %.3f" $clock [clock_register_mean $clock] $target]
 }
 
 set block [ord::get_db_block]
@@ -118,7 +100,7 @@ set partition_mean [expr {$sum / [llength $partitions]}]
 swc_delay_to core_clk [swc_root_loads core_clk $first] $partition_mean
 
 # Bring hclk to the core registers for their crossing
-swc_delay_to hclk [swc_root_loads hclk] [swc_register_mean core_clk]
+swc_delay_to hclk [swc_root_loads hclk] [clock_register_mean core_clk]
 
 # Lead each SRAM's read registers with its clock
 sram_clock_lead 0.44 0.2 0.5

@@ -57,26 +57,11 @@ if {[llength $trimmed] != 1} {
   utl::error FLW 934 "edits: expected one narrow TopMetal2 strap, found [llength $trimmed]"
 }
 
-# Mean arrival at the top's own core_clk registers
-proc edits_register_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $cell] || $cell eq "swc_port"} continue
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || ![string is double $value]} continue
-    set sum [expr {$sum + $value}]
-    incr count
-  }
-  expr {$sum / $count}
-}
-
 # Delay the SRAMs' write-only clock pins. The clock tree left both 2P RAMs'
 # write ports on a leaf of the macro tree, about 2.3 ns ahead of the
 # registers at the slow corner, which takes the block's core_clk sinks past
 # their 0.8 ns spread. They get the lead of the read ports instead.
-set mean [edits_register_mean]
+set mean [clock_register_mean core_clk]
 set aim [expr {$mean - 0.44}]
 puts [format "edits: core_clk registers at %.3f ns, write clocks aimed at %.3f" $mean $aim]
 foreach inst [$block getInsts] {
