@@ -108,7 +108,9 @@ models.
        slow to fast, so the window holds at every corner only for a lead
        of 0.48 to 0.5 ns at slow, and the top's read registers still
        spread by up to 0.25 ns. Sign-off's setup and hold pass on those
-       paths (round eco4).
+       paths (rounds eco4 and eco6), and so does flat timing on round eco6
+       (run T11), whose partitions' SRAMs lead by 0.21 to 0.23 ns at fast
+       in flat timing too. Round eco6 leaves the top's leads as they were.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -151,8 +153,8 @@ models.
        every corner on placement parasitics, and `tx_clk` reaches the
        four partitions' pins within 0.20 ns (run T8). The top passes
        sign-off's clock check at every corner on run T8's extraction and
-       on ECO rounds eco3 and eco4 (run T10), and the clock report's
-       port-register spread is at most 0.004 ns on run T8.
+       on ECO rounds eco3, eco4 (run T10) and eco6 (run T11), and the
+       clock report's port-register spread is at most 0.004 ns on run T8.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

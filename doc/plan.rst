@@ -423,8 +423,18 @@ extracted parasitics as they are:
        chain of 8x repeaters toward its loads where they lie over 350 um
        away, and a tie cell moved beside its load. The round skips
        repair_design.
+   * - eco5
+     - Gives each partition's `core_clk` pin a net of its own, driven by
+       a 16x buffer beside the pin with 16x repeaters at most 700 um
+       apart toward the top's leaf buffer, which had driven all four pins
+       over 2.8 mm with slews up to 1.1 ns. An 8x buffer beside every gate
+       whose output slew exceeds 0.8 ns and whose setup slack is under
+       0.5 ns, since flat timing found such a gate on a path that the
+       partition's views pass. The same swaps as eco3; no repair_design.
+   * - eco6
+     - None: hold repair on round eco5's extraction; no repair_design.
 
-Rounds eco2 to eco4 also let setup repair change a cell's footprint.
+Rounds eco2 to eco6 also let setup repair change a cell's footprint.
 
 Constraints
 -----------
