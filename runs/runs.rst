@@ -201,6 +201,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs (`eco3`), none on the drawn GDS; two deck parts unfinished
      - 607,124, 45.1%
      - `T10-top-eco-rounds.rst`
+   * - T11
+     - top
+     - ECO rounds `eco5` (a clock driver at each partition pin) and `eco6`; full sign-off run on `eco6`
+     - +0.045 (`eco6`; sign-off and flat, slow, extracted)
+     - 0
+     - +0.055 (sign-off, fast, both modes); flat +0.012
+     - 0
+     - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs, none on the drawn GDS; the latch-up part unfinished after four hours
+     - 611,836 (the hold report's standard-cell area), 45.2%
+     - `T11-top-partition-clocks.rst`
 
 Verification runs
 -----------------
