@@ -227,9 +227,12 @@ Stricter antenna deck
 The kit's antenna deck, changed as sign-off's notes on closing describe so
 that a diode earns no credit, ran on round eco4's GDS in about 45 minutes
 (excerpt in `excerpts/T10-eco4-antenna-strict.txt`; the changed deck is
-made from the kit's by three `sed` edits and is not kept). It marks 29
-gates over the cumulative ratio of 200, six of them over 220 and up to
-459. Several lie just above the partitions' north edge, where round eco4
-put repeaters on the partition pins' nets, and one inside a partition.
-Sign-off's antenna check and the router's pass on the same layout. These
-gates need a diode each in a further round.
+made from the kit's by three `sed` edits and is not kept). It writes 58
+markers over the cumulative ratio of 200 (a buffer's input shows two
+markers, a flip-flop's six), twelve of them over 220 and up to 459, on
+six cells. Sign-off's antenna check and the router's pass on the same
+layout. This record first counted the 58 markers as 29 gates, with one
+inside a partition; run T11 maps round eco6's markers to their cells, and
+the same six cells over 220 are three partition input buffers inside the
+partitions, two buffers just above the partitions' north edge and one
+link-RAM input.

@@ -135,9 +135,30 @@ Stricter antenna deck
 
 The kit's antenna deck made stricter as in run T10 ran on round `eco6`'s
 GDS in 31 minutes (excerpt in `excerpts/T11-eco6-antenna-strict.txt`). It
-marks 32 gates over the cumulative ratio of 200 (29 on round `eco4`), six
-of them over 220, the same six as on round `eco4`, up to 459. The three
-new ones lie in the top's band near y = 1,900 um. The NWell check
+writes 64 markers over the cumulative ratio of 200 (58 on round `eco4`).
+A probe (not kept) mapped each marker to the cell whose outline holds it,
+and a marker inside a partition to the partition's cell there and its
+input pin's port: 18 cells, since a flip-flop's input shows six markers
+and a buffer's two. The six over 220 are the same as on round `eco4`:
+
+.. code-block:: text
+
+   459.4  u_port1/fsi_fcs[112]: the partition's input buffer input4133, inside u_port1
+   403.2  wire12373/A (sg13g2_buf_2, net bw_data[188]), no diode on the net, above u_port2's north edge
+   350.9  fanout12530/A (sg13g2_buf_1, net bw_data[124]), a diode on the net
+   295.9  u_port2/fsi_fcs[108]: input buffer input4128, inside u_port2
+   268.3  u_port2/dq_tag[0]: input buffer input4061, inside u_port2
+   222.5  an input of u_link_ram.u_macro, inside the SRAM
+
+The three partition pins' top nets each carry a diode within 30 um of the
+pin (`partition_antenna_*`). The deck credits a diode only from the metal
+layer at which it joins the gate's net, so these diodes probably join
+above the layer of the long wire; this was not verified. The other twelve
+cells, at 200 to 218, are seven SRAM read-data and register flip-flops, a
+hold buffer, the input buffer of `u_port2/fsi_count[13]`, and three cells
+inside `u_port0` (each a pair of markers 1.8 um apart) behind which the
+probe found no partition port; the one new against round
+`eco4` is a crossbar flip-flop near (1,335, 1,884) um. The NWell check
 (`make nwell-check`) finds no marker on round `eco6`'s drawn GDS
 (1,058 s at four threads).
 

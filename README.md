@@ -161,11 +161,15 @@ Open:
   the fanout limit leaves no room, and rely on the router's antenna repair
   (run T8). Sign-off's antenna check cannot see the partition's inputs,
   whose LEF has no gate area. The kit's antenna deck, made stricter so that
-  a diode earns no credit, finds 32 gates over the cumulative ratio of 200
-  on round `eco6`'s GDS (29 on round `eco4`), six of them over 220 and up
-  to 459, several just above the partitions' north edge and one inside a
-  partition (`runs/excerpts/T11-eco6-antenna-strict.txt`). Sign-off's
-  antenna check and the router's pass there.
+  a diode earns no credit, writes 64 markers on 18 cells over the
+  cumulative ratio of 200 on round `eco6`'s GDS (58 markers on round
+  `eco4`). Six cells are over 220, up to 459: the input buffers of three
+  partition pins, inside the partitions, whose top nets carry a diode
+  within 30 um of the pin; two buffers just above the partitions' north
+  edge, one of them with a diode on its net; and one input of the link
+  RAM. The deck credits a diode only from the metal layer at which it
+  joins the gate's net (`runs/excerpts/T11-eco6-antenna-strict.txt`, run
+  T11). Sign-off's antenna check and the router's pass there.
 * Two mutants survive the bench, and neither can be seen at the pins
   (Runs, under Verification runs).
 
