@@ -433,8 +433,35 @@ extracted parasitics as they are:
        partition's views pass. The same swaps as eco3; no repair_design.
    * - eco6
      - None: hold repair on round eco5's extraction; no repair_design.
+   * - eco7
+     - Delays the inner three partitions' `core_clk` pins to the latest,
+       with a delay cell in front of each pin's driver. Gives every group
+       of SRAM read registers that shares a leaf cells of its own, tuned
+       along a ladder of buffers and delay cells to one arrival of
+       4.40 ns at the slow corner, after taking out the buffers that the
+       tree hook had put there, and moves each SRAM clock pin on its own
+       delay chain to lead the latest group by 0.49 ns. Then an 8x buffer
+       beside each partition output on a failing path with a slew over
+       0.4 ns, hold delay cells on failing setup paths stepped down where
+       hold keeps 0.1 ns, and the swaps of eco3; no repair_design.
+   * - eco8
+     - Tunes the clock cells of eco7 on its extraction, by swapping them
+       along the ladder, a second cell beside a lone one and the upper of
+       two taken out where needed: the partition pins to 0.1 ns after the
+       earliest, the read register groups to 4.40 ns and the SRAM clock
+       pins to lead the latest group by 0.495 ns. No repair_design.
+   * - eco9
+     - Tunes the partition pins again on eco8's extraction, to the
+       earliest of them, by swaps alone, and repairs hold. No
+       repair_design.
 
-Rounds eco2 to eco6 also let setup repair change a cell's footprint.
+Rounds eco2 to eco9 also let setup repair change a cell's footprint.
+
+A round sees no wire on the nets that it adds, so the delay of a new
+clock cell is a guess until the next extraction. Round eco7 put its cells
+in on that guess, and rounds eco8 and eco9 correct them with swaps, which
+keep every net and its extracted wires (run T12). The new cells of round
+eco8 again came out late, which round eco9 corrects.
 
 Constraints
 -----------

@@ -309,3 +309,422 @@ proc eco_buffer_partition_clocks {pin_name master} {
   }
   puts "edits: $added clock buffers for the partitions' $pin_name pins"
 }
+
+# Clock cells by their delay at the slow corner, shortest first
+set ::eco_clock_ladder {
+  {sg13g2_buf_16 0.10} {sg13g2_buf_8 0.11} {sg13g2_buf_4 0.13} {sg13g2_buf_2 0.15}
+  {sg13g2_buf_1 0.19} {sg13g2_dlygate4sd1_1 0.26} {sg13g2_dlygate4sd2_1 0.34}
+  {sg13g2_dlygate4sd3_1 0.62}
+}
+
+# The cell of the ladder whose delay comes nearest a wanted delay
+proc eco_clock_cell_for {delay} {
+  set best ""
+  foreach entry $::eco_clock_ladder {
+    lassign $entry master value
+    if {$best eq "" || abs($value - $delay) < abs([lindex $best 1] - $delay)} {
+      set best $entry
+    }
+  }
+  lindex $best 0
+}
+
+proc eco_clock_delay_of {inst} {
+  set in [sram_clock_arrival [sram_clock_pin [sram_clock_signal_iterm $inst 0]]]
+  set out [sram_clock_arrival [sram_clock_pin [sram_clock_signal_iterm $inst 1]]]
+  expr {$out - $in}
+}
+
+# Delay a clock pin to an arrival by cells in front of a sink on its path,
+# one at a time, each then tuned along the ladder. A pin early by less than
+# half the shortest cell's delay is left. Returns the cells added.
+proc eco_clock_delay_to {iterm pin aim tolerance prefix} {
+  set added {}
+  for {set step 0} {$step < 10} {incr step} {
+    set short [expr {$aim - [sram_clock_arrival $pin]}]
+    if {$short <= max($tolerance, 0.05)} break
+    set cell [clock_insert $iterm [eco_clock_cell_for $short] $prefix]
+    lappend added $cell
+    set iterm [sram_clock_signal_iterm $cell 0]
+    eco_clock_tune $added $pin $aim $tolerance
+  }
+  return $added
+}
+
+# Bring each partition's clock pin to the latest of them. Round eco5 gave
+# the pins drivers of their own, after which the inner two partitions'
+# registers arrive about 0.5 ns before the outer two (run T11).
+proc eco_balance_partition_clocks {pin_name tolerance} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend pins $iterm
+  }
+  set latest 0.0
+  foreach iterm $pins {
+    set latest [expr {max($latest, [sram_clock_arrival [sram_clock_pin $iterm]])}]
+  }
+  foreach iterm $pins {
+    set pin [sram_clock_pin $iterm]
+    set before [sram_clock_arrival $pin]
+    set driver [sram_clock_driver [$iterm getNet]]
+    set added [eco_clock_delay_to [sram_clock_signal_iterm $driver 0] $pin $latest $tolerance partition_clock_delay]
+    puts [format "edits: %s from %.3f to %.3f ns, aim %.3f, %d cells" [get_full_name $pin] $before \
+      [sram_clock_arrival $pin] $latest [llength $added]]
+  }
+}
+
+# Tune the delay to a clock pin by swapping clock cells on its path along
+# the ladder: each step takes the swap that brings the pin nearest the aim,
+# and the tuning ends within the tolerance or when no swap helps.
+proc eco_clock_tune {cells pin aim tolerance} {
+  set masters [lmap entry $::eco_clock_ladder {lindex $entry 0}]
+  for {set step 0} {$step < 12} {incr step} {
+    set error [expr {[sram_clock_arrival $pin] - $aim}]
+    if {abs($error) <= $tolerance} break
+    set best [list "" "" [expr {abs($error)}]]
+    foreach cell $cells {
+      set old [[$cell getMaster] getName]
+      set index [lsearch $masters $old]
+      if {$index < 0} continue
+      foreach next [list [expr {$index - 2}] [expr {$index - 1}] [expr {$index + 1}] [expr {$index + 2}]] {
+        if {$next < 0 || $next >= [llength $masters]} continue
+        $cell swapMaster [[ord::get_db] findMaster [lindex $masters $next]]
+        set trial [expr {abs([sram_clock_arrival $pin] - $aim)}]
+        if {$trial < [lindex $best 2]} {
+          set best [list $cell [lindex $masters $next] $trial]
+        }
+        $cell swapMaster [[ord::get_db] findMaster $old]
+      }
+    }
+    if {[lindex $best 0] eq ""} break
+    [lindex $best 0] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+  expr {[sram_clock_arrival $pin] - $aim}
+}
+
+# Cells in front of a group of clock sinks that drive nothing else
+proc eco_clock_own_cells {iterms} {
+  set cells {}
+  set net [[lindex $iterms 0] getNet]
+  set sinks [lsort [lmap iterm $iterms {$iterm getId}]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [sram_clock_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(sram_clock_equalize|sram_clock_trim)_} [$driver getName]]} break
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lappend loads [$iterm getId]
+      }
+    }
+    if {$depth == 0 && [lsort $loads] ne $sinks} break
+    if {$depth > 0 && [llength $loads] != 1} break
+    lappend cells $driver
+    set net [[sram_clock_signal_iterm $driver 0] getNet]
+  }
+  return $cells
+}
+
+# Cells of an SRAM clock pin's own delay chain, the pin's driver first
+proc eco_clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [sram_clock_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(sram_clock_delay|sram_clock_trim|delaybuf)_} [$driver getName]]} break
+    if {[llength [$net getITerms]] != 2} break
+    lappend chain $driver
+    set net [[sram_clock_signal_iterm $driver 0] getNet]
+  }
+  return $chain
+}
+
+# Try every master of the ladder on one or two cells in front of a clock
+# pin and keep the pair that brings the pin nearest the aim
+proc eco_clock_fit {cells pin aim} {
+  set masters [lmap entry $::eco_clock_ladder {lindex $entry 0}]
+  set first [lindex $cells 0]
+  set second [lindex $cells 1]
+  set best ""
+  foreach one $masters {
+    $first swapMaster [[ord::get_db] findMaster $one]
+    foreach two [expr {$second eq "" ? [list ""] : $masters}] {
+      if {$two ne ""} {
+        $second swapMaster [[ord::get_db] findMaster $two]
+      }
+      set error [expr {abs([sram_clock_arrival $pin] - $aim)}]
+      if {$best eq "" || $error < [lindex $best 2]} {
+        set best [list $one $two $error]
+      }
+    }
+  }
+  lassign $best one two
+  $first swapMaster [[ord::get_db] findMaster $one]
+  if {$two ne ""} {
+    $second swapMaster [[ord::get_db] findMaster $two]
+  }
+  expr {[sram_clock_arrival $pin] - $aim}
+}
+
+# Give a group of clock sinks a delay of its own: the cells that drive only
+# the group are taken out, and one cell, or two where no single cell comes
+# within the tolerance, goes in front of the group so that it arrives at the
+# aim. Returns the group's arrival without its cells, and the cells added.
+proc eco_clock_group_to {iterms aim tolerance prefix} {
+  foreach cell [eco_clock_own_cells $iterms] {
+    sram_clock_bypass $cell
+  }
+  set pin [sram_clock_pin [lindex $iterms 0]]
+  set base [sram_clock_arrival $pin]
+  set added {}
+  if {$aim - $base > 0.05} {
+    lappend added [clock_insert_group $iterms [eco_clock_cell_for [expr {$aim - $base}]] $prefix]
+    set error [eco_clock_fit $added $pin $aim]
+    if {abs($error) > $tolerance} {
+      lappend added [clock_insert [sram_clock_signal_iterm [lindex $added 0] 0] sg13g2_buf_16 $prefix]
+      eco_clock_fit $added $pin $aim
+    }
+  }
+  list $base $added
+}
+
+# Move an SRAM clock pin to an arrival on its own delay chain: the chain's
+# cells are swapped along the ladder, cells are taken out where it arrives
+# too late, and put in front of the pin where it arrives too early. Returns
+# the cells taken out and put in.
+proc eco_sram_clock_to {clock want tolerance} {
+  set pin [sram_clock_pin $clock]
+  set removed 0
+  set added 0
+  for {set step 0} {$step < 8} {incr step} {
+    set error [eco_clock_tune [eco_clock_chain $clock] $pin $want $tolerance]
+    if {abs($error) <= $tolerance} break
+    if {$error < 0} {
+      if {$error > -0.05} break
+      clock_insert $clock [eco_clock_cell_for [expr {-$error}]] sram_clock_trim
+      incr added
+      continue
+    }
+    # Take out the chain cell whose delay comes nearest the excess, but
+    # keep the pin's own driver for its slew
+    set best ""
+    foreach cell [lrange [eco_clock_chain $clock] 1 end] {
+      set delay [eco_clock_delay_of $cell]
+      if {$best eq "" || abs($delay - $error) < abs([lindex $best 1] - $error)} {
+        set best [list $cell $delay]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1] - $error) >= $error} break
+    sram_clock_bypass [lindex $best 0]
+    incr removed
+  }
+  list $removed $added
+}
+
+# Read registers of each top SRAM read port by leaf group: a list of the
+# port's clock pin, its name, its readers and their groups
+proc eco_sram_read_ports {} {
+  set ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach port {A B} {
+      set clock [$inst findITerm ${port}_CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set readers [sram_clock_readers $inst $port]
+      if {[llength $readers] == 0} continue
+      set groups [dict create]
+      foreach iterm $readers {
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+      lappend ports [list $clock "[$inst getName]/${port}_CLK" $readers $groups]
+    }
+  }
+  return $ports
+}
+
+proc eco_report_lead {name readers clock first last before cells moves} {
+  lassign [sram_clock_span $readers] group_first group_last
+  set arrival [sram_clock_arrival [sram_clock_pin $clock]]
+  puts [format "edits: %s read registers at %.3f to %.3f ns (were %.3f to %.3f) after %d cells; clock pin from %.3f to %.3f ns after %d out and %d in, lead %.3f to %.3f" \
+    $name $group_first $group_last $first $last $cells $before $arrival {*}$moves \
+    [expr {$group_first - $arrival}] [expr {$group_last - $arrival}]]
+}
+
+# Trim each SRAM read port's clock lead. The read registers hang on leaf
+# groups that arrived up to 0.25 ns apart at the slow corner, each behind
+# buffers that the tree hook had sized on estimated wires (run T11). Every
+# group now gets delay cells of its own so that all read registers arrive
+# together, and the SRAM clock pin is moved on its own delay chain to lead
+# the latest group by the wanted lead.
+proc eco_trim_sram_leads {arrival lead tolerance} {
+  foreach entry [eco_sram_read_ports] {
+    lassign $entry clock name readers groups
+    lassign [sram_clock_span $readers] first last
+    set cells 0
+    dict for {net iterms} $groups {
+      lassign [eco_clock_group_to $iterms $arrival $tolerance sram_clock_trim] base added
+      incr cells [llength $added]
+    }
+    # A second pass tunes the groups that later edits moved
+    dict for {net iterms} $groups {
+      eco_clock_tune [eco_clock_own_cells $iterms] [sram_clock_pin [lindex $iterms 0]] $arrival $tolerance
+    }
+    lassign [sram_clock_span $readers] group_first group_last
+    set before [sram_clock_arrival [sram_clock_pin $clock]]
+    set moves [eco_sram_clock_to $clock [expr {$group_last - $lead}] $tolerance]
+    eco_report_lead $name $readers $clock $first $last $before $cells $moves
+  }
+}
+
+# Fit one or two clock cells to an aim, and take out the upper cell where
+# even the fastest pair leaves the pin late. The cells come nearest the
+# sinks first.
+proc eco_clock_fit_or_remove {cells pin aim tolerance} {
+  set error [eco_clock_fit $cells $pin $aim]
+  while {$error > $tolerance && [llength $cells]} {
+    set upper [lindex $cells end]
+    if {abs($error - [eco_clock_delay_of $upper]) >= $error} break
+    sram_clock_bypass $upper
+    set cells [lrange $cells 0 end-1]
+    set error [expr {[llength $cells] ? [eco_clock_fit $cells $pin $aim] : [sram_clock_arrival $pin] - $aim}]
+  }
+  return $error
+}
+
+# Tune each SRAM read port's clock lead on extracted wires, by swapping the
+# cells that drive only one group of read registers, and the SRAM clock pin
+# as in the trim above. The cells of round eco7 were chosen on wires
+# estimated without their own nets, and its read registers came out up to
+# 0.2 ns later than aimed (run T12).
+proc eco_tune_sram_leads {arrival lead tolerance} {
+  foreach entry [eco_sram_read_ports] {
+    lassign $entry clock name readers groups
+    lassign [sram_clock_span $readers] first last
+    set cells 0
+    set added 0
+    dict for {net iterms} $groups {
+      set own [lrange [eco_clock_own_cells $iterms] 0 1]
+      if {[llength $own] == 0} continue
+      set pin [sram_clock_pin [lindex $iterms 0]]
+      set error [eco_clock_fit $own $pin $arrival]
+      # A lone cell whose ladder steps straddle the aim gets a partner
+      if {abs($error) > $tolerance && [llength $own] == 1} {
+        lappend own [clock_insert [sram_clock_signal_iterm [lindex $own 0] 0] sg13g2_buf_16 sram_clock_trim]
+        incr added
+      }
+      eco_clock_fit_or_remove $own $pin $arrival $tolerance
+      incr cells [llength $own]
+    }
+    lassign [sram_clock_span $readers] group_first group_last
+    set before [sram_clock_arrival [sram_clock_pin $clock]]
+    set moves [eco_sram_clock_to $clock [expr {$group_last - $lead}] $tolerance]
+    eco_report_lead $name $readers $clock $first $last $before $cells $moves
+    puts "edits: $name $added cells added beside lone group cells"
+  }
+}
+
+# Tune each partition clock pin to the earliest of them plus an offset, by
+# swapping the delay cells that round eco7 put in front of its driver, and,
+# where grow is set, by new cells where a pin has none or only one. Round
+# eco7 chose its cells on wires estimated without their own nets, and the
+# three delayed pins came out 0.2 to 0.25 ns later than aimed (run T12).
+proc eco_tune_partition_clocks {pin_name later {grow 1}} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend pins $iterm
+  }
+  set earliest ""
+  foreach iterm $pins {
+    set value [sram_clock_arrival [sram_clock_pin $iterm]]
+    if {$earliest eq "" || $value < $earliest} {
+      set earliest $value
+    }
+  }
+  set aim [expr {$earliest + $later}]
+  foreach iterm $pins {
+    set pin [sram_clock_pin $iterm]
+    set before [sram_clock_arrival $pin]
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set driver [sram_clock_driver $net]
+      if {$driver eq "NULL"} break
+      if {[string match partition_clock_delay_* [$driver getName]]} {
+        lappend cells $driver
+      }
+      set net [[sram_clock_signal_iterm $driver 0] getNet]
+    }
+    if {[llength $cells] == 0 && $grow} {
+      set driver [sram_clock_driver [$iterm getNet]]
+      set cells [eco_clock_delay_to [sram_clock_signal_iterm $driver 0] $pin $aim 0.01 partition_clock_delay]
+    }
+    if {[llength $cells]} {
+      set cells [lrange $cells 0 1]
+      set error [eco_clock_fit $cells $pin $aim]
+      if {abs($error) > 0.01 && [llength $cells] == 1 && $grow} {
+        lappend cells [clock_insert [sram_clock_signal_iterm [lindex $cells 0] 0] sg13g2_buf_16 partition_clock_delay]
+      }
+      eco_clock_fit_or_remove $cells $pin $aim 0.01
+    }
+    puts [format "edits: %s from %.3f to %.3f ns, aim %.3f" [get_full_name $pin] $before \
+      [sram_clock_arrival $pin] $aim]
+  }
+}
+
+# Buffer the partition outputs that drive long wires on failing paths. The
+# partition's output drives the wire itself, and after round eco7 delayed
+# the inner partitions' clocks, the scan outputs of u_port2 missed their
+# budget behind 1.8 ns slews.
+proc eco_buffer_partition_outputs {slack_below slew_over} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || ![string is double $slack] || $slack >= $slack_below} continue
+      if {[get_property $pin slew_max] < $slew_over} continue
+      lassign [$iterm getAvgXY] found x y
+      eco_buffer_at $iterm sg13g2_buf_8 $x $y
+      incr buffered
+    }
+  }
+  puts "edits: $buffered partition outputs with setup slack under $slack_below ns and slew over $slew_over ns buffered"
+}
+
+# Shorten hold delay cells on failing setup paths where hold has room. A
+# later partition clock gives its outputs more hold margin, and round eco7
+# left a sg13g2_dlygate4sd3_1 of 1.2 ns on u_port1's scan output, which then
+# missed setup.
+proc eco_shorten_hold_delays {slack_below hold_above} {
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch $shorter [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $shorter] - 1} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+    set pin [get_pins [$inst getName]/X]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack] || $slack >= $slack_below} continue
+    while {$index < [llength $shorter] - 1} {
+      set old [[$inst getMaster] getName]
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $shorter $index]]
+      if {[get_property $pin slack_min] < $hold_above} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        break
+      }
+      incr swapped
+    }
+  }
+  puts "edits: $swapped steps down on hold delay cells with setup slack under $slack_below ns"
+}
