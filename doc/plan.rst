@@ -454,14 +454,17 @@ extracted parasitics as they are:
      - Tunes the partition pins again on eco8's extraction, to the
        earliest of them, by swaps alone, and repairs hold. No
        repair_design.
+   * - eco10
+     - Tunes the read register groups and the SRAM clock pins again on
+       eco9's extraction, by swaps alone. No repair_design.
 
-Rounds eco2 to eco9 also let setup repair change a cell's footprint.
+Rounds eco2 to eco10 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells
-in on that guess, and rounds eco8 and eco9 correct them with swaps, which
+in on that guess, and rounds eco8 to eco10 correct them with swaps, which
 keep every net and its extracted wires (run T12). The new cells of round
-eco8 again came out late, which round eco9 corrects.
+eco8 again came out late, which rounds eco9 and eco10 correct.
 
 Constraints
 -----------

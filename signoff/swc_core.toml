@@ -11,7 +11,7 @@ related_clocks = [["core_clk", "hclk"]]
 # Synthesis in the flow's own variant, the layout from the last ECO round
 # on the routed top (ECO_ROUNDS in the Makefile)
 base = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
-flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/eco9"
+flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/eco10"
 port_flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
 port_views = "build/flow/swc_port/views"
 

@@ -598,8 +598,9 @@ proc eco_clock_fit_or_remove {cells pin aim tolerance} {
 # cells that drive only one group of read registers, and the SRAM clock pin
 # as in the trim above. The cells of round eco7 were chosen on wires
 # estimated without their own nets, and its read registers came out up to
-# 0.2 ns later than aimed (run T12).
-proc eco_tune_sram_leads {arrival lead tolerance} {
+# 0.2 ns later than aimed (run T12). Without grow, cells are only swapped,
+# so that every net keeps its extracted wires.
+proc eco_tune_sram_leads {arrival lead tolerance {grow 1}} {
   foreach entry [eco_sram_read_ports] {
     lassign $entry clock name readers groups
     lassign [sram_clock_span $readers] first last
@@ -610,6 +611,10 @@ proc eco_tune_sram_leads {arrival lead tolerance} {
       if {[llength $own] == 0} continue
       set pin [sram_clock_pin [lindex $iterms 0]]
       set error [eco_clock_fit $own $pin $arrival]
+      if {!$grow} {
+        incr cells [llength $own]
+        continue
+      }
       # A lone cell whose ladder steps straddle the aim gets a partner
       if {abs($error) > $tolerance && [llength $own] == 1} {
         lappend own [clock_insert [sram_clock_signal_iterm [lindex $own 0] 0] sg13g2_buf_16 sram_clock_trim]
