@@ -110,7 +110,13 @@ models.
        spread by up to 0.25 ns. Sign-off's setup and hold pass on those
        paths (rounds eco4 and eco6), and so does flat timing on round eco6
        (run T11), whose partitions' SRAMs lead by 0.21 to 0.23 ns at fast
-       in flat timing too. Round eco6 leaves the top's leads as they were.
+       in flat timing too. Rounds eco7 to eco10 give each group of read
+       registers delay cells of its own and tune every SRAM clock pin on
+       extracted wires (run T12): on round eco10 the top's leads are 0.41
+       to 0.52 ns at slow, 0.27 to 0.33 ns at typical and 0.19 to 0.25 ns
+       at fast, and 11 of the 33 port and corner pairs miss by at most
+       0.015 ns (19 by up to 0.12 ns on round eco6). Sign-off's timing and
+       flat timing pass on round eco10.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -153,8 +159,9 @@ models.
        every corner on placement parasitics, and `tx_clk` reaches the
        four partitions' pins within 0.20 ns (run T8). The top passes
        sign-off's clock check at every corner on run T8's extraction and
-       on ECO rounds eco3, eco4 (run T10) and eco6 (run T11), and the
-       clock report's port-register spread is at most 0.004 ns on run T8.
+       on ECO rounds eco3, eco4 (run T10), eco6 (run T11) and eco10 (run
+       T12), and the clock report's port-register spread is at most
+       0.004 ns on run T8.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.

@@ -211,6 +211,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - LVS clean; kit's deck through sign-off: 2,322 NW.b1 from its black-box view of the kit SRAMs, none on the drawn GDS; the latch-up part unfinished after four hours
      - 611,836 (the hold report's standard-cell area), 45.2%
      - `T11-top-partition-clocks.rst`
+   * - T12
+     - top
+     - ECO rounds `eco7` to `eco10`: partition clock pins balanced, SRAM read registers and clock pins trimmed; sign-off in parts on each
+     - +0.047 (`eco10`; sign-off and flat, slow, extracted)
+     - 0
+     - +0.020 (sign-off, fast); flat +0.015
+     - 0
+     - LVS clean; DRC not run on `eco10`
+     - 618,226 (the hold report's standard-cell area), 45.3%
+     - `T12-top-clock-trim.rst`
 
 Verification runs
 -----------------
