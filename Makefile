@@ -23,9 +23,9 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top eco-top eco-finish-top final-top report-top congestion-top power-sources \
+	synth-top place-top route-top gds-top eco-top eco-round eco-finish-top final-top report-top congestion-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
-	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check self-test
+	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check self-test restamp
 
 all: gds
 
@@ -58,7 +58,8 @@ views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,gds-port)
 	done
 	if [ $(VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/swc_port.gds; fi
 
-$(PORT_VIEWS)/swc_port.lef:
+# Written anew when the partition's database is newer than them
+$(PORT_VIEWS)/swc_port.lef: $(wildcard $(PORT_RESULTS)/$(VIEW_STAGE).odb)
 	$(MAKE) views
 
 synth-top: $(PORT_VIEWS)/swc_port.lef
@@ -84,7 +85,22 @@ TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
 ECO_VARIANT ?= eco1
 ECO_FROM ?= base
 
+# A round whose GDS is newer than its inputs and the round before is not
+# run again, so a build that was stopped goes on from the last round that
+# ended (after scripts/restamp.py on a new checkout)
+ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_edits.tcl \
+	flow/swc_core/eco_finish.tcl signoff/swc_core.toml
+
 eco-top:
+	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; before=$(TOP_VARIANTS)/$(ECO_FROM)/6_final.gds; \
+	test -s $$before || { echo "eco-top: $$before is missing"; exit 1; }; \
+	if [ -s $$gds ] && [ -z "$$(find $(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before -newer $$gds)" ]; then \
+	  echo "eco-top: round $(ECO_VARIANT) is newer than its inputs, not run again"; \
+	else \
+	  $(MAKE) --no-print-directory eco-round ECO_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM); \
+	fi
+
+eco-round:
 	signoff run signoff/swc_core.toml --only parasitics -D flow=$(TOP_VARIANTS)/$(ECO_FROM) \
 	  --out build/signoff/$(ECO_FROM) > build/signoff_$(ECO_FROM).log || true
 	test -s build/signoff/$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
@@ -99,7 +115,9 @@ eco-finish-top:
 	  RUN_LOG_NAME_STEM=6_0_eco_finish
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-final-top: gds-top
+final-top:
+	python3 scripts/restamp.py
+	$(MAKE) --no-print-directory gds-top
 	from=base; \
 	for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory eco-top ECO_VARIANT=$$round ECO_FROM=$$from || exit 1; \
@@ -123,6 +141,7 @@ SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing ho
 	scan-shift xprop nwell-check
 
 signoff:
+	python3 scripts/restamp.py
 	$(MAKE) --no-print-directory gds-port
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory final-top
@@ -179,6 +198,10 @@ xprop:
 # NWell rules on the top's GDS with the SRAMs as drawn
 nwell-check:
 	$(PYTHON_EXE) scripts/nwell_check.py $(TOP_FINAL)/6_final.gds swc_core --out build/nwell_check/top
+
+# Date the tracked files by their last commit (scripts/restamp.py)
+restamp:
+	python3 scripts/restamp.py
 
 # Each own check fails on a bad input
 self-test:

@@ -233,3 +233,35 @@ rule set's front-end part after 9,085 s, and they found the 2,322 NW.b1
 markers of sign-off's black-box view of the kit SRAMs and nothing else.
 The latch-up part had not ended after four hours when this record was
 written.
+
+End of the run: checks on round eco10 whose reports were lost
+-------------------------------------------------------------
+
+Late in run T12 these were started on round `eco10` (commit a580f1c) and
+on round `eco6`. The build machine was then shut down and replaced before
+their reports were committed, so no excerpt of them exists; the figures
+below are as read from their reports and logs while they ran, and none of
+them is recorded in `signoff.csv`.
+
+* `make nwell-check` on round `eco10`'s GDS: passed, no NWell marker, in
+  1,011 s.
+* `signoff run signoff/swc_core.toml --record -j 8` on round `eco10`:
+  every check but DRC and the routing check passed. The routing check
+  ended in an error, "openroad exited with -9" with no output: the
+  process was killed, most likely for memory, since it loads the 1.67 GB
+  database with its 1.57 GB of guides while the DRC parts ran beside it
+  on the 47 GB machine. Of the DRC parts, `back`, `extra1`, `extra2` and
+  `extra5` ended with no marker; the others had not ended when the
+  machine was shut down. So this run too has no verdict.
+* The full run on round `eco6` above: its latch-up part (`extra4`) had
+  still not ended after about 4 h 50 min when the machine was shut down.
+* The kit's antenna deck made stricter (run T11) on round `eco10`'s GDS,
+  as on round `eco9`'s: it stopped making progress at rule Ant.i and was
+  stopped, so the strict antenna figures stay those of round `eco6`.
+
+The replacement machine came without the build folder. Every database of
+runs P9 to T12 is rebuilt from the committed files by `make final-top`
+(the partition, its views, the top and the ten rounds), which takes more
+than one working session; `scripts/restamp.py` dates a new checkout's
+files by their last commit, so that the rebuild goes on from the last
+stage that ended rather than from the start.

@@ -218,7 +218,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0
      - +0.020 (sign-off, fast); flat +0.015
      - 0
-     - LVS clean; DRC not run on `eco10`
+     - LVS clean; DRC on `eco10`: four parts with no marker, the rest cut off by the machine's shutdown
      - 618,226 (the hold report's standard-cell area), 45.3%
      - `T12-top-clock-trim.rst`
 

@@ -43,15 +43,27 @@ slow, 0.52 ns at typical and 0.42 ns at fast.
 On round `eco10` sign-off has run every check but DRC, in two parts
 (`--only`), and every one passed: logic, equivalence, crossings, bench,
 coverage, mutants, gate-level simulation, LVS, slack, electrical, clocks,
-constraints, power, IR drop and the layout checks. DRC was not run on
-round `eco10`, and no full run with `--record` has been made on it. The
-last full run with `--record` is on round `eco6`: started again for run
-T12, it passed every check but DRC within 1,000 s, as on its first try
-in run T11. Of its DRC, every part but the latch-up part ended, the
-maximal rule set's front-end part after 2 h 32 min, and they found only
-NW.b1 (below). The latch-up part, at one thread, had not ended after
-four hours when this status was written, so the run has again written
-neither its verdict nor its figures to `runs/signoff.csv`.
+constraints, power, IR drop and the layout checks. A full run with
+`--record` on round `eco10` was then started: every check but DRC and
+routing passed; the routing check's OpenROAD process was killed (exit
+-9, most likely for memory beside the DRC parts), and four DRC parts
+ended with no marker before the build machine was shut down with the
+rest unfinished. The full run on round `eco6`, started again for run
+T12, passed every check but DRC within 1,000 s, as in run T11; of its
+DRC, every part but the latch-up part ended and found only NW.b1
+(below), and the latch-up part, at one thread, had not ended after
+4 h 50 min. No full run of the top has yet written its verdict or its
+figures to `runs/signoff.csv`.
+
+The build machine was replaced after run T12 without its build folder,
+and the reports of the last checks of run T12 were lost with it (run
+T12 says which). The figures in this README come from those runs as
+recorded; their databases are being rebuilt from the committed files by
+`make final-top`, which takes more than one working session and goes on
+from the last stage that ended (`scripts/restamp.py` dates a new
+checkout's files by their last commit so that make does not redo the
+stages whose inputs are unchanged). Until the rebuild ends, no figure
+here has been made again on the current machine.
 
 Sign-off's DRC marks NW.b1 inside the nine 512x64 SRAMs. The command
 checks each kit SRAM as a black box that keeps its NWell but drops the
@@ -59,7 +71,7 @@ taps, contacts and lower metal that tie the NWell strips together, so
 every strip of the bit-cell array becomes a net of its own, 1.66 um from
 the next. The layout as drawn has none: `scripts/nwell_check.py` runs the
 kit's deck (table nwell) on the real GDS and finds no marker on rounds
-`eco3` and `eco6`. The item stays open in `signoff/pending` as a fault of
+`eco3`, `eco6` and `eco10`. The item stays open in `signoff/pending` as a fault of
 the tool.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
@@ -92,7 +104,7 @@ at commit 975e35b.
 | SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast (0.21 to 0.23 ns in flat timing, round `eco10`); top 0.41 to 0.52 ns at slow, 0.27 to 0.33 ns at typical, 0.19 to 0.25 ns at fast, 11 ports missed over three corners, each by at most 0.015 ns (all extracted, round `eco10`) | P9, T12 |
 | Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.96% of each level's cell area (flat hold report, round `eco10`) | T12 |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.57% (6.9 mV, round `eco10`) | P9, T12 |
-| DRC and LVS | clean | partition clean; top LVS clean (round `eco10`); sign-off's DRC not run on round `eco10`; on round `eco6` 2,322 NW.b1 from its black-box view of the kit SRAMs and nothing else in the parts that ended, the latch-up part unfinished; NWell rules clean on the drawn GDS (round `eco6`) | P9, T11, T12 |
+| DRC and LVS | clean | partition clean; top LVS clean (round `eco10`); on round `eco6` 2,322 NW.b1 from sign-off's black-box view of the kit SRAMs and nothing else in the parts that ended, the latch-up part unfinished; on round `eco10` four DRC parts ended with no marker, the rest unfinished; NWell rules clean on the drawn GDS (rounds `eco6` and `eco10`) | P9, T11, T12 |
 
 Closed:
 
@@ -144,17 +156,25 @@ Closed:
 
 Open:
 
-* DRC and the full run on the final round. Round `eco10` has no DRC run
-  and no full run with `--record`; sign-off's DRC on the top takes five
-  hours or more, most of it in the latch-up part at one thread, which
-  has not yet ended within a session (twice over four hours on round
-  `eco6`).
+* DRC and the full run on the final round. The full run with `--record`
+  on round `eco10` was cut off by the machine's shutdown with four DRC
+  parts ended (no marker) and the rest unfinished; sign-off's DRC on the
+  top takes five hours or more, most of it in the latch-up part at one
+  thread, which has not yet ended within a session (twice over four
+  hours on round `eco6`).
+* In that run the routing check's OpenROAD process was killed (exit -9,
+  no output), most likely for memory while the DRC parts ran beside it;
+  it passed on round `eco10` in the run in parts. The next full run
+  should run with fewer parts side by side, and the guides (below) be
+  cleared.
+* The databases of runs P9 to T12 were lost with the build machine and
+  are being rebuilt (`make final-top`, see Status).
 * Sign-off's DRC fails NW.b1 2,322 times inside the kit's 512x64 SRAMs,
   because its black-box view of a kit SRAM keeps the NWell without the taps
   and metal that tie it (a fault of the tool, see Status; tried again with
   signoff 1.6d on round `eco6`, with the same count); the kit's deck on the
-  drawn GDS finds no NWell marker (`make nwell-check`, rounds `eco3` and
-  `eco6`; not run on round `eco10`).
+  drawn GDS finds no NWell marker (`make nwell-check`, rounds `eco3`,
+  `eco6` and `eco10`).
 * 11 of the 33 SRAM leads of the top (eleven ports at three corners) miss
   the window of 0.2 to 0.5 ns on round `eco10`, each by at most 0.015 ns:
   the two 2P RAMs lead by up to 0.515 ns at slow, and nine ports by as
@@ -168,6 +188,9 @@ Open:
   already holds them, so `route.guide` doubles with every round (1.57 GB
   and a 1.67 GB database after round `eco10`, run T12). A further round
   should clear the guides first, which changes every round's routing.
+* The kit's antenna deck made stricter stops making progress at rule
+  Ant.i on the GDS of rounds `eco9` and `eco10`, so its figures below are
+  still round `eco6`'s.
 * The router's antenna repair loads nets with more diodes than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
@@ -210,6 +233,12 @@ extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
 xprop nwell-check`), and counts the steps that failed. It takes hours.
+A build folder that outlives its checkout (kept under `/var/cache` and
+linked as `build/`) is taken up again: `make final-top` and `make signoff`
+first run `make restamp`, which dates each tracked file that matches its
+last commit by that commit, so that the flow redoes only the stages whose
+inputs changed, and an ECO round whose GDS is newer than its inputs and
+the round before is not run again.
 `make self-test` shows the scan and four-state checks failing on a cut
 chain, a cut scan enable and a forced unknown, flat timing stopping on the
 top's wires alone, and the NWell check failing on the kit's SRAM without
