@@ -221,6 +221,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - LVS clean; DRC on `eco10`: four parts with no marker, the rest cut off by the machine's shutdown
      - 618,226 (the hold report's standard-cell area), 45.3%
      - `T12-top-clock-trim.rst`
+   * - P10
+     - partition
+     - rebuilt from RTL to GDS on a new machine; full sign-off run
+     - +0.148 (sign-off, slow, extracted)
+     - 0
+     - +0.032 (sign-off, fast, both modes)
+     - 0
+     - clean; SIGNOFF PASS, the record check within 2% of run P9
+     - 556,596 (sign-off's cell area), 59%
+     - `P10-port-rebuild.rst`
 
 Verification runs
 -----------------

@@ -25,7 +25,10 @@ its global route (run T8) in `doc/figures/top_route.png`.
 The design is **not signed off**. The partition is: run P9 builds it from
 RTL to GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with
 all 28 checks that apply, DRC, LVS, antennas, equivalence, gate-level
-simulation and timing in both modes at every corner among them.
+simulation and timing in both modes at every corner among them. Rebuilt
+from RTL on the replacement machine (run P10), it passes again under
+signoff 1.6d with 29 checks, its figures within 2% of run P9's record
+and its slack equal to it.
 
 The top is built to GDS and then repaired on its routed database by ten
 ECO rounds (`make final-top`, runs T9 to T12). Round `eco5` gives each
@@ -57,13 +60,14 @@ figures to `runs/signoff.csv`.
 
 The build machine was replaced after run T12 without its build folder,
 and the reports of the last checks of run T12 were lost with it (run
-T12 says which). The figures in this README come from those runs as
-recorded; their databases are being rebuilt from the committed files by
-`make final-top`, which takes more than one working session and goes on
-from the last stage that ended (`scripts/restamp.py` dates a new
+T12 says which). The top's figures in this README come from runs T8 to
+T12 as recorded; its databases are being rebuilt from the committed
+files by `make final-top`, which takes more than one working session and
+goes on from the last stage that ended (`scripts/restamp.py` dates a new
 checkout's files by their last commit so that make does not redo the
-stages whose inputs are unchanged). Until the rebuild ends, no figure
-here has been made again on the current machine.
+stages whose inputs are unchanged). The partition has been rebuilt (run
+P10); until the top's rebuild ends, none of the top's figures has been
+made again on the current machine.
 
 Sign-off's DRC marks NW.b1 inside the nine 512x64 SRAMs. The command
 checks each kit SRAM as a black box that keeps its NWell but drops the
@@ -81,7 +85,7 @@ call for no RTL change.
 
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
-commit), run T8 (top flow at commit cd68f50), run T11 (rounds `eco5` and
+commit, and repeated by run P10 at commit 67cce26), run T8 (top flow at commit cd68f50), run T11 (rounds `eco5` and
 `eco6` and the full sign-off run on round `eco6`) and run T12 (rounds
 `eco7` to `eco10` with the scripts of commits e21997e and 2b6911c, their
 sign-off in parts and the project's own checks on them), and the bench
@@ -116,7 +120,7 @@ Closed:
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
 * The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
-  PASS (run P9). Its own checks pass too, but utilization: the clock report
+  PASS (run P9, and again on its rebuild in run P10 with signoff 1.6d). Its own checks pass too, but utilization: the clock report
   at every corner on sign-off's parasitics (SRAM lead included), the scan
   shift simulation through all four chains, and the four-state run.
 * The top's floorplan routes globally and in detail without violations
