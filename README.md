@@ -165,7 +165,11 @@ Open:
   parts ended (no marker) and the rest unfinished; sign-off's DRC on the
   top takes five hours or more, most of it in the latch-up part at one
   thread, which has not yet ended within a session (twice over four
-  hours on round `eco6`).
+  hours on round `eco6`). The latch-up part is one of the kit's extra
+  rules, which sign-off leaves out of a release run on a block of over
+  10,000 cells and runs otherwise unless `[decks] extra_rules = false`
+  is set. The top's configuration keeps them, so that every run checks
+  them, at the cost of a verdict that needs a session of its own.
 * In that run the routing check's OpenROAD process was killed (exit -9,
   no output), most likely for memory while the DRC parts ran beside it;
   it passed on round `eco10` in the run in parts. The next full run
