@@ -21,3 +21,15 @@ wrote to `runs/signoff.csv`, and all 16 lie within its 2%; setup
 So the partition flow repeats on the new machine, and the partition's
 SIGNOFF PASS stands under signoff 1.6d with 29 checks, one more than in
 run P9 (record, which P9 wrote rather than checked).
+
+The project's clock report on the same parasitics
+(`excerpts/P10-port-clock-report.txt`) passes at every corner with run
+P9's figures, the SRAM lead among them:
+
+.. code-block:: text
+
+   pass sram u_desc_queue.u_macro B_CLK: leads its 24 read registers by 0.413 to 0.454 ns, window 0.2 to 0.5   (slow)
+   pass sram u_desc_queue.u_macro B_CLK: leads its 24 read registers by 0.203 to 0.225 ns, window 0.2 to 0.5   (fast)
+
+The partition's scan shift and four-state runs need the top's database
+too, so they wait for the top's rebuild and were not run here.
