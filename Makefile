@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top eco-top eco-round eco-finish-top final-top report-top congestion-top power-sources \
+	synth-top place-top route-top gds-top eco-top eco-round eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check self-test restamp
 
@@ -130,6 +130,10 @@ report-top:
 
 congestion-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_core/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# Timing of the top's tree after a global route, without writing a result
+grt-timing-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_core/grt_timing.tcl RUN_LOG_NAME_STEM=grt_timing
 
 # Supply feed points for the sign-off configuration, from the floorplan
 power-sources:

@@ -231,6 +231,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - clean; SIGNOFF PASS, the record check within 2% of run P9
      - 556,596 (sign-off's cell area), 59%
      - `P10-port-rebuild.rst`
+   * - T13
+     - top
+     - rebuilt on the partition of run P10; first try failed at global route (partition clock net), second try with a driver at each partition pin passed it; detailed routing not ended
+     - -0.007 (after global route, repaired, slow)
+     - 0
+     - -0.370 at one endpoint (after global route)
+     - 0
+     -
+     - not taken
+     - `T13-top-rebuild.rst`
 
 Verification runs
 -----------------

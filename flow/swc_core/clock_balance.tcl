@@ -3,7 +3,8 @@
 # The tree builder balances the partitions' clock pins to the top's
 # registers, but each partition adds its own tree of about 1.9 ns behind the
 # pin. The partitions' registers would then lag the top's by that much. This
-# takes the builder's delay buffers out above the partitions, delays the
+# takes the builder's delay buffers out above the partitions, gives each
+# partition pin a driver of its own, delays the
 # top's register tree until its registers meet the partitions' registers,
 # brings hclk to the same arrival for the crossing, and then sets each SRAM's
 # lead.
@@ -86,6 +87,13 @@ set first [lindex $partitions 0]
 while {[set buffer [sram_clock_removable $first]] ne "NULL"} {
   sram_clock_bypass $buffer
 }
+
+# Give each partition pin a driver of its own beside it. On one leaf the
+# four pins' net spans the die, and after global route its wire took 2.5 ns
+# to u_port1 with a 4.7 ns slew at the slow corner, so that 672 partition
+# inputs missed hold (run T13).
+source [file join $::env(PROJECT_DIR) flow swc_core eco_edits.tcl]
+eco_buffer_partition_clocks core_clk sg13g2_buf_16
 estimate_parasitics -placement
 
 # Delay the top's core_clk registers to meet the partitions' registers

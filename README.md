@@ -18,7 +18,9 @@ the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
 lookup green, segment manager blue, registers and AHB purple). The routed
 partition (run P9) is in `doc/figures/port_final.png`, and the top after
-its global route (run T8) in `doc/figures/top_route.png`.
+its global route (run T8) in `doc/figures/top_route.png`, and the top
+rebuilt on the current partition after its global route (run T13) in
+`doc/figures/top_route_t13.png`.
 
 ## Status
 
@@ -69,6 +71,18 @@ stages whose inputs are unchanged). The partition has been rebuilt (run
 P10); until the top's rebuild ends, none of the top's figures has been
 made again on the current machine.
 
+The top's rebuild is not a repeat of run T8 (run T13). Run T8 placed the
+top on the views of run P7, which the committed files no longer make;
+the flow now reads the current partition's views. On them the first
+rebuild failed at global route, because all four partitions' `core_clk`
+pins hung on one leaf buffer whose routed net delayed them by 2.5 ns.
+The clock hook now gives each partition pin a driver of its own, as
+round `eco5` did, and the rebuilt top passes global route with no
+overflow, one setup endpoint at -0.007 ns and one hold endpoint at
+-0.370 ns before its ECO rounds. Its detailed routing had not ended when
+this status was written, and rounds `eco1` to `eco10`, written for run
+T8's database, must be read again on the new base.
+
 Sign-off's DRC marks NW.b1 inside the nine 512x64 SRAMs. The command
 checks each kit SRAM as a black box that keeps its NWell but drops the
 taps, contacts and lower metal that tie the NWell strips together, so
@@ -85,7 +99,8 @@ call for no RTL change.
 
 The figures below come from the runs named in the table: run P9 (partition
 at commit 975e35b, signed off with the constraints and bench of that
-commit, and repeated by run P10 at commit 67cce26), run T8 (top flow at commit cd68f50), run T11 (rounds `eco5` and
+commit, and repeated by run P10 at commit 67cce26), run T8 (top flow at
+commit cd68f50, on run P7's partition views), run T11 (rounds `eco5` and
 `eco6` and the full sign-off run on round `eco6`) and run T12 (rounds
 `eco7` to `eco10` with the scripts of commits e21997e and 2b6911c, their
 sign-off in parts and the project's own checks on them), and the bench
@@ -176,7 +191,12 @@ Open:
   should run with fewer parts side by side, and the guides (below) be
   cleared.
 * The databases of runs P9 to T12 were lost with the build machine and
-  are being rebuilt (`make final-top`, see Status).
+  are being rebuilt (`make final-top`, see Status). The top cannot be
+  rebuilt as runs T8 to T12 had it, since run T8 used partition views
+  that the committed files no longer make. The rebuilt top (run T13)
+  passes global route with a driver at each partition clock pin; its
+  detailed routing, its ECO rounds and every sign-off figure of the top
+  are still to be made on it.
 * Sign-off's DRC fails NW.b1 2,322 times inside the kit's 512x64 SRAMs,
   because its black-box view of a kit SRAM keeps the NWell without the taps
   and metal that tie it (a fault of the tool, see Status; tried again with
