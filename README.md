@@ -275,7 +275,8 @@ its contacts.
 Other targets: `make place`, `make route` and `make gds` for both levels
 (`-port` or `-top` for one), `make views` for the partition's views, `make
 model` for the Murphi models, `make congestion-top` for a global route of
-the placed top. Build output goes to `build/`.
+the placed top, `make grt-timing-top` for the timing of the top's clock
+tree database after a global route. Build output goes to `build/`.
 
 ## Tools
 
