@@ -121,10 +121,36 @@ no violation.
      - 21 min
 
 The layout after this stage is in `doc/figures/top_route_t13.png`.
-Detailed routing started from it at eight threads; it takes about three
-hours with the antenna loop (run T8), so it had not ended when this
-record was written, and the stage starts again from the saved global
-route (`5_1_grt.odb`) when the build is taken up again. The one hold miss
+Detailed routing started from it at eight threads and converged as in
+run T8 for the first eight iterations, which is as far as it had run
+when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - T8
+     - T13
+   * - 0
+     - 44,312
+     - 30,339
+   * - 1
+     - 17,858
+     - 9,760
+   * - 3
+     - 3,987
+     - 3,585
+   * - 5
+     - 1,725
+     - 1,668
+   * - 7
+     -
+     - 1,106
+
+With the antenna loop it takes about three hours (run T8), so it was
+ended with the working session before it wrote its database. The stage
+starts again from the saved global route (`5_1_grt.odb`) when the build
+is taken up again. The one hold miss
 at `u_port0/lkp_rsp` and the one setup miss are left to the ECO rounds.
 
 What this leaves open
