@@ -45,6 +45,13 @@ eco_report "start, from variant $eco_from"
 # Without the guides, every net counts as new.
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.0
+
+# Clear the guides that the database already holds before reading the
+# previous round's. Read on top of them, the guides doubled in every round,
+# to 1.57 GB after round eco10 of run T12.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
 read_guides $::env(RESULTS_DIR)/../$eco_from/route.guide
 global_route -start_incremental
 

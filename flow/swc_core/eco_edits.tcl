@@ -259,6 +259,19 @@ proc eco_buffer_partition_clocks {pin_name master} {
     if {$driver eq ""} {
       utl::error FLW 938 "edits: the net of [$inst getName]/$pin_name has no driver inside the block"
     }
+
+    # Skip a pin that already has a driver of its own, as the clock hook gives
+    set shared 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || [$load isOutputSignal]} continue
+      if {[[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr shared
+      }
+    }
+    if {$shared == 0} {
+      puts "edits: [$inst getName]/$pin_name has a driver of its own, left as it is"
+      continue
+    }
     lassign [$iterm getAvgXY] found px py
     lassign [$driver getAvgXY] found dx dy
 
