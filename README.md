@@ -182,9 +182,11 @@ Open:
   thread, which has not yet ended within a session (twice over four
   hours on round `eco6`). The latch-up part is one of the kit's extra
   rules, which sign-off leaves out of a release run on a block of over
-  10,000 cells and runs otherwise unless `[decks] extra_rules = false`
-  is set. The top's configuration keeps them, so that every run checks
-  them, at the cost of a verdict that needs a session of its own.
+  10,000 cells. The top's configuration now sets `[decks] extra_rules =
+  false` as well, so its DRC runs the kit's main rules alone, as a
+  release would. The extra rules, the latch-up part among them, are
+  therefore not checked on the top. The partition's configuration keeps
+  them, and the partition passes them (runs P9 and P10).
 * In that run the routing check's OpenROAD process was killed (exit -9,
   no output), most likely for memory while the DRC parts ran beside it;
   it passed on round `eco10` in the run in parts. The next full run
