@@ -4,25 +4,13 @@
 import argparse
 import os
 import random
-import subprocess
 import sys
 
 # Keep compiled modules out of the source tree
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_sim  # noqa: E402
 import gates_netlist as gates  # noqa: E402
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PORT_BASE = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
-TOP_BASE = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
-PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
-CELLS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
-SRAMS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-SRAM_FILES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-              "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-              "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-              "RM_IHPSG13_2P_512x16_c2_bm_bist.v",
-              "RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # Bits checked at each scan output after the chain has filled
 CHECKED = 64
@@ -38,11 +26,6 @@ def is_inverter(cell):
 
 def is_latch(cell):
     return cell.startswith("sg13g2_dll") or cell.startswith("sg13g2_dlh")
-
-
-def is_flop(instance):
-    return "CLK" in instance.pins and ("Q" in instance.pins or "Q_N" in instance.pins) \
-        and not instance.cell.endswith("gcp_1")
 
 
 class Tracer:
@@ -142,7 +125,7 @@ def scan_flop_names(netlist, module_name, prefix=""):
             plain.extend(inner_plain)
         elif "SCD" in instance.pins:
             names.append(prefix + instance.name)
-        elif is_flop(instance):
+        elif gate_sim.is_flop(instance):
             plain.append(prefix + instance.name)
     return names, plain
 
@@ -280,36 +263,6 @@ def trace_level(netlist, top, chains):
     return results, errors
 
 
-# Give instances plain names and write one SDF per module with a clock to
-# output delay on every flip-flop. Without a delay on Q, a flop behind a
-# deeper zero-delay clock tree samples its neighbour's new value in Icarus.
-def prepare_simulation(netlist, work, edits=None):
-    files = {}
-    for name, module in netlist.modules.items():
-        path = module.path
-        if sum(1 for m in netlist.modules.values() if m.path == path) != 1:
-            gates.fail(f"{path} holds more than one module")
-        renames = {}
-        entries = []
-        for index, instance in enumerate(module.instances):
-            if instance.cell in netlist.modules:
-                continue
-            plain = f"cell_{index}"
-            renames[instance.name_span] = plain + " "
-            if is_flop(instance) and "Q" in instance.pins:
-                entries.append(f'(CELL (CELLTYPE "{instance.cell}") (INSTANCE {plain})\n'
-                               f' (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q (0.1) (0.1)))))\n')
-        netlist_file = os.path.join(work, f"{name}_sim.v")
-        gates.rewrite(netlist, path, renames, (edits or {}).get(name, {}), netlist_file)
-        sdf_file = os.path.join(work, f"{name}.sdf")
-        with open(sdf_file, "w") as handle:
-            handle.write(f'(DELAYFILE\n(SDFVERSION "3.0")\n(DESIGN "{name}")\n(TIMESCALE 1ns)\n')
-            handle.writelines(entries)
-            handle.write(")\n")
-        files[name] = (netlist_file, sdf_file)
-    return files
-
-
 def chain_pattern(chain, cycles):
     generator = random.Random(1000 + chain)
     bits = [i % 2 for i in range(16)]
@@ -329,46 +282,13 @@ def simulate(level, top, files, results, chains, work, timeout):
     with open(pattern_file, "w") as handle:
         for n in range(cycles):
             handle.write("".join(str(patterns[c][n]) for c in reversed(range(chains))) + "\n")
+
+    # Compile and shift
     trace_file = os.path.join(work, f"{level}_scan_out.txt")
-    if os.path.exists(trace_file):
-        os.remove(trace_file)
-
-    testbench = os.path.join(ROOT, "tb/gates", f"{top}_gates_tb.v")
-    sources = [testbench]
-    sources += [f[0] for f in files.values()]
-    sources += [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
-    sources += [os.path.join(SRAMS, f) for f in SRAM_FILES]
-    for source in sources:
-        if not os.path.isfile(source):
-            gates.fail(f"no file {source}")
-    binary = os.path.join(work, f"{level}_shift.vvp")
-    compile_log = os.path.join(work, f"{level}_shift_compile.log")
-    print(f"sim: compiling {level} for {cycles} shift cycles", flush=True)
-    with open(compile_log, "w") as handle:
-        result = subprocess.run(["iverilog", "-g2012", "-gspecify", "-DFUNCTIONAL",
-                                 "-s", f"{top}_gates_tb", "-o", binary] + sources,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    if result.returncode != 0:
-        gates.fail(f"iverilog failed on {level}, see {compile_log}")
-
-    arguments = ["+mode=shift", f"+cycles={cycles}", f"+pattern={pattern_file}",
-                 f"+trace={trace_file}"]
-    for name, (_, sdf) in files.items():
-        arguments.append(f"+{name}_sdf={sdf}")
-    run_log = os.path.join(work, f"{level}_shift_run.log")
-    print(f"sim: running {level}, log in {run_log}", flush=True)
-    try:
-        with open(run_log, "w") as handle:
-            result = subprocess.run(["vvp", "-n", binary] + arguments,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        gates.fail(f"simulation of {level} ran past {timeout} s")
-    with open(run_log) as handle:
-        log = handle.read()
-    if result.returncode != 0 or "shift done" not in log:
-        gates.fail(f"simulation of {level} did not finish, see {run_log}")
-    if "SDF ERROR" in log:
-        gates.fail(f"SDF annotation failed on {level}, see {run_log}")
+    binary = gate_sim.compile_bench(level, top, files, work, "shift", timeout,
+                                    f"sim: compiling {level} for {cycles} shift cycles")
+    gate_sim.run_bench(level, binary, files, work, "shift", [f"+cycles={cycles}", f"+pattern={pattern_file}"],
+                       trace_file, timeout, "sim")
 
     with open(trace_file) as handle:
         rows = [line.strip() for line in handle if line.strip()]
@@ -412,13 +332,7 @@ def simulate(level, top, files, results, chains, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain")
-    parser.add_argument("--port", default=os.environ.get("PORT_DB", os.path.join(PORT_BASE, "4_cts.odb")),
-                        help="partition database (.odb) or netlist (.v)")
-    parser.add_argument("--top", default=os.environ.get("TOP_DB", os.path.join(TOP_BASE, "3_place.odb")),
-                        help="top database (.odb) or netlist (.v)")
-    parser.add_argument("--level", choices=["port", "top", "both"], default="both")
-    parser.add_argument("--work", default="build/gates")
-    parser.add_argument("--timeout", type=int, default=3600)
+    gate_sim.add_arguments(parser, "build/gates", 3600)
     parser.add_argument("--cut-link", type=int, metavar="CHAIN",
                         help="tie the scan input of one flip-flop in this partition chain to 0 "
                              "and simulate against the uncut lengths")
@@ -426,29 +340,19 @@ def main():
                         help="tie the scan enable of one partition flip-flop to 0 and check the enables")
     parser.add_argument("--trace-only", action="store_true",
                         help="trace the chains and check the scan enables, without simulation")
-    parser.add_argument("--self-test", action="store_true",
-                        help="check that a cut chain and a cut scan enable are caught")
-    args = parser.parse_args()
-    os.chdir(ROOT)
-    gates.check_tools("iverilog", "vvp")
-    if args.port.endswith(".odb") or args.top.endswith(".odb"):
-        gates.check_tools("openroad")
+    args = gate_sim.parse_arguments(parser, "check that a cut chain and a cut scan enable are caught")
 
     if args.self_test:
         return self_test(args)
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    port_netlist = gates.netlist_path(args.port, "swc_port", work)
     failures = []
 
-    levels = ["port", "top"] if args.level == "both" else [args.level]
-    for level in levels:
+    for level, paths in gate_sim.level_netlists(args, work):
         top = "swc_port" if level == "port" else "swc_core"
         chains = 4 if level == "port" else 24
-        paths = [port_netlist]
-        if level == "top":
-            paths = [gates.netlist_path(args.top, "swc_core", work), port_netlist]
+        port_netlist = paths[-1]
         print(f"trace: reading {', '.join(paths)}", flush=True)
         netlist = gates.Netlist(paths)
         if top not in netlist.modules:
@@ -494,13 +398,10 @@ def main():
         if args.trace_only:
             print(f"sim: {level} not simulated (--trace-only)", flush=True)
             continue
-        files = prepare_simulation(netlist, work, {cut[0]: {cut[1]: cut[2]}} if cut else None)
+        files = gate_sim.prepare_simulation(netlist, work, {cut[0]: {cut[1]: cut[2]}} if cut else None)
         failures += simulate(level, top, files, results, chains, work, args.timeout)
 
-    for failure in failures:
-        print(f"FAILED: {failure}", flush=True)
-    if failures:
-        print(f"scan shift: {len(failures)} failures", flush=True)
+    if gate_sim.report_failures(failures, "scan shift"):
         return 1
     if args.trace_only:
         print("scan shift: every chain traces and every scan enable is scan_en; nothing was simulated", flush=True)
@@ -524,12 +425,8 @@ def cut_link(netlist, chain):
 
 
 def self_test(args):
-    command = [sys.executable, os.path.abspath(__file__), "--level", "port", "--port", args.port,
-               "--work", os.path.join(args.work, "cut"), "--cut-link", "1", "--timeout", str(args.timeout)]
-    print(f"self-test: {' '.join(command)}", flush=True)
-    os.makedirs(os.path.join(args.work, "cut"), exist_ok=True)
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    sys.stdout.write(result.stdout)
+    script = os.path.abspath(__file__)
+    result = gate_sim.run_again(script, args, "cut", ["--cut-link", "1", "--timeout", str(args.timeout)])
     traced = "cut netlist: chain 1 is broken" in result.stdout
     simulated = "FAILED: port chain 1:" in result.stdout
     others = [line for line in result.stdout.splitlines()
@@ -540,11 +437,7 @@ def self_test(args):
         return 1
     print("self-test: the cut chain fails the trace and the simulation, as it must", flush=True)
 
-    command = [sys.executable, os.path.abspath(__file__), "--level", "port", "--port", args.port,
-               "--work", os.path.join(args.work, "cut"), "--cut-enable", "--trace-only"]
-    print(f"self-test: {' '.join(command)}", flush=True)
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    sys.stdout.write(result.stdout)
+    result = gate_sim.run_again(script, args, "cut", ["--cut-enable", "--trace-only"])
     caught = [line for line in result.stdout.splitlines()
               if line.startswith("FAILED: cut netlist: scan enable of") and "tied to 0" in line]
     others = [line for line in result.stdout.splitlines()

@@ -3,16 +3,13 @@
 
 import argparse
 import os
-import subprocess
 import sys
 
 # Keep compiled modules out of the source tree
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_sim  # noqa: E402
 import gates_netlist as gates  # noqa: E402
-import scan_shift  # noqa: E402
-
-ROOT = scan_shift.ROOT
 
 # Outputs that must be 0 or 1 after reset: pulses, acknowledges, error
 # flags and interrupts, the client transmit interface, which has no
@@ -75,45 +72,11 @@ def run_level(level, paths, work, timeout, forced):
         if name not in outputs:
             gates.fail(f"{top} has no output {name}")
 
-    files = scan_shift.prepare_simulation(netlist, work, {top: edits})
-
-    sources = [os.path.join(ROOT, "tb/gates", f"{top}_gates_tb.v")]
-    sources += [f[0] for f in files.values()]
-    sources += [os.path.join(scan_shift.CELLS, "sg13g2_stdcell.v"), os.path.join(scan_shift.CELLS, "sg13g2_udp.v")]
-    sources += [os.path.join(scan_shift.SRAMS, f) for f in scan_shift.SRAM_FILES]
-    for source in sources:
-        if not os.path.isfile(source):
-            gates.fail(f"no file {source}")
-    binary = os.path.join(work, f"{level}_reset.vvp")
-    compile_log = os.path.join(work, f"{level}_reset_compile.log")
-    print(f"xprop: compiling {level}", flush=True)
-    with open(compile_log, "w") as handle:
-        result = subprocess.run(["iverilog", "-g2012", "-gspecify", "-DFUNCTIONAL",
-                                 "-s", f"{top}_gates_tb", "-o", binary] + sources,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    if result.returncode != 0:
-        gates.fail(f"iverilog failed on {level}, see {compile_log}")
-
+    # Compile and simulate the reset
+    files = gate_sim.prepare_simulation(netlist, work, {top: edits})
+    binary = gate_sim.compile_bench(level, top, files, work, "reset", timeout, f"xprop: compiling {level}")
     trace_file = os.path.join(work, f"{level}_reset_outputs.txt")
-    if os.path.exists(trace_file):
-        os.remove(trace_file)
-    arguments = ["+mode=reset", f"+trace={trace_file}"]
-    for name, (_, sdf) in files.items():
-        arguments.append(f"+{name}_sdf={sdf}")
-    run_log = os.path.join(work, f"{level}_reset_run.log")
-    print(f"xprop: running {level}, log in {run_log}", flush=True)
-    try:
-        with open(run_log, "w") as handle:
-            result = subprocess.run(["vvp", "-n", binary] + arguments,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        gates.fail(f"simulation of {level} ran past {timeout} s")
-    with open(run_log) as handle:
-        log = handle.read()
-    if result.returncode != 0 or "reset done" not in log:
-        gates.fail(f"simulation of {level} did not finish, see {run_log}")
-    if "SDF ERROR" in log:
-        gates.fail(f"SDF annotation failed on {level}, see {run_log}")
+    gate_sim.run_bench(level, binary, files, work, "reset", [], trace_file, timeout, "xprop")
 
     # One line per core cycle after the release: cycle, then name=value
     samples = {name: [] for name in outputs}
@@ -154,29 +117,13 @@ def run_level(level, paths, work, timeout, forced):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset")
-    parser.add_argument("--port", default=os.environ.get("PORT_DB", os.path.join(scan_shift.PORT_BASE, "4_cts.odb")),
-                        help="partition database (.odb) or netlist (.v)")
-    parser.add_argument("--top", default=os.environ.get("TOP_DB", os.path.join(scan_shift.TOP_BASE, "3_place.odb")),
-                        help="top database (.odb) or netlist (.v)")
-    parser.add_argument("--level", choices=["port", "top", "both"], default="both")
-    parser.add_argument("--work", default="build/gates/xprop")
-    parser.add_argument("--timeout", type=int, default=900)
+    gate_sim.add_arguments(parser, "build/gates/xprop", 900)
     parser.add_argument("--force-x", metavar="OUTPUT",
                         help="drive one output of the level to X through its driving cell")
-    parser.add_argument("--self-test", action="store_true",
-                        help="check that a partition output forced to X is caught")
-    args = parser.parse_args()
-    os.chdir(ROOT)
-    gates.check_tools("iverilog", "vvp")
-    if args.port.endswith(".odb") or args.top.endswith(".odb"):
-        gates.check_tools("openroad")
+    args = gate_sim.parse_arguments(parser, "check that a partition output forced to X is caught")
 
     if args.self_test:
-        command = [sys.executable, os.path.abspath(__file__), "--level", "port", "--port", args.port,
-                   "--work", os.path.join(args.work, "forced"), "--force-x", "reg_ack"]
-        print(f"self-test: {' '.join(command)}", flush=True)
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        sys.stdout.write(result.stdout)
+        result = gate_sim.run_again(os.path.abspath(__file__), args, "forced", ["--force-x", "reg_ack"])
         caught = "FAILED: port reg_ack is unknown" in result.stdout
         others = [line for line in result.stdout.splitlines()
                   if line.startswith("FAILED:") and "reg_ack" not in line]
@@ -188,19 +135,11 @@ def main():
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    port_netlist = gates.netlist_path(args.port, "swc_port", work)
     failures = []
-    levels = ["port", "top"] if args.level == "both" else [args.level]
-    for level in levels:
-        paths = [port_netlist]
-        if level == "top":
-            paths = [gates.netlist_path(args.top, "swc_core", work), port_netlist]
+    for level, paths in gate_sim.level_netlists(args, work):
         failures += run_level(level, paths, work, args.timeout, args.force_x)
 
-    for failure in failures:
-        print(f"FAILED: {failure}", flush=True)
-    if failures:
-        print(f"xprop: {len(failures)} failures", flush=True)
+    if gate_sim.report_failures(failures, "xprop"):
         return 1
     print("xprop: every control output is known after reset", flush=True)
     return 0
