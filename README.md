@@ -239,6 +239,11 @@ Open:
   only from the metal layer at which it joins the gate's net
   (`runs/excerpts/T11-eco6-antenna-strict.txt`, run T11). Sign-off's
   antenna check and the router's pass there.
+* `duplicates` lists 189 pairs of places that share six or more lines,
+  most of them in the frozen RTL's port lists and in the gate-level
+  benches. The clock report keeps its own search for each SRAM's read
+  registers, the same as the clock hook's, so that the check does not
+  rest on the code that it checks.
 * Two mutants survive the bench, and neither can be seen at the pins
   (Runs, under Verification runs).
 
