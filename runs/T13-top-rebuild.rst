@@ -121,9 +121,9 @@ no violation.
      - 21 min
 
 The layout after this stage is in `doc/figures/top_route_t13.png`.
-Detailed routing started from it at eight threads and converged as in
-run T8 for the first eight iterations, which is as far as it had run
-when this record was written:
+Detailed routing started from it at eight threads. Its first pass
+reached no violation at iteration 19, in about 50 minutes, converging
+somewhat slower than run T8 at first:
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +133,29 @@ when this record was written:
      - T13
    * - 0
      - 44,312
-     - 30,339
+     - 50,293
    * - 1
      - 17,858
-     - 9,760
+     - 21,942
    * - 3
      - 3,987
-     - 3,585
+     - 6,077
    * - 5
      - 1,725
-     - 1,668
-   * - 7
+     - 2,762
+   * - 11
      -
-     - 1,106
+     - 328
+   * - 19
+     -
+     - 0
+
+The antenna check then found 265 nets over the rule, and the stage's
+antenna loop routed again after repair. That pass had reached 1,106
+violations at its iteration 7 (30,339, 9,760, 8,978, 3,585, 2,121,
+1,668, 1,326, 1,106) when the working session ended. An earlier version
+of this record gave these counts of the antenna pass as the first
+pass's.
 
 With the antenna loop it takes about three hours (run T8), so it was
 ended with the working session before it wrote its database. The stage
