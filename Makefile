@@ -93,9 +93,14 @@ ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_e
 
 eco-top:
 	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; before=$(TOP_VARIANTS)/$(ECO_FROM)/6_final.gds; \
+	routed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_route.odb; \
+	inputs="$(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before"; \
 	test -s $$before || { echo "eco-top: $$before is missing"; exit 1; }; \
-	if [ -s $$gds ] && [ -z "$$(find $(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before -newer $$gds)" ]; then \
+	if [ -s $$gds ] && [ -z "$$(find $$inputs -newer $$gds)" ]; then \
 	  echo "eco-top: round $(ECO_VARIANT) is newer than its inputs, not run again"; \
+	elif [ -s $$routed ] && [ -z "$$(find $$inputs -newer $$routed)" ]; then \
+	  echo "eco-top: round $(ECO_VARIANT) is routed, going on with its antenna loop"; \
+	  $(MAKE) --no-print-directory eco-finish-top ECO_VARIANT=$(ECO_VARIANT); \
 	else \
 	  $(MAKE) --no-print-directory eco-round ECO_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM); \
 	fi

@@ -1,17 +1,35 @@
 # ECO round on the routed top: antennas and filler
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_route.odb 6_0_eco_route.sdc
+
+# Take up the antenna loop from its last saved round. Each round routes the
+# whole top again for up to an hour, and a stopped loop would lose them all.
+set routed [file join $::env(RESULTS_DIR) 6_0_eco_route.odb]
+set saved [file join $::env(RESULTS_DIR) 6_0_eco_antenna.odb]
+set saved_rounds [file join $::env(RESULTS_DIR) 6_0_eco_antenna.rounds]
+set rounds 0
+if {[file exists $saved] && [file exists $saved_rounds] && [file mtime $saved] > [file mtime $routed]} {
+  load_design 6_0_eco_antenna.odb 6_0_eco_route.sdc
+  set file [open $saved_rounds]
+  set rounds [string trim [read $file]]
+  close $file
+  puts "eco: antenna loop taken up after round $rounds"
+} else {
+  load_design 6_0_eco_route.odb 6_0_eco_route.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Repair antennas on the routed wires and route the repaired nets again
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) -verbose 1]
-set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
+  write_db $saved
+  set file [open $saved_rounds w]
+  puts $file $rounds
+  close $file
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 if {$antenna_nets != 0} {
