@@ -241,6 +241,16 @@ the tree. Area is the standard-cell area as placed or routed.
      -
      - not taken
      - `T13-top-rebuild.rst`
+   * - T14
+     - top
+     - run T13's base routed to GDS in 4 h 18 min (five antenna rounds, no violation left); round `eco1` started
+     - -2.53 (flow's final report, slow); -3.554 on sign-off's extraction
+     - -90.39 (flow's final report)
+     - 148 endpoints miss (flow's final report)
+     - 0
+     - 0 (router)
+     - not taken
+     - `T14-top-base-route.rst`
 
 Verification runs
 -----------------

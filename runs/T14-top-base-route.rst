@@ -1,0 +1,114 @@
+T14: the rebuilt top routed to GDS
+==================================
+
+Run T14 takes the rebuilt top of run T13 from its global route
+(`5_1_grt.odb`, with a driver at each partition clock pin) through detailed
+routing, filler and GDS (`make final-top` at commit 74b4448, eight
+threads), and starts round `eco1` on it. Excerpts are in
+`excerpts/T14-top-base.txt`, and the layout is in
+`doc/figures/top_base_t14.png`.
+
+Detailed routing
+----------------
+
+The stage took 4 h 18 min. Its first pass reached no violation at
+iteration 19 in about 50 minutes. The antenna check then found 265 nets
+over the rule, and the flow's antenna loop repaired and routed again five
+times, each pass over the whole top in 30 to 60 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Antenna round
+     - Nets over the rule before it
+     - Violations at its first iteration
+   * - 1
+     - 265
+     - 30,339
+   * - 2
+     - 58
+     - 12,387
+   * - 3
+     - 23
+     - 5,641
+   * - 4
+     - 9
+     - 1,865
+   * - 5
+     - 3
+     - 250
+
+After round 5 the router's check and `check_antennas` find no violation,
+and the routed wire is 8.14 m. In run T13 the stage was ended by the
+working session's stop in its first antenna round, since the stage writes
+its database only at its end. Round `eco1` and later rounds now save
+their database after each antenna round and take a stopped round up from
+it (`flow/swc_core/eco_finish.tcl`, `make eco-top`).
+
+The routed base
+---------------
+
+The flow's final report (nominal extraction) of the base:
+
+.. code-block:: text
+
+   worst slack max -2.53
+   tns max -90.39
+   setup violation count 137
+   hold violation count 148
+   max slew violation count 829
+   max fanout violation count 147
+   max cap violation count 34
+
+The same report read run T8's base at -1.31 ns, and sign-off found 933
+slew misses on it (run T9), so the rule misses are alike in number and
+the worst setup path is worse. On sign-off's extraction at the slow corner that path, from `u_port1`'s
+`lkp_vid[8]` to `u_lookup.index_q[11]`, misses by 3.55 ns, for two
+reasons:
+
+* The partition clock pins hang late. The clock hook gave each pin its
+  own buffer, but the four buffers' inputs still share one leaf,
+  `clkbuf_leaf_3_core_clk` at (1768, 1287) um, whose loads lie 470 um to
+  the west and east along the partitions' north edge. Routed, the net
+  carries 0.98 pF of wire, and its far end sees a 2.27 ns slew and
+  1.20 ns of wire delay, so `u_port1/core_clk` arrives at 3.53 ns
+  against 2.24 ns after the tree (run T13).
+* The partition output `lkp_vid[8]` drives 1.13 pF of top wire, with a
+  7.1 ns slew at its loads, and an `sg13g2_xnor2_1` behind it drives
+  another 0.15 pF. These weak drivers on long wires are what rounds
+  `eco3` to `eco5` buffer.
+
+The leaf's load is a fault of the clock hook, which places repeaters only
+toward the old driver and only where a pin is more than 700 um from it.
+A fix in the hook (a buffer per side of the leaf, or repeaters every
+350 um) changes the tree, so it needs the tree, global route and this
+four-hour detailed route again, and was not made in this run.
+
+Round eco1
+----------
+
+Round `eco1` started on sign-off's extraction of the base:
+
+.. code-block:: text
+
+   eco: start, from variant base
+   worst slack max -3.554
+   worst slack min -0.428
+   eco: after repair_design
+   worst slack max -2.511
+   eco: after setup repair
+   worst slack max -1.888
+   eco: after hold repair
+   worst slack min 0.051
+   eco: 1096 new, resized or moved cells; 2037 nets to route again
+
+After `repair_design` one pin still sees a 7.05 ns slew
+(`wire13129/A`, limit 2.51 ns). The round's routing was running when
+this record was written.
+
+What this leaves open
+---------------------
+
+* Rounds `eco1` to `eco10` on the new base and every sign-off figure of
+  the top.
+* The shared leaf in front of the partition clock buffers (above).
