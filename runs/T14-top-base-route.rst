@@ -84,6 +84,18 @@ A fix in the hook (a buffer per side of the leaf, or repeaters every
 350 um) changes the tree, so it needs the tree, global route and this
 four-hour detailed route again, and was not made in this run.
 
+Sign-off's timing checks on the base (`signoff run signoff/swc_core.toml
+--only slack,electrical,clocks -D flow=<base>`, excerpt in
+`excerpts/T14-top-base-signoff.txt`) agree. Clocks pass, with all 16
+items. Setup misses by 3.55 ns on 178 endpoints, recovery by 0.37 ns on
+17 (the reset tree into the segment manager's reference counts), and
+hold by 0.43 ns at the fast corner on 107, the worst at
+`u_port0/lkp_rsp` as after global route. The AHB outputs miss their
+shift-mode hold, as on run T8's base. Slew is over the limit on 1,423
+pins at the slow corner, up to 7.6 ns on the diodes beside partition
+inputs, and capacitance on 72, up to 969 fF at `u_xbar.bank_q[227]`.
+The ECO rounds were written for these classes of miss on run T8's base.
+
 Round eco1
 ----------
 
