@@ -79,9 +79,15 @@ pins hung on one leaf buffer whose routed net delayed them by 2.5 ns.
 The clock hook now gives each partition pin a driver of its own, as
 round `eco5` did, and the rebuilt top passes global route with no
 overflow, one setup endpoint at -0.007 ns and one hold endpoint at
--0.370 ns before its ECO rounds. Its detailed routing had not ended when
-this status was written, and rounds `eco1` to `eco10`, written for run
-T8's database, must be read again on the new base.
+-0.370 ns before its ECO rounds. Run T14 routed it to GDS in 4 h 18 min,
+five antenna rounds included, with no routing or antenna violation left.
+On sign-off's extraction the routed base misses setup by 3.55 ns and
+hold by 0.43 ns, with 1,423 slew misses, much like run T8's base before
+its rounds. Part of the setup miss comes from the clock hook: the four
+partition clock buffers still share one leaf, whose routed net carries
+0.98 pF and delays the pins by up to 1.2 ns. Round `eco1` was routing
+when this status was written, and rounds `eco1` to `eco10`, written for
+run T8's database, must be read again on the new base.
 
 Sign-off's DRC marks NW.b1 inside the nine 512x64 SRAMs. The command
 checks each kit SRAM as a black box that keeps its NWell but drops the
@@ -195,10 +201,12 @@ Open:
 * The databases of runs P9 to T12 were lost with the build machine and
   are being rebuilt (`make final-top`, see Status). The top cannot be
   rebuilt as runs T8 to T12 had it, since run T8 used partition views
-  that the committed files no longer make. The rebuilt top (run T13)
-  passes global route with a driver at each partition clock pin; its
-  detailed routing, its ECO rounds and every sign-off figure of the top
-  are still to be made on it.
+  that the committed files no longer make. The rebuilt top passes
+  global route with a driver at each partition clock pin (run T13) and
+  is routed to GDS (run T14); its ECO rounds and every sign-off figure
+  of the top are still to be made on it. The partition clock buffers'
+  shared leaf (run T14) is left to the rounds or to a later fix of the
+  clock hook, which would need the four-hour detailed route again.
 * Sign-off's DRC fails NW.b1 2,322 times inside the kit's 512x64 SRAMs,
   because its black-box view of a kit SRAM keeps the NWell without the taps
   and metal that tie it (a fault of the tool, see Status; tried again with
