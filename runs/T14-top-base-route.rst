@@ -82,7 +82,12 @@ The leaf's load is a fault of the clock hook, which places repeaters only
 toward the old driver and only where a pin is more than 700 um from it.
 A fix in the hook (a buffer per side of the leaf, or repeaters every
 350 um) changes the tree, so it needs the tree, global route and this
-four-hour detailed route again, and was not made in this run.
+four-hour detailed route again, and was not made in this run. Round
+`eco5` now gives each chain a 16x buffer halfway from the leaf
+(`flow/swc_core/edits_eco5.tcl`). Tried on the base's placement alone
+(a probe that writes nothing), it cuts the leaf's estimated wire to
+0.07 pF and moves the pins by +0.05 ns; its routed effect is still to
+be seen.
 
 Sign-off's timing checks on the base (`signoff run signoff/swc_core.toml
 --only slack,electrical,clocks -D flow=<base>`, excerpt in
@@ -123,4 +128,5 @@ What this leaves open
 
 * Rounds `eco1` to `eco10` on the new base and every sign-off figure of
   the top.
-* The shared leaf in front of the partition clock buffers (above).
+* The shared leaf in front of the partition clock buffers, split by
+  round `eco5` but still made by the clock hook (above).
