@@ -101,6 +101,16 @@ pins at the slow corner, up to 7.6 ns on the diodes beside partition
 inputs, and capacitance on 72, up to 969 fF at `u_xbar.bank_q[227]`.
 The ECO rounds were written for these classes of miss on run T8's base.
 
+Sign-off's DRC on the base, with the kit's main rules alone
+(`[decks] extra_rules = false`), ended in 25 minutes at four threads
+(excerpt in `excerpts/T14-top-base-drc.txt`). The GDS matches the
+database, and the one rule that fails is TM2.bR, once, at
+(1238.08, 2475.65) um, the narrow TopMetal2 strap that round `eco2` is
+written to remove. The deck's wells part still writes 2,322 NW.b1
+markers inside the kit's 512x64 SRAMs, as in runs T10 to T12, but
+signoff 1.6d no longer counts them as an item, and notes that the kit's
+SRAMs are black boxes not checked inside.
+
 Round eco1
 ----------
 
