@@ -111,8 +111,9 @@ commit, and repeated by run P10 at commit 67cce26), run T8 (top flow at
 commit cd68f50, on run P7's partition views), run T11 (rounds `eco5` and
 `eco6` and the full sign-off run on round `eco6`) and run T12 (rounds
 `eco7` to `eco10` with the scripts of commits e21997e and 2b6911c, their
-sign-off in parts and the project's own checks on them), and the bench
-at commit 975e35b.
+sign-off in parts and the project's own checks on them), run T14 (the
+rebuilt top's base at commit 74b4448, with its sign-off timing and DRC)
+and the bench at commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
