@@ -153,12 +153,12 @@ somewhat slower than run T8 at first:
 The antenna check then found 265 nets over the rule, and the stage's
 antenna loop routed again after repair. That pass had reached 1,106
 violations at its iteration 7 (30,339, 9,760, 8,978, 3,585, 2,121,
-1,668, 1,326, 1,106) when the working session ended. An earlier version
+1,668, 1,326, 1,106) when the build was stopped. An earlier version
 of this record gave these counts of the antenna pass as the first
 pass's.
 
 With the antenna loop it takes about three hours (run T8), so it was
-ended with the working session before it wrote its database. The stage
+ended by the build's stop before it wrote its database. The stage
 starts again from the saved global route (`5_1_grt.odb`) when the build
 is taken up again. The one hold miss
 at `u_port0/lkp_rsp` and the one setup miss are left to the ECO rounds.

@@ -40,7 +40,7 @@ times, each pass over the whole top in 30 to 60 minutes:
 
 After round 5 the router's check and `check_antennas` find no violation,
 and the routed wire is 8.14 m. In run T13 the stage was ended by the
-working session's stop in its first antenna round, since the stage writes
+build's stop in its first antenna round, since the stage writes
 its database only at its end. Round `eco1` and later rounds now save
 their database after each antenna round and take a stopped round up from
 it (`flow/swc_core/eco_finish.tcl`, `make eco-top`).

@@ -64,7 +64,7 @@ The build machine was replaced after run T12 without its build folder,
 and the reports of the last checks of run T12 were lost with it (run
 T12 says which). The top's figures in this README come from runs T8 to
 T12 as recorded; its databases are being rebuilt from the committed
-files by `make final-top`, which takes more than one working session and
+files by `make final-top`, which takes longer than one stretch of the build machine and
 goes on from the last stage that ended (`scripts/restamp.py` dates a new
 checkout's files by their last commit so that make does not redo the
 stages whose inputs are unchanged). The partition has been rebuilt (run
@@ -186,16 +186,16 @@ Open:
 
 * DRC and the full run on the final round. The full run with `--record`
   on round `eco10` was cut off by the machine's shutdown with four DRC
-  parts ended (no marker) and the rest unfinished; sign-off's DRC on the
-  top takes five hours or more, most of it in the latch-up part at one
-  thread, which has not yet ended within a session (twice over four
-  hours on round `eco6`). The latch-up part is one of the kit's extra
-  rules, which sign-off leaves out of a release run on a block of over
-  10,000 cells. The top's configuration now sets `[decks] extra_rules =
-  false` as well, so its DRC runs the kit's main rules alone, as a
-  release would. The extra rules, the latch-up part among them, are
-  therefore not checked on the top. The partition's configuration keeps
-  them, and the partition passes them (runs P9 and P10).
+  parts ended (no marker) and the rest unfinished. Most of the top's DRC
+  time went to the latch-up part at one thread, which never ended (twice
+  over four hours on round `eco6`). It is one of the kit's extra rules,
+  which sign-off leaves out of a release run on a block of over 10,000
+  cells. The top's configuration now sets `[decks] extra_rules = false`
+  as well, so its DRC runs the kit's main rules alone, as a release
+  would, in 25 minutes on run T14's base. The extra rules, the latch-up
+  part among them, are therefore not checked on the top. The
+  partition's configuration keeps them, and the partition passes them
+  (runs P9 and P10).
 * In that run the routing check's OpenROAD process was killed (exit -9,
   no output), most likely for memory while the DRC parts ran beside it;
   it passed on round `eco10` in the run in parts. The next full run
