@@ -130,8 +130,11 @@ Round `eco1` started on sign-off's extraction of the base:
    eco: 1096 new, resized or moved cells; 2037 nets to route again
 
 After `repair_design` one pin still sees a 7.05 ns slew
-(`wire13129/A`, limit 2.51 ns). The round's routing was running when
-this record was written.
+(`wire13129/A`, limit 2.51 ns). The round's detailed route of the
+changed nets started at 100,953 violations and had reached 14,461 at
+its iteration 4 (32,299, 26,768 and 18,201 before) when the build was
+stopped. It had not written its routed database, so the round starts
+again from the base.
 
 What this leaves open
 ---------------------
