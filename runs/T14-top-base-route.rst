@@ -111,6 +111,16 @@ markers inside the kit's 512x64 SRAMs, as in runs T10 to T12, but
 signoff 1.6d no longer counts them as an item, and notes that the kit's
 SRAMs are black boxes not checked inside.
 
+Sign-off's layout checks and LVS on the base (`--only layout,lvs -j 3`,
+excerpt in `excerpts/T14-top-base-layout.txt`) pass but one row. The
+routing check passed in 301 s at three threads, so it now reports the
+pending row written for run T12's killed process as having nothing
+under it. The row is kept until the final round's full run, where it
+was killed. Static IR drop is 0.77% on VDD and 0.56% on VSS (limit 2%),
+power 254 mW on the workload, and LVS passes with the partition and the
+kit SRAMs as black boxes. The antenna check notes that the partition's
+inputs are not checked, for want of gate area in its LEF.
+
 Round eco1
 ----------
 

@@ -219,10 +219,11 @@ Open:
   the read registers of one SRAM still spread by up to 0.07 ns after the
   trim of rounds `eco7` to `eco10` (run T12). A clock branch that serves
   each SRAM and its read registers together would shrink both.
-* Each ECO round reads the guides of the round before into a database that
-  already holds them, so `route.guide` doubles with every round (1.57 GB
-  and a 1.67 GB database after round `eco10`, run T12). A further round
-  should clear the guides first, which changes every round's routing.
+* In runs T9 to T12 each ECO round read the guides of the round before
+  into a database that already held them, so `route.guide` doubled with
+  every round (1.57 GB and a 1.67 GB database after round `eco10`, run
+  T12). The rounds now clear the database's guides first. No round has
+  yet been routed to its end with this change.
 * The kit's antenna deck made stricter stops making progress at rule
   Ant.i on the GDS of rounds `eco9` and `eco10`, so its figures below are
   still round `eco6`'s.
