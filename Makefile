@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top eco-top eco-round eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
-	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check self-test restamp
+	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state self-test restamp
 
 all: gds
 
@@ -147,7 +147,7 @@ power-sources:
 # Sign-off: both levels to GDS, the command on each, then the project's own
 # checks on the final databases. Every step runs, and any failure fails it.
 SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing hold-report clock-flat \
-	scan-shift xprop nwell-check
+	scan-shift xprop nwell-check reset-state
 
 signoff:
 	python3 scripts/restamp.py
@@ -208,6 +208,10 @@ xprop:
 nwell-check:
 	$(PYTHON_EXE) scripts/nwell_check.py $(TOP_FINAL)/6_final.gds swc_core --out build/nwell_check/top
 
+# Hidden registers at every reset assertion, on the RTL
+reset-state:
+	python3 scripts/reset_state.py --work build/reset_state
+
 # Date the tracked files by their last commit (scripts/restamp.py)
 restamp:
 	python3 scripts/restamp.py
@@ -217,6 +221,7 @@ self-test:
 	$(PYTHON_EXE) scripts/nwell_check.py --self-test --out build/nwell_check
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/xprop.py --self-test
+	python3 scripts/reset_state.py --self-test --work build/reset_state_self_test
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
 	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
@@ -240,7 +245,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # The continuous integration test: every step runs, and any failure fails it
-CI_STEPS = bench place-port early-port floorplan-check views synth-top early-top
+CI_STEPS = bench reset-state place-port early-port floorplan-check views synth-top early-top
 
 ci:
 	@passed=0; failed=0; \

@@ -258,25 +258,86 @@ Verification runs
 The testbench's twelve runs pass in `signoff run signoff/swc_core.toml
 --only lock,design,bench,mutants`, with the figure `bench_line_rate_pct` =
 100. The mutant bars pass (93.3% over all modules and every control-logic
-mutant caught, against the command's bars of 26 of 30 and 14 of 20). These
-mutants survive the current bench.
+mutant caught, against the command's bars of 26 of 30 and 14 of 20). The
+same run at commit c8a88b6 with `-j 4`, once the reset-state runs below
+were added, gave the same figures, 28 of 30 and
+20 of 20 caught, with the bench in 178 s including its build (3.0 s of
+simulation) and the mutants in 380 s. The command's bench is unchanged, so mutants 7
+and 10 still survive it.
+
+Both take the asynchronous reset off a register whose input is itself held
+in reset, so the register is right again from the first clock edge of the
+reset, and no pin shows the difference. Only a check inside the design can
+see it, and the command's bench may not reach inside the design (its help
+on the function checks). Its mutant runs also simulate a flattened design
+(`mutants/mutated.v` in the run's folder), in which no flip-flop keeps its
+RTL name.
+
+The reset-state runs (`python3 scripts/reset_state.py`) catch both. They
+build the same bench with `tb/swc_tb_reset_state.sv` bound into the RTL,
+and run each of its twelve runs from a start of zeros and from a start of
+ones, as the command's mutant runs start. That file is not in the bench's
+file list in `design.json`, so no build of the command reads it. At each
+fall of a covered reset, the check waits 1 ps, which is before any clock
+edge, and compares the group with its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Reset
+   * - `swc_sync`
+     - `stage1`, `stage2`
+     - `rst_n`
+   * - `swc_reset_sync`
+     - `stage1`, `stage2`
+     - `rst_n`
+   * - `swc_async_fifo`
+     - `wbin`, `wgray`
+     - `wside_rst_n`
+   * - `swc_async_fifo`
+     - `rbin`, `rgray`
+     - `rside_rst_n`
+   * - `swc_rx_path`
+     - `rx_in_reset`, `lkp_rsp_q`, `seg_alloc_valid_q`,
+       `seg_free_empty_q`, `seg_link_ack_q`
+     - `core_rst_n`
+   * - `swc_tx_path`
+     - `seg_next_valid_q`, `fsi_done_q`, `underrun_toggle_seen`,
+       `discard_held`, `tx_discard_event`
+     - `core_rst_n`
+
+On the RTL all 24 runs pass, with 5,032 checks in all, in about two
+minutes with the build. The self-test (`--self-test`) takes the reset off
+the register instance of each survivor in a copy of the RTL, keeping its
+clock, and requires the check to fail there. Both fail in the first run
+from a start of ones, and the self-test takes about three minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place
-     - Why no run fails
+     - Why the command's bench misses it
+     - Caught by the reset-state runs
    * - 7
      - `swc_sync.sv` line 14: a synchronizer stage of the transmit FIFO's
        read pointer never reset
-     - No test at the pins can see it. Every write-side reset lasts at
-       least two clock edges, in which the stage loads 0 anyway, and the
-       full flag stays 0 in the part-cycle before.
+     - No pin shows it. During a write-side reset `wbin` is 0, so a stale
+       1 in bit 3 of the synchronized read pointer makes the level 1 and
+       leaves the full flag at 0. The stage loads 0 at the first `core_clk`
+       edge of the reset, and `wlevel` is not connected.
+     - In `workload` from ones,
+       `u_port3.u_tx_path.u_tx_fifo.g_rgray_sync[3].u_sync` reads 01
+       against 00 at 0.5 ns, when the resets first assert.
    * - 10
      - `swc_rx_path.sv` line 123: `seg_alloc_valid_q` never reset
-     - No test at the pins can see it. A stale 1 lasts only the first cycle
-       of the reset, while the ingress is itself in reset.
+     - No pin shows it. A stale 1 lasts only the first cycle of the
+       partition's reset, while the ingress is itself in reset.
+     - In `workload` from ones, `u_port0.u_rx_path` reads 10100 against
+       10000 at 21.8 ns, when the partition's reset asserts on the third
+       `core_clk` edge.
 
 Mutants 15 (the tag's top bit in the egress) and 101 (a link wait that
 survived a core reset) survived an earlier bench and are now caught by

@@ -177,8 +177,9 @@ Closed:
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
-  `scripts/scan_shift.py`, `scripts/xprop.py` and
-  `scripts/nwell_check.py`, each seen to fail on a bad input. Flat timing
+  `scripts/scan_shift.py`, `scripts/xprop.py`,
+  `scripts/nwell_check.py` and `scripts/reset_state.py`, each seen to fail
+  on a bad input. Flat timing
   joins both levels' extracted wires at the partition pins
   (`scripts/spef_stitch.py`).
 
@@ -250,8 +251,10 @@ Open:
   benches. The clock report keeps its own search for each SRAM's read
   registers, the same as the clock hook's, so that the check does not
   rest on the code that it checks.
-* Two mutants survive the bench, and neither can be seen at the pins
-  (Runs, under Verification runs).
+* Two mutants survive sign-off's bench. Neither can be seen at the pins,
+  and sign-off allows no check inside the design in its bench. The
+  reset-state runs (`scripts/reset_state.py`), which sign-off does not
+  run, catch both (Runs, under Verification runs).
 
 ## Building and testing
 
@@ -260,7 +263,8 @@ The test command is:
     make ci
 
 It runs `signoff run signoff/swc_core.toml --only
-lock,design,bench,coverage,mutants`, the partition's flow through placement
+lock,design,bench,coverage,mutants`, the reset-state runs of the bench
+(`make reset-state`), the partition's flow through placement
 and its clock tree, `signoff run --early` on the placed partition, the
 floorplan check, the partition's views written after its clock tree, the
 top's synthesis and `signoff run --early` on the top's netlist. It prints
@@ -273,7 +277,7 @@ rounds (`make final-top`, one variant per round, each on sign-off's
 extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
-xprop nwell-check`), and counts the steps that failed. It takes hours.
+xprop nwell-check reset-state`), and counts the steps that failed. It takes hours.
 A build folder that outlives its checkout (kept under `/var/cache` and
 linked as `build/`) is taken up again: `make final-top` and `make signoff`
 first run `make restamp`, which dates each tracked file that matches its
@@ -282,8 +286,10 @@ inputs changed, and an ECO round whose GDS is newer than its inputs and
 the round before is not run again.
 `make self-test` shows the scan and four-state checks failing on a cut
 chain, a cut scan enable and a forced unknown, flat timing stopping on the
-top's wires alone, and the NWell check failing on the kit's SRAM without
-its contacts.
+top's wires alone, the NWell check failing on the kit's SRAM without
+its contacts, and the reset-state runs failing on a copy of the RTL in
+which one synchronizer stage and one partition input register lose their
+reset.
 
 Other targets: `make place`, `make route` and `make gds` for both levels
 (`-port` or `-top` for one), `make views` for the partition's views, `make
