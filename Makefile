@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top eco-top eco-round eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
+	synth-top place-top route-top gds-top eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state self-test restamp
 
@@ -89,11 +89,11 @@ ECO_FROM ?= base
 # run again, so a build that was stopped goes on from the last round that
 # ended (after scripts/restamp.py on a new checkout)
 ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_edits.tcl \
-	flow/swc_core/eco_finish.tcl signoff/swc_core.toml
+	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl signoff/swc_core.toml
 
 eco-top:
 	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; before=$(TOP_VARIANTS)/$(ECO_FROM)/6_final.gds; \
-	routed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_route.odb; \
+	routed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_route.odb; placed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_grt.odb; \
 	inputs="$(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before"; \
 	test -s $$before || { echo "eco-top: $$before is missing"; exit 1; }; \
 	if [ -s $$gds ] && [ -z "$$(find $$inputs -newer $$gds)" ]; then \
@@ -101,6 +101,9 @@ eco-top:
 	elif [ -s $$routed ] && [ -z "$$(find $$inputs -newer $$routed)" ]; then \
 	  echo "eco-top: round $(ECO_VARIANT) is routed, going on with its antenna loop"; \
 	  $(MAKE) --no-print-directory eco-finish-top ECO_VARIANT=$(ECO_VARIANT); \
+	elif [ -s $$placed ] && [ -z "$$(find $$inputs -newer $$placed)" ]; then \
+	  echo "eco-top: round $(ECO_VARIANT) is repaired, going on with its detailed route"; \
+	  $(MAKE) --no-print-directory eco-route-top eco-finish-top ECO_VARIANT=$(ECO_VARIANT); \
 	else \
 	  $(MAKE) --no-print-directory eco-round ECO_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM); \
 	fi
@@ -112,7 +115,12 @@ eco-round:
 	ECO_FROM=$(ECO_FROM) ECO_SPEF_DIR=$(ROOT)/build/signoff/$(ECO_FROM)/parasitics \
 	  ECO_EDITS=$(wildcard $(ROOT)/flow/swc_core/edits_$(ECO_VARIANT).tcl) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(MAKE) --no-print-directory eco-finish-top ECO_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory eco-route-top eco-finish-top ECO_VARIANT=$(ECO_VARIANT)
+
+# The round's detailed route, in chunks that a stopped build takes up again
+eco-route-top:
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
 
 # The round's antenna loop, filler, final report and GDS, from its routed database
 eco-finish-top:

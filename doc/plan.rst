@@ -379,7 +379,7 @@ violations at sign-off's slow corner. The top therefore ends with ECO
 rounds on its routed database (`make final-top`). Each round is a flow
 variant of its own, named in `ECO_ROUNDS`, which starts from the round
 before, or from the flow's result, with sign-off's extraction of it.
-`flow/swc_core/eco.tcl` does the repair and routing:
+`flow/swc_core/eco.tcl` does the repair and the global route:
 
 #. Repair slew, capacitance and fanout, then setup at the slow corner and
    hold at the fast corner, with the flow's margins. The hold repair also
@@ -387,10 +387,16 @@ before, or from the flow's result, with sign-off's extraction of it.
    requires and the flow's functional constraints do not.
 #. Legalize the new and resized cells with every other cell locked.
 #. Remove the wires of every net whose pins changed or moved, and route
-   those nets again: incremental global route on every track, with the
-   guides of the round before, then detailed route.
+   those nets again globally: incremental global route on every track,
+   with the guides of the round before.
 
-`flow/swc_core/eco_finish.tcl` then repeats the antenna repair and
+`flow/swc_core/eco_route.tcl` then runs the detailed route in a session of
+its own, in chunks of ten iterations (`ECO_ROUTE_ITERATIONS`), and saves the
+database after each, so that a stopped build takes the route up from the
+last chunk. It stops at no violation, or when a chunk makes no progress,
+or after seven chunks, and fails with more than 20 violations left. On the
+rebuilt top the router's last violations in a round took over 30 minutes
+an iteration, with most of the router's threads idle. `flow/swc_core/eco_finish.tcl` then repeats the antenna repair and
 detailed route in a session of its own until the antenna check is clean,
 and fills the rows. The flow's final report and GDS steps follow.
 

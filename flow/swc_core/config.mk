@@ -88,3 +88,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 
 # Filler without decap cells, whose Metal1 breaks rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO rounds: detailed route in chunks of iterations, each saved. The last
+# violations of round eco1 in run T15 took over 30 minutes an iteration.
+export ECO_ROUTE_ITERATIONS = 10
+export ECO_ROUTE_CHUNKS = 7

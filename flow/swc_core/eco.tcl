@@ -1,4 +1,4 @@
-# ECO round on the routed top: repair and reroute
+# ECO round on the routed top: repair and global route
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -148,16 +148,8 @@ foreach name [dict keys $dirty] {
   }
 }
 
-# Route them
+# Route them globally, and leave the detailed route to a session of its
+# own that can be taken up again
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 932 "eco: the design has unrouted nets"
-}
-
-# Save the routed result, so that the antenna loop starts in a session of
-# its own: repair_antennas crashed in this one (run eco1's first try)
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
-file copy -force $::env(RESULTS_DIR)/../$eco_from/6_final.sdc $::env(RESULTS_DIR)/6_0_eco_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+file copy -force $::env(RESULTS_DIR)/../$eco_from/6_final.sdc $::env(RESULTS_DIR)/6_0_eco_grt.sdc
