@@ -251,6 +251,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (router)
      - not taken
      - `T14-top-base-route.rst`
+   * - T15
+     - top
+     - round `eco1` on run T14's base: repair as in run T14, detailed route of 2,037 nets at 2,543 violations after 12 iterations and about 4 h; the ECO route made resumable in chunks
+     - -1.888 (round's own view after repair, slow)
+     -
+     - +0.051 (round's own view after repair, fast)
+     -
+     - 2,543 (router, iteration 12)
+     - not taken
+     - `T15-top-eco1-route.rst`
 
 Verification runs
 -----------------

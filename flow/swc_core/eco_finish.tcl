@@ -4,18 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Take up the antenna loop from its last saved round. Each round routes the
 # whole top again for up to an hour, and a stopped loop would lose them all.
-set routed [file join $::env(RESULTS_DIR) 6_0_eco_route.odb]
-set saved [file join $::env(RESULTS_DIR) 6_0_eco_antenna.odb]
-set saved_rounds [file join $::env(RESULTS_DIR) 6_0_eco_antenna.rounds]
-set rounds 0
-if {[file exists $saved] && [file exists $saved_rounds] && [file mtime $saved] > [file mtime $routed]} {
-  load_design 6_0_eco_antenna.odb 6_0_eco_route.sdc
-  set file [open $saved_rounds]
-  set rounds [string trim [read $file]]
-  close $file
+source [file join [file dirname [info script]] eco_resume.tcl]
+set rounds [eco_take_up 6_0_eco_route.odb 6_0_eco_antenna.odb 6_0_eco_antenna.rounds 6_0_eco_route.sdc]
+if {$rounds > 0} {
   puts "eco: antenna loop taken up after round $rounds"
-} else {
-  load_design 6_0_eco_route.odb 6_0_eco_route.sdc
 }
 set_propagated_clock [all_clocks]
 
@@ -26,10 +18,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
-  write_db $saved
-  set file [open $saved_rounds w]
-  puts $file $rounds
-  close $file
+  eco_save 6_0_eco_antenna.odb 6_0_eco_antenna.rounds $rounds
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 if {$antenna_nets != 0} {

@@ -4,18 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Take up the route from its last saved chunk. On the rebuilt top a
 # round's route ran for hours (run T15), and a stopped build lost it all.
-set placed [file join $::env(RESULTS_DIR) 6_0_eco_grt.odb]
-set saved [file join $::env(RESULTS_DIR) 6_0_eco_partial.odb]
-set saved_chunks [file join $::env(RESULTS_DIR) 6_0_eco_partial.chunks]
-set chunks 0
-if {[file exists $saved] && [file exists $saved_chunks] && [file mtime $saved] > [file mtime $placed]} {
-  load_design 6_0_eco_partial.odb 6_0_eco_grt.sdc
-  set file [open $saved_chunks]
-  set chunks [string trim [read $file]]
-  close $file
+source [file join [file dirname [info script]] eco_resume.tcl]
+set chunks [eco_take_up 6_0_eco_grt.odb 6_0_eco_partial.odb 6_0_eco_partial.chunks 6_0_eco_grt.sdc]
+if {$chunks > 0} {
   puts "eco: route taken up after chunk $chunks"
-} else {
-  load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
 }
 
 # Count the violations in the router's report
@@ -43,10 +35,7 @@ while {1} {
   incr chunks
   set violations [eco_route_violations $report]
   puts "eco: $violations violations after route chunk $chunks"
-  write_db $saved
-  set file [open $saved_chunks w]
-  puts $file $chunks
-  close $file
+  eco_save 6_0_eco_partial.odb 6_0_eco_partial.chunks $chunks
   if {$violations == 0} break
   if {$chunks >= $max_chunks || ($previous >= 0 && $violations >= $previous)} break
   set previous $violations

@@ -85,9 +85,14 @@ On sign-off's extraction the routed base misses setup by 3.55 ns and
 hold by 0.43 ns, with 1,423 slew misses, much like run T8's base before
 its rounds. Part of the setup miss comes from the clock hook: the four
 partition clock buffers still share one leaf, whose routed net carries
-0.98 pF and delays the pins by up to 1.2 ns. Round `eco1` was routing
-when this status was written, and rounds `eco1` to `eco10`, written for
-run T8's database, must be read again on the new base.
+0.98 pF and delays the pins by up to 1.2 ns. Round `eco1` repairs it to
+-1.888 ns of setup and +0.051 ns of hold in its own view, but its detailed
+route of 2,037 changed nets converges slowly in the band's crowded middle,
+above the two middle partitions: 2,543 violations were left after 12
+iterations and about 4 hours (run T15). Each round's detailed route now
+runs in chunks of ten iterations, saved after each, so that a stopped
+build takes it up again. Rounds `eco1` to `eco10`, written for run T8's
+database, must still be run and read on the new base.
 
 Sign-off's DRC marked NW.b1 inside the nine 512x64 SRAMs in runs T10 to
 T12. The command checks each kit SRAM as a black box that keeps its NWell
@@ -112,8 +117,9 @@ commit cd68f50, on run P7's partition views), run T11 (rounds `eco5` and
 `eco6` and the full sign-off run on round `eco6`) and run T12 (rounds
 `eco7` to `eco10` with the scripts of commits e21997e and 2b6911c, their
 sign-off in parts and the project's own checks on them), run T14 (the
-rebuilt top's base at commit 74b4448, with its sign-off timing and DRC)
-and the bench at commit 975e35b.
+rebuilt top's base at commit 74b4448, with its sign-off timing, DRC,
+layout checks and LVS), run T15 (round `eco1` on that base) and the bench
+at commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -199,9 +205,9 @@ Open:
   (runs P9 and P10).
 * In that run the routing check's OpenROAD process was killed (exit -9,
   no output), most likely for memory while the DRC parts ran beside it;
-  it passed on round `eco10` in the run in parts. The next full run
-  should run with fewer parts side by side, and the guides (below) be
-  cleared.
+  it passed on round `eco10` in the run in parts, and on run T14's base
+  in 301 s at three threads. The next full run should run with fewer
+  parts side by side.
 * The databases of runs P9 to T12 were lost with the build machine and
   are being rebuilt (`make final-top`, see Status). The top cannot be
   rebuilt as runs T8 to T12 had it, since run T8 used partition views
@@ -211,6 +217,9 @@ Open:
   of the top are still to be made on it. The partition clock buffers'
   shared leaf (run T14) is left to the rounds or to a later fix of the
   clock hook, which would need the four-hour detailed route again.
+* Every incremental route of the rebuilt top is slow where the crossbar
+  and the lookup crowd the middle of the band (run T15). A placement that
+  spreads them would need the base built again from placement.
 * 11 of the 33 SRAM leads of the top (eleven ports at three corners) miss
   the window of 0.2 to 0.5 ns on round `eco10`, each by at most 0.015 ns:
   the two 2P RAMs lead by up to 0.515 ns at slow, and nine ports by as
@@ -246,7 +255,7 @@ Open:
   only from the metal layer at which it joins the gate's net
   (`runs/excerpts/T11-eco6-antenna-strict.txt`, run T11). Sign-off's
   antenna check and the router's pass there.
-* `duplicates` lists 189 pairs of places that share six or more lines,
+* `duplicates` lists 191 pairs of places that share six or more lines,
   most of them in the frozen RTL's port lists and in the gate-level
   benches. The clock report keeps its own search for each SRAM's read
   registers, the same as the clock hook's, so that the check does not
