@@ -91,9 +91,13 @@ while {[set buffer [sram_clock_removable $first]] ne "NULL"} {
 # Give each partition pin a driver of its own beside it. On one leaf the
 # four pins' net spans the die, and after global route its wire took 2.5 ns
 # to u_port1 with a 4.7 ns slew at the slow corner, so that 672 partition
-# inputs missed hold (run T13).
+# inputs missed hold (run T13). Each chain also starts with a buffer beside
+# the leaf, and its cells stand at most 500 um apart: with repeaters only
+# every 700 um and none beside the leaf, the four chains shared one leaf net,
+# which routed carried 0.98 pF and took u_port1/core_clk from 2.24 ns after
+# the tree to 3.53 ns at the slow corner (run T14).
 source [file join $::env(PROJECT_DIR) flow swc_core eco_edits.tcl]
-eco_buffer_partition_clocks core_clk sg13g2_buf_16
+eco_buffer_partition_clocks core_clk sg13g2_buf_16 500 1
 estimate_parasitics -placement
 
 # Delay the top's core_clk registers to meet the partitions' registers

@@ -231,14 +231,19 @@ proc eco_repair_long_nets {limit} {
 }
 
 # Give each partition's clock pin a driver of its own, beside the pin, with
-# 16x repeaters at most 700 um apart toward the old driver. Round eco4 drove
-# the four partitions' core_clk pins from one 16x buffer over 2.8 mm of wire:
-# the outer two pins saw slews of 1.1 ns at the slow corner (sign-off's
-# extraction, run T10), their views are timed at that slew, and flat timing
-# missed hold inside them on the descriptor queue's address pins, where the
-# long branch into each partition is derated on one side of the path only.
-# The partition's diode beside the pin moves to the new net.
-proc eco_buffer_partition_clocks {pin_name master} {
+# repeaters at most a spacing (700 um unless given) apart toward the old
+# driver. Round eco4 drove the four partitions' core_clk pins from one 16x
+# buffer over 2.8 mm of wire: the outer two pins saw slews of 1.1 ns at the
+# slow corner (sign-off's extraction, run T10), their views are timed at
+# that slew, and flat timing missed hold inside them on the descriptor
+# queue's address pins, where the long branch into each partition is
+# derated on one side of the path only.
+# The partition's diode beside the pin moves to the new net. With
+# at_driver, the chain's last repeater stands beside the old driver, so that
+# the old driver's net stays short: on run T14's base the four chains' first
+# cells hung on one leaf net of 0.98 pF, spread 470 um to each side of its
+# driver, and the far pins saw a 2.27 ns slew.
+proc eco_buffer_partition_clocks {pin_name master {spacing 700} {at_driver 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -299,10 +304,11 @@ proc eco_buffer_partition_clocks {pin_name master} {
 
     # Repeaters toward the old driver, along x first from the pin
     set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-    set count [expr {int(ceil($distance / (700.0 * $dbu))) - 1}]
+    set count [expr {max(0, int(ceil($distance / double($spacing * $dbu))) - 1)}]
+    set steps [expr {$count + ($at_driver ? 1 : 0)}]
     set next $cell
-    for {set step 1} {$step <= $count} {incr step} {
-      lassign [eco_point_along $px $py $dx $dy [expr {$distance * $step / double($count + 1)}]] rx ry
+    for {set step 1} {$step <= $steps} {incr step} {
+      lassign [eco_point_along $px $py $dx $dy [expr {$distance * min($step, $count + 1) / double($count + 1)}]] rx ry
       set name [clock_insert_name partition_clock_buffer]
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set link [odb::dbNet_create $block ${name}_net]
@@ -318,7 +324,7 @@ proc eco_buffer_partition_clocks {pin_name master} {
       set next $repeater
       incr added
     }
-    puts "edits: [$inst getName]/$pin_name driven by $master beside the pin, [expr {$distance / $dbu}] um from [[$driver getInst] getName], $count repeaters"
+    puts "edits: [$inst getName]/$pin_name driven by $master beside the pin, [expr {$distance / $dbu}] um from [[$driver getInst] getName], $steps repeaters"
   }
   puts "edits: $added clock buffers for the partitions' $pin_name pins"
 }

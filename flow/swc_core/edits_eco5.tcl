@@ -36,6 +36,14 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # Since run T16 the clock hook starts each chain beside the leaf
+  lassign [[$head findITerm A] getAvgXY] found hx hy
+  lassign [$driver getAvgXY] found dx dy
+  if {abs($hx - $dx) + abs($hy - $dy) < 100 * $dbu} {
+    puts "edits: [$inst getName]/core_clk chain starts beside its leaf, left as it is"
+    continue
+  }
+
   # Buffer the chain halfway from the leaf
   set chain_loads 0
   foreach iterm [$net getITerms] {
