@@ -62,7 +62,7 @@ export POST_PDN_TCL = $(FLOW)/pdn_partitions.tcl
 # A density of 0.32 in place of 0.50 spreads the band's logic. In run T16,
 # global route needed 22 rounds of overflow repair at 0.32, 28 at 0.40 and
 # 29 at 0.50 (run T14's base), with 10% less wire demand than at 0.50, and
-# after its repair left 4 slew misses at 0.32 against 110 at 0.40
+# the detailed route's iterations took a third of the time
 export PLACE_DENSITY = 0.32
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
