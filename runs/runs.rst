@@ -261,6 +261,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 2,543 (router, iteration 12)
      - not taken
      - `T15-top-eco1-route.rst`
+   * - T16
+     - top
+     - placement densities 0.40 and 0.32 tried, the top rebuilt from placement at 0.32 with each partition clock chain started beside its leaf; detailed route with antenna loop in 40 min; round `eco1` started
+     - -2.808 (sign-off, slow, extracted, base)
+     - -68.28 (sign-off, 94 endpoints)
+     - -0.078 (sign-off, fast, functional); AHB outputs -0.334 in shift mode
+     - 0 (22 rounds of overflow repair)
+     - 0 (router)
+     - not taken
+     - `T16-top-density.rst`
 
 Verification runs
 -----------------

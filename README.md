@@ -20,7 +20,9 @@ lookup green, segment manager blue, registers and AHB purple). The routed
 partition (run P9) is in `doc/figures/port_final.png`, and the top after
 its global route (run T8) in `doc/figures/top_route.png`, and the top
 rebuilt on the current partition after its global route (run T13) in
-`doc/figures/top_route_t13.png`.
+`doc/figures/top_route_t13.png`. The routed base of run T14, placed at a
+density of 0.50, is in `doc/figures/top_base_t14.png`, and the routed base
+of run T16, placed at 0.32, in `doc/figures/top_base_t16.png`.
 
 ## Status
 
@@ -76,23 +78,26 @@ top on the views of run P7, which the committed files no longer make;
 the flow now reads the current partition's views. On them the first
 rebuild failed at global route, because all four partitions' `core_clk`
 pins hung on one leaf buffer whose routed net delayed them by 2.5 ns.
-The clock hook now gives each partition pin a driver of its own, as
-round `eco5` did, and the rebuilt top passes global route with no
-overflow, one setup endpoint at -0.007 ns and one hold endpoint at
--0.370 ns before its ECO rounds. Run T14 routed it to GDS in 4 h 18 min,
-five antenna rounds included, with no routing or antenna violation left.
-On sign-off's extraction the routed base misses setup by 3.55 ns and
-hold by 0.43 ns, with 1,423 slew misses, much like run T8's base before
-its rounds. Part of the setup miss comes from the clock hook: the four
-partition clock buffers still share one leaf, whose routed net carries
-0.98 pF and delays the pins by up to 1.2 ns. Round `eco1` repairs it to
--1.888 ns of setup and +0.051 ns of hold in its own view, but its detailed
-route of 2,037 changed nets converges slowly in the band's crowded middle,
-above the two middle partitions: 2,543 violations were left after 12
-iterations and about 4 hours (run T15). Each round's detailed route now
-runs in chunks of ten iterations, saved after each, so that a stopped
-build takes it up again. Rounds `eco1` to `eco10`, written for run T8's
-database, must still be run and read on the new base.
+The clock hook then gave each partition pin a driver of its own, as
+round `eco5` did, and run T14 routed that base to GDS in 4 h 18 min.
+On sign-off's extraction it missed setup by 3.55 ns, and round `eco1`'s
+detailed route of 2,037 changed nets on it had not ended after four
+hours in the band's crowded middle (run T15).
+
+Run T16 found the cause in the placement: on round `eco1`'s repaired
+database neither a route of every net from its guide nor a new global
+route found room (the latter failed with 61 overflows after 60 rounds
+of repair). The top is now placed at a density of 0.32 in place of 0.50,
+and the clock hook starts each partition clock chain with a buffer
+beside the tree's leaf, so that the four chains no longer share one long
+leaf net. Rebuilt from placement (`make final-top` at commit 714d71e),
+the base needs 22 rounds of global overflow repair in place of 29, and
+its detailed route, antenna loop included, took 40 minutes. On
+sign-off's extraction it misses setup by 2.81 ns on 94 endpoints and
+fast hold by 0.08 ns, with 1,221 slew misses, 728 of them on antenna
+diodes of partition output nets; the reset tree's recovery now passes.
+Round `eco1` has started on it. Rounds `eco1` to `eco10`, written for
+run T8's database, must still be run and read on the new base.
 
 Sign-off's DRC marked NW.b1 inside the nine 512x64 SRAMs in runs T10 to
 T12. The command checks each kit SRAM as a black box that keeps its NWell
@@ -118,8 +123,9 @@ commit cd68f50, on run P7's partition views), run T11 (rounds `eco5` and
 `eco7` to `eco10` with the scripts of commits e21997e and 2b6911c, their
 sign-off in parts and the project's own checks on them), run T14 (the
 rebuilt top's base at commit 74b4448, with its sign-off timing, DRC,
-layout checks and LVS), run T15 (round `eco1` on that base) and the bench
-at commit 975e35b.
+layout checks and LVS), run T15 (round `eco1` on that base), run T16 (the
+top rebuilt from placement at commit 714d71e, with sign-off's timing of
+its base) and the bench at commit 975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -212,14 +218,19 @@ Open:
   are being rebuilt (`make final-top`, see Status). The top cannot be
   rebuilt as runs T8 to T12 had it, since run T8 used partition views
   that the committed files no longer make. The rebuilt top passes
-  global route with a driver at each partition clock pin (run T13) and
-  is routed to GDS (run T14); its ECO rounds and every sign-off figure
-  of the top are still to be made on it. The partition clock buffers'
-  shared leaf (run T14) is left to the rounds or to a later fix of the
-  clock hook, which would need the four-hour detailed route again.
-* Every incremental route of the rebuilt top is slow where the crossbar
-  and the lookup crowd the middle of the band (run T15). A placement that
-  spreads them would need the base built again from placement.
+  global route with a driver at each partition clock pin (run T13), and
+  was rebuilt from placement at a lower density with each partition clock
+  chain started beside its leaf (run T16). Its ECO rounds and every
+  sign-off figure of the top but the base's timing are still to be made
+  on it.
+* The antenna repairs at global route and in the router's loop come
+  after the flow's timing repair, and they load long nets that a
+  partition drives with dozens of diodes (65 on `bw_data[106]`, 69 on
+  `bw_data[123]`), since the partition's abstract gives its outputs no
+  diffusion. 728 of the rebuilt base's 1,221 slew misses are on such
+  diodes (run T16). `repair_antennas -ratio_margin` had no effect at
+  global route in this OpenROAD, so it cannot move that work ahead of the
+  timing repair.
 * 11 of the 33 SRAM leads of the top (eleven ports at three corners) miss
   the window of 0.2 to 0.5 ns on round `eco10`, each by at most 0.015 ns:
   the two 2P RAMs lead by up to 0.515 ns at slow, and nine ports by as
