@@ -391,12 +391,16 @@ before, or from the flow's result, with sign-off's extraction of it.
    with the guides of the round before.
 
 `flow/swc_core/eco_route.tcl` then runs the detailed route in a session of
-its own, in chunks of ten iterations (`ECO_ROUTE_ITERATIONS`), and saves the
-database after each, so that a stopped build takes the route up from the
-last chunk. It stops at no violation, or when a chunk makes no progress,
-or after seven chunks, and fails with more than 20 violations left. On the
-rebuilt top the router's last violations in a round took over 30 minutes
-an iteration, with most of the router's threads idle. `flow/swc_core/eco_finish.tcl` then repeats the antenna repair and
+its own, in chunks of the router's whole schedule of 64 iterations
+(`ECO_ROUTE_ITERATIONS`), and saves the database after each, so that a
+stopped build takes the route up from the last chunk. It stops at no
+violation, or when a chunk makes no progress, or after three chunks, and
+fails with more than 20 violations left. On run T14's base the router's
+last violations in a round took over 30 minutes an iteration (run T15);
+on the base placed at a lower density a round's iterations took one to
+five minutes, but chunks of ten iterations, each starting the schedule
+again, never reached its later iterations and stopped at 235 markers
+(run T16). `flow/swc_core/eco_finish.tcl` then repeats the antenna repair and
 detailed route in a session of its own until the antenna check is clean,
 and fills the rows. The flow's final report and GDS steps follow.
 

@@ -95,5 +95,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO rounds: detailed route in chunks of iterations, each saved. The last
 # violations of round eco1 in run T15 took over 30 minutes an iteration.
-export ECO_ROUTE_ITERATIONS = 10
-export ECO_ROUTE_CHUNKS = 7
+# A chunk is the router's whole schedule of 64 iterations: each chunk
+# starts the schedule again, and chunks of ten never reached the later
+# iterations that clear the last markers, so round eco1 of run T16 stopped
+# at 140 and then 235 markers after two chunks.
+export ECO_ROUTE_ITERATIONS = 64
+export ECO_ROUTE_CHUNKS = 3
