@@ -223,3 +223,71 @@ Round `eco1` started at once on the base's extraction:
    eco: after setup repair             worst slack max -2.194
    eco: after hold repair              worst slack min  0.052
    eco: 785 new, resized or moved cells; 1560 nets to route again
+
+Its detailed route on the new base moved far faster than in run T15,
+with iterations of one to five minutes in place of 6 to 40:
+
+.. code-block:: text
+
+   chunk 1 (iterations 0-10):  45,968  8,834  7,307  1,802  903  447  322  265  236  193  140
+   chunk 2 (iterations 0-10):     280    280    280    277  277  263  260  256  253  251  235
+   [ERROR FLW-0935] eco: 235 violations left after 2 route chunks
+
+The chunks of ten iterations, which commit ec73320 brought in for run
+T15's hours-long iterations, cut the route short: each chunk starts the
+router's schedule again, so the route never reached the later iterations
+that cleared the base's last markers (iterations 12 to 19 of its first
+pass), and the second chunk's first iteration counted each of the 140
+loaded markers twice. Since commit ece1b90 a chunk is the router's whole
+schedule of 64 iterations (`ECO_ROUTE_ITERATIONS`), with at most three
+chunks, and `make final-top` ran round `eco1` again from its repair.
+
+Run again with whole-schedule chunks, round `eco1` repeated its repair to
+the cell and routed its 1,560 changed nets to no violation in one chunk of
+22 iterations (25 minutes), where run T15's round on the old base had
+2,543 left after four hours:
+
+.. code-block:: text
+
+   45,968  8,834  7,307  1,802  903  447  322  265  236  193  140  75  25  25  4  4  2  2  2  1  1  0
+   eco: 0 violations after route chunk 1
+
+The antenna check then found 154 nets over the rule, and the loop added
+490 diodes and routed again (5,404 violations down to none in 11
+iterations), then 3 diodes for 3 nets (193 down to none), and ended clean
+after two rounds in 24 minutes. With the flow's final report and GDS the
+round took about one hour from its extraction to its GDS.
+
+Sign-off's timing of round eco1
+-------------------------------
+
+`signoff run signoff/swc_core.toml --only slack,electrical,clocks -j 3`
+on round `eco1`:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.657 ns (at least 0), u_seg_manager.g_dec_queue[1].u_queue.level[1]$_DFF_PN0_/Q to u_seg_manager.u_refcount.link_wdata[3]$_DFF_P_/D; 27 of 9812 endpoints miss, by 24.79 ns in all
+   fail slew/func/slow_1p08V_125C: 72 pins over; worst wire7060/A 3.426 ns (at most 2.507), _18849_/Y 3.423 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 40 pins over; worst wire11742/X 464.1 fF (at most 300), wire11755/X 381 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.534 ns (at most 0.5), u_xbar.bank_q[368]$_DFF_P_/CLK at 4.35, mean 3.816; 2 of 15 port registers over
+   fail slew/func/typ_1p20V_25C: 155.59 ps (at most 150), u_seg_manager.u_refcount.link_wdata[8]$_DFF_P_/CLK; 1 of 3552 pins over
+   figures: period_ns=8.51 setup_slack_ns=-2.657 hold_slack_ns=0.040738
+
+Hold now passes in both modes at every corner (+0.041 ns), the AHB
+outputs' shift-mode hold included, and slew misses fell from 1,221 to 72.
+Setup still misses on 27 endpoints, the worst on the same path as on the
+base, through the `sg13g2_nor3` gates on long wires, which the round's
+repair, held to the cells' footprints, does not resize. Rounds `eco2` to
+`eco5` buffer and size such gates. Two `core_clk` port registers of the
+crossbar sit 0.53 ns from their group's mean (limit 0.5), and one clock
+pin has a 156 ps slew at the typical corner (limit 150); rounds `eco7` to
+`eco10` tune the top's clock cells.
+
+What this leaves open
+---------------------
+
+* Rounds `eco2` to `eco10` on the new base, and every sign-off figure of
+  the top's final round. Round `eco2` was running at the end of this run.
+* The antenna repairs' diodes on long partition output nets and the
+  partition clock pins' spread (2.30 to 2.71 ns at the slow corner after
+  the tree), which round `eco7` balances.

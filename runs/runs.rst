@@ -263,10 +263,10 @@ the tree. Area is the standard-cell area as placed or routed.
      - `T15-top-eco1-route.rst`
    * - T16
      - top
-     - placement densities 0.40 and 0.32 tried, the top rebuilt from placement at 0.32 with each partition clock chain started beside its leaf; detailed route with antenna loop in 40 min; round `eco1` started
-     - -2.808 (sign-off, slow, extracted, base)
-     - -68.28 (sign-off, 94 endpoints)
-     - -0.078 (sign-off, fast, functional); AHB outputs -0.334 in shift mode
+     - placement densities 0.40 and 0.32 tried, the top rebuilt from placement at 0.32 with each partition clock chain started beside its leaf; detailed route with antenna loop in 40 min; round `eco1` to GDS in about an hour
+     - -2.808 (sign-off, slow, extracted, base); -2.657 (round `eco1`)
+     - -68.28 (base, 94 endpoints); -24.79 (`eco1`, 27 endpoints)
+     - base -0.078 (fast, functional), AHB outputs -0.334 in shift mode; `eco1` +0.041 (both modes, every corner)
      - 0 (22 rounds of overflow repair)
      - 0 (router)
      - not taken

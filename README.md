@@ -96,8 +96,14 @@ its detailed route, antenna loop included, took 40 minutes. On
 sign-off's extraction it misses setup by 2.81 ns on 94 endpoints and
 fast hold by 0.08 ns, with 1,221 slew misses, 728 of them on antenna
 diodes of partition output nets; the reset tree's recovery now passes.
-Round `eco1` has started on it. Rounds `eco1` to `eco10`, written for
-run T8's database, must still be run and read on the new base.
+Round `eco1` then ran to GDS in about an hour, its detailed route of
+1,560 changed nets in 25 minutes, and on sign-off's extraction it meets
+hold in both modes at every corner (+0.041 ns) but misses setup by
+2.66 ns on 27 endpoints, with 72 slew and 40 capacitance misses and two
+crossbar port registers 0.53 ns from their group's mean (limit 0.5).
+Rounds `eco2` to `eco10`, written for run T8's database, must still be
+run and read on the new base; round `eco2` was running at the last
+update of this README.
 
 Sign-off's DRC marked NW.b1 inside the nine 512x64 SRAMs in runs T10 to
 T12. The command checks each kit SRAM as a black box that keeps its NWell
@@ -125,7 +131,8 @@ sign-off in parts and the project's own checks on them), run T14 (the
 rebuilt top's base at commit 74b4448, with its sign-off timing, DRC,
 layout checks and LVS), run T15 (round `eco1` on that base), run T16 (the
 top rebuilt from placement at commit 714d71e, with sign-off's timing of
-its base) and the bench at commit 975e35b.
+its base and of round `eco1` at commit ece1b90) and the bench at commit
+975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
