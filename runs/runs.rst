@@ -271,6 +271,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (router)
      - not taken
      - `T16-top-density.rst`
+   * - T17
+     - top
+     - ECO rounds `eco2` to `eco10` on run T16's base, 6 to 20 min each; full sign-off run on `eco10`: 25 checks pass, clocks and electrical miss by little
+     - +0.085 (sign-off, all modes and corners)
+     - 0
+     - +0.060 (sign-off, all modes and corners)
+     - 0
+     - 0 (sign-off, kit's main rules); LVS clean
+     - 605,384 (sign-off's cell area)
+     - `T17-top-eco-rounds.rst`
 
 Verification runs
 -----------------

@@ -12,7 +12,8 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco10`, run T12): the four partitions
+after its last ECO round on the base rebuilt at a placement density of
+0.32 (round `eco10`, run T17): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
@@ -101,9 +102,16 @@ Round `eco1` then ran to GDS in about an hour, its detailed route of
 hold in both modes at every corner (+0.041 ns) but misses setup by
 2.66 ns on 27 endpoints, with 72 slew and 40 capacitance misses and two
 crossbar port registers 0.53 ns from their group's mean (limit 0.5).
-Rounds `eco2` to `eco10`, written for run T8's database, must still be
-run and read on the new base; round `eco2` was running at the last
-update of this README.
+Rounds `eco2` to `eco10` then ran in 6 to 20 minutes each (run T17).
+Sign-off's full run with `--record` on round `eco10` ended in about 30
+minutes: 25 checks pass, slack among them with setup +0.085 ns and hold
++0.060 ns over both modes and every corner, with DRC (the kit's main
+rules) and LVS clean, and its figures are in `runs/signoff.csv`. It
+fails on two checks that miss by little and stand in `signoff/pending`:
+one register clock pin with a 156.5 ps slew at the typical corner
+(limit 150), and at the slow corner two partition input diodes at
+2.522 ns of slew (limit 2.507) and three buffers at up to 304.7 fF
+(limit 300). The top is therefore not signed off yet.
 
 Sign-off's DRC marked NW.b1 inside the nine 512x64 SRAMs in runs T10 to
 T12. The command checks each kit SRAM as a black box that keeps its NWell
@@ -131,8 +139,11 @@ sign-off in parts and the project's own checks on them), run T14 (the
 rebuilt top's base at commit 74b4448, with its sign-off timing, DRC,
 layout checks and LVS), run T15 (round `eco1` on that base), run T16 (the
 top rebuilt from placement at commit 714d71e, with sign-off's timing of
-its base and of round `eco1` at commit ece1b90) and the bench at commit
-975e35b.
+its base and of round `eco1` at commit ece1b90), run T17 (rounds `eco2`
+to `eco10` at commit ece1b90 and sign-off's full run on round `eco10` at
+commit 3d63c30) and the bench at commit 975e35b. The table's top rows
+still quote runs T8 to T12 where run T17 has no figure of its own; its
+own are in `runs/T17-top-eco-rounds.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -204,32 +215,26 @@ Closed:
 
 Open:
 
-* DRC and the full run on the final round. The full run with `--record`
-  on round `eco10` was cut off by the machine's shutdown with four DRC
-  parts ended (no marker) and the rest unfinished. Most of the top's DRC
-  time went to the latch-up part at one thread, which never ended (twice
-  over four hours on round `eco6`). It is one of the kit's extra rules,
-  which sign-off leaves out of a release run on a block of over 10,000
-  cells. The top's configuration now sets `[decks] extra_rules = false`
-  as well, so its DRC runs the kit's main rules alone, as a release
-  would, in 25 minutes on run T14's base. The extra rules, the latch-up
-  part among them, are therefore not checked on the top. The
-  partition's configuration keeps them, and the partition passes them
-  (runs P9 and P10).
-* In that run the routing check's OpenROAD process was killed (exit -9,
-  no output), most likely for memory while the DRC parts ran beside it;
-  it passed on round `eco10` in the run in parts, and on run T14's base
-  in 301 s at three threads. The next full run should run with fewer
-  parts side by side.
+* The kit's extra DRC rules, the latch-up part among them, are not
+  checked on the top. Its configuration sets `[decks] extra_rules = false`,
+  as sign-off does for a release run on a block of over 10,000 cells, so
+  its DRC runs the kit's main rules alone: clean on round `eco10` in the
+  full run of run T17. The latch-up part never ended on round `eco6`
+  (twice over four hours, runs T11 and T12). The partition's configuration
+  keeps the extra rules, and the partition passes them (runs P9 and P10).
 * The databases of runs P9 to T12 were lost with the build machine and
   are being rebuilt (`make final-top`, see Status). The top cannot be
   rebuilt as runs T8 to T12 had it, since run T8 used partition views
   that the committed files no longer make. The rebuilt top passes
   global route with a driver at each partition clock pin (run T13), and
   was rebuilt from placement at a lower density with each partition clock
-  chain started beside its leaf (run T16). Its ECO rounds and every
-  sign-off figure of the top but the base's timing are still to be made
-  on it.
+  chain started beside its leaf (run T16), and its ten ECO rounds have
+  run on it (run T17). The project's own checks (clock report, flat
+  timing, hold report, scan shift, four-state and reset-state runs,
+  utilization) have not yet been run on the new round `eco10`.
+* Sign-off's clocks and electrical checks on round `eco10` (run T17): one
+  clock pin's slew at the typical corner and five pins' slew or
+  capacitance at the slow corner, each within 3% of its limit.
 * The antenna repairs at global route and in the router's loop come
   after the flow's timing repair, and they load long nets that a
   partition drives with dozens of diodes (65 on `bw_data[106]`, 69 on
