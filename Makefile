@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
-	synth-top place-top route-top gds-top eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
+	synth-top place-top route-top gds-top final-link eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state self-test restamp
 
@@ -78,7 +78,7 @@ gds-top: route-top
 # variant of its own that starts from the round before, or from the flow's
 # own result, with sign-off's extraction of it, and ends with the flow's
 # final report and GDS. The last round is the top's final database.
-ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10
+ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11
 TOP_VARIANT = $(lastword $(ECO_ROUNDS))
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/swc_core/$(TOP_VARIANT)
 TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
@@ -136,6 +136,12 @@ final-top:
 	  $(MAKE) --no-print-directory eco-top ECO_VARIANT=$$round ECO_FROM=$$from || exit 1; \
 	  from=$$round; \
 	done
+	$(MAKE) --no-print-directory final-link
+
+# The link that sign-off's configuration reads the top's layout through
+final-link:
+	test -s $(TOP_FINAL)/6_final.gds
+	ln -sfn $(TOP_VARIANT) $(TOP_VARIANTS)/final
 
 # Size, slack and congestion of the placed top
 report-top:
@@ -174,7 +180,7 @@ signoff:
 signoff-port:
 	signoff run signoff/swc_port.toml
 
-signoff-top:
+signoff-top: final-link
 	signoff run signoff/swc_core.toml
 
 # The project's own checks on the final databases and sign-off's parasitics

@@ -9,9 +9,10 @@ related_clocks = [["core_clk", "hclk"]]
 
 [vars]
 # Synthesis in the flow's own variant, the layout from the last ECO round
-# on the routed top (ECO_ROUNDS in the Makefile)
+# on the routed top (ECO_ROUNDS in the Makefile), through the link "final"
+# that make final-top and make signoff-top point at that round
 base = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
-flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/eco10"
+flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/final"
 port_flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
 port_views = "build/flow/swc_port/views"
 

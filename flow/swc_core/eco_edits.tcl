@@ -752,3 +752,32 @@ proc eco_shorten_hold_delays {slack_below hold_above} {
   }
   puts "edits: $swapped steps down on hold delay cells with setup slack under $slack_below ns"
 }
+
+# Give register clock pins with a slow clock slew a buffer of their own.
+# Pins on one net whose slew at the slow corner is over slew_over go behind
+# one new buffer at their centre. On round eco10 two registers hung directly
+# on an upper net of the tree, clknet_7_23_0_core_clk_regs, which spans
+# 640 um to three leaf buffers: one of them, link_wdata[8], saw a 212 ps
+# slew at the slow corner and 156.5 ps at the typical one, against sign-off's
+# 150 ps there (run T17). The buffer adds its delay to those registers only.
+proc eco_buffer_slow_clock_sinks {slew_over master limit} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew] || $slew <= $slew_over} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend groups [$iterm getNet] $iterm
+    puts [format "edits: %s has a clock slew of %.3f ns" [get_full_name $pin] $slew]
+  }
+  if {[dict size $groups] > $limit} {
+    utl::error FLW 939 "edits: [dict size $groups] clock nets with slow sinks, more than the round's $limit"
+  }
+  set added 0
+  dict for {net iterms} $groups {
+    set cell [clock_insert_group $iterms $master clock_sink_buffer]
+    puts "edits: [llength $iterms] sinks of [$net getName] behind [$cell getName] ($master)"
+    incr added
+  }
+  puts "edits: $added clock buffers for register clock pins with slews over $slew_over ns"
+}
