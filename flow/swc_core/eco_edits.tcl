@@ -781,3 +781,75 @@ proc eco_buffer_slow_clock_sinks {slew_over master limit} {
   }
   puts "edits: $added clock buffers for register clock pins with slews over $slew_over ns"
 }
+
+# Put a delay cell in place of the buffer that drives each listed output
+# port. Flat timing of both levels joined reads hold at a scan output 0.13 ns
+# worse than the top's timing on the partition's views, whose clock-to-output
+# carries the partition's nominal wires and no derate.
+proc eco_delay_output_ports {ports master} {
+  set block [ord::get_db_block]
+  foreach name $ports {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      utl::error FLW 940 "edits: output port $name not found"
+    }
+    set driver [sram_clock_driver [$port getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      utl::error FLW 941 "edits: output port $name has no buffer of its own"
+    }
+    set old [[$driver getMaster] getName]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    puts "edits: [$driver getName] in front of $name from $old to $master"
+  }
+}
+
+# Give the earliest registers of a clock a buffer in front, one for each
+# net that they hang on, so that the clock's sinks meet within its skew
+# limit. Registers that arrive before floor at the slow corner are taken.
+proc eco_delay_early_registers {clock floor master limit} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sram_clock_pin $iterm]
+    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0} continue
+    set arrival [sram_clock_arrival $pin]
+    if {$arrival eq "" || $arrival >= $floor} continue
+    dict lappend groups [$iterm getNet] $iterm
+    puts [format "edits: %s at %.3f ns" [get_full_name $pin] $arrival]
+  }
+  if {[dict size $groups] > $limit} {
+    utl::error FLW 942 "edits: [dict size $groups] nets with $clock registers before $floor ns, more than the round's $limit"
+  }
+  dict for {net iterms} $groups {
+    set cell [clock_insert_group $iterms $master clock_early_buffer]
+    puts [format "edits: %d registers of %s behind %s, now at %.3f ns" [llength $iterms] [$net getName] \
+      [$cell getName] [sram_clock_arrival [sram_clock_pin [lindex $iterms 0]]]]
+  }
+}
+
+# Delay the early read-register groups of the listed SRAM read ports toward
+# the port's latest group, which arrives late on its own wires and cannot
+# be made earlier by a swap. Each group more than tolerance ahead of the aim
+# gets one or two cells of its own (eco_clock_group_to), and the SRAM clock
+# pin moves on its own chain to lead the latest group by lead.
+proc eco_raise_sram_groups {names behind lead tolerance} {
+  foreach entry [eco_sram_read_ports] {
+    lassign $entry clock name readers groups
+    if {$name ni $names} continue
+    lassign [sram_clock_span $readers] first last
+    set aim [expr {$last - $behind}]
+    set cells 0
+    dict for {net iterms} $groups {
+      set arrival [sram_clock_arrival [sram_clock_pin [lindex $iterms 0]]]
+      if {$arrival >= $aim - $tolerance} continue
+      lassign [eco_clock_group_to $iterms $aim $tolerance sram_clock_trim] base added
+      incr cells [llength $added]
+    }
+    lassign [sram_clock_span $readers] group_first group_last
+    set before [sram_clock_arrival [sram_clock_pin $clock]]
+    set moves [eco_sram_clock_to $clock [expr {$group_last - $lead}] $tolerance]
+    eco_report_lead $name $readers $clock $first $last $before $cells $moves
+  }
+}
