@@ -89,7 +89,8 @@ ECO_FROM ?= base
 # run again, so a build that was stopped goes on from the last round that
 # ended (after scripts/restamp.py on a new checkout)
 ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_edits.tcl \
-	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl flow/swc_core/eco_resume.tcl signoff/swc_core.toml
+	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl flow/swc_core/eco_resume.tcl signoff/swc_core.toml \
+	scripts/guide_dedupe.py
 
 eco-top:
 	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; before=$(TOP_VARIANTS)/$(ECO_FROM)/6_final.gds; \

@@ -52,7 +52,14 @@ set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.0
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
-read_guides $::env(RESULTS_DIR)/../$eco_from/route.guide
+
+# Read each guide box once. The incremental route below adds many nets'
+# guides again on top of those read, and on the rebuilt top they grew from
+# 16 MB to 3.3 GB over rounds eco1 to eco11 (run T18).
+set guides $::env(RESULTS_DIR)/6_0_eco_from.guide
+file copy -force $::env(RESULTS_DIR)/../$eco_from/route.guide $guides
+puts [exec python3 $::env(PROJECT_DIR)/scripts/guide_dedupe.py $guides]
+read_guides $guides
 global_route -start_incremental
 
 # Record every cell and every net's pins
@@ -151,5 +158,14 @@ foreach name [dict keys $dirty] {
 # Route them globally, and leave the detailed route to a session of its
 # own that can be taken up again
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Keep each guide box once in the database too
+set guides $::env(RESULTS_DIR)/6_0_eco_grt.guide
+write_guides $guides
+puts [exec python3 $::env(PROJECT_DIR)/scripts/guide_dedupe.py $guides]
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides $guides
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 file copy -force $::env(RESULTS_DIR)/../$eco_from/6_final.sdc $::env(RESULTS_DIR)/6_0_eco_grt.sdc
