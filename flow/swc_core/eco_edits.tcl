@@ -618,10 +618,12 @@ proc eco_clock_fit_or_remove {cells pin aim tolerance} {
 # as in the trim above. The cells of round eco7 were chosen on wires
 # estimated without their own nets, and its read registers came out up to
 # 0.2 ns later than aimed (run T12). Without grow, cells are only swapped,
-# so that every net keeps its extracted wires.
-proc eco_tune_sram_leads {arrival lead tolerance {grow 1}} {
+# so that every net keeps its extracted wires. With names, only those read
+# ports are tuned.
+proc eco_tune_sram_leads {arrival lead tolerance {grow 1} {names {}}} {
   foreach entry [eco_sram_read_ports] {
     lassign $entry clock name readers groups
+    if {[llength $names] && $name ni $names} continue
     lassign [sram_clock_span $readers] first last
     set cells 0
     set added 0
@@ -851,5 +853,28 @@ proc eco_raise_sram_groups {names behind lead tolerance} {
     set before [sram_clock_arrival [sram_clock_pin $clock]]
     set moves [eco_sram_clock_to $clock [expr {$group_last - $lead}] $tolerance]
     eco_report_lead $name $readers $clock $first $last $before $cells $moves
+  }
+}
+
+# Delay the SRAMs' write-only clock pins to an arrival at the slow corner.
+# The clock tree leaves both 2P RAMs' write ports on a leaf of the macro
+# tree, about 2.3 ns ahead of the registers, which takes the block's
+# core_clk sinks past their 0.8 ns spread.
+proc eco_delay_write_clocks {aim} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set port_name [[$iterm getMTerm] getName]
+      if {![regexp {^([AB])_CLK$} $port_name -> port] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [sram_clock_readers $inst $port]]} continue
+      set pin [sram_clock_pin $iterm]
+      if {[llength [get_property $pin clocks]] == 0} continue
+      for {set round 0} {$round < 12} {incr round} {
+        set short [expr {$aim - [sram_clock_arrival $pin]}]
+        if {$short < 0.1} break
+        sram_clock_delay $iterm [expr {$short + 0.5}] 0.5
+      }
+      puts [format "edits: %s/%s at %.3f ns after %d cells" [$inst getName] $port_name [sram_clock_arrival $pin] $round]
+    }
   }
 }

@@ -57,29 +57,11 @@ if {[llength $trimmed] != 1} {
   utl::error FLW 934 "edits: expected one narrow TopMetal2 strap, found [llength $trimmed]"
 }
 
-# Delay the SRAMs' write-only clock pins. The clock tree left both 2P RAMs'
-# write ports on a leaf of the macro tree, about 2.3 ns ahead of the
-# registers at the slow corner, which takes the block's core_clk sinks past
-# their 0.8 ns spread. They get the lead of the read ports instead.
+# Give the 2P RAMs' write clocks the lead of the read ports
 set mean [clock_register_mean core_clk]
 set aim [expr {$mean - 0.44}]
 puts [format "edits: core_clk registers at %.3f ns, write clocks aimed at %.3f" $mean $aim]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set port_name [[$iterm getMTerm] getName]
-    if {![regexp {^([AB])_CLK$} $port_name -> port] || [$iterm getNet] eq "NULL"} continue
-    if {[llength [sram_clock_readers $inst $port]]} continue
-    set pin [sram_clock_pin $iterm]
-    if {[llength [get_property $pin clocks]] == 0} continue
-    for {set round 0} {$round < 12} {incr round} {
-      set short [expr {$aim - [sram_clock_arrival $pin]}]
-      if {$short < 0.1} break
-      sram_clock_delay $iterm [expr {$short + 0.5}] 0.5
-    }
-    puts [format "edits: %s/%s at %.3f ns after %d cells" [$inst getName] $port_name [sram_clock_arrival $pin] $round]
-  }
-}
+eco_delay_write_clocks $aim
 
 eco_size_weak_buffers
 
