@@ -115,8 +115,12 @@ models.
        extracted wires (run T12): on round eco10 the top's leads are 0.41
        to 0.52 ns at slow, 0.27 to 0.33 ns at typical and 0.19 to 0.25 ns
        at fast, and 11 of the 33 port and corner pairs miss by at most
-       0.015 ns (19 by up to 0.12 ns on round eco6). Sign-off's timing and
-       flat timing pass on round eco10.
+       0.015 ns (19 by up to 0.12 ns on round eco6). On the top rebuilt in
+       runs T16 to T18, round eco13 leads by 0.456 to 0.532 ns at slow (8
+       of 11 ports over 0.5 ns), 0.275 to 0.415 ns at typical and 0.187
+       to 0.366 ns at fast (3 ports under 0.2 ns), each miss at most
+       0.032 ns. Sign-off (SIGNOFF PASS) and flat timing pass on round
+       eco13 (run T18).
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -159,8 +163,11 @@ models.
        every corner on placement parasitics, and `tx_clk` reaches the
        four partitions' pins within 0.20 ns (run T8). The top passes
        sign-off's clock check at every corner on run T8's extraction and
-       on ECO rounds eco3, eco4 (run T10), eco6 (run T11) and eco10 (run
-       T12), and the clock report's port-register spread is at most
+       on ECO rounds eco3, eco4 (run T10), eco6 (run T11), eco10 (run
+       T12) and, on the rebuilt top, eco10 to eco13 (runs T17 and T18;
+       on eco13 the `core_clk` port registers lie within 0.476 ns of
+       their mean at slow, against sign-off's 0.5 ns), and the clock
+       report's port-register spread is at most
        0.004 ns on run T8.
    * - S1
      - A frame that never gets its terminate holds its destinations

@@ -467,14 +467,37 @@ extracted parasitics as they are:
    * - eco10
      - Tunes the read register groups and the SRAM clock pins again on
        eco9's extraction, by swaps alone. No repair_design.
+   * - eco11
+     - Gives register clock pins whose slew exceeds 0.185 ns at the slow
+       corner a 4x buffer of their own, and drives every net over the
+       slew or capacitance limit as eco4 does. No repair_design.
+   * - eco12
+     - Puts a delay cell in front of `scan_out[8]`, where flat timing
+       misses hold, a 4x buffer in front of each register that arrives
+       before 3.79 ns at the slow corner, and delay cells in front of the
+       early read register groups of `u_bank4` and `u_bank5`, whose
+       latest group is late on the tree's own wires. No repair_design.
+   * - eco13
+     - Tunes the read register groups of `u_bank4`, `u_bank5` and the
+       address table by swaps alone, delays the 2P RAMs' write clock pins
+       to about 3.9 ns at the slow corner, and buffers the registers that
+       arrive before 3.82 ns. No repair_design.
 
-Rounds eco2 to eco10 also let setup repair change a cell's footprint.
+Rounds eco2 to eco13 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells
 in on that guess, and rounds eco8 to eco10 correct them with swaps, which
 keep every net and its extracted wires (run T12). The new cells of round
-eco8 again came out late, which rounds eco9 and eco10 correct.
+eco8 again came out late, which rounds eco9 and eco10 correct, and so did
+those of round eco12, which round eco13 corrects (run T18).
+
+Each round reads the route guides of the round before and writes its own.
+The incremental global route adds many nets' guides again on top of those
+that it read, so a round keeps each guide box once
+(`scripts/guide_dedupe.py`) before it reads them and after its global
+route. Without that the guides grew from 16 MB to 3.3 GB over eleven
+rounds (run T18).
 
 Constraints
 -----------

@@ -281,6 +281,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 (sign-off, kit's main rules); LVS clean
      - 605,384 (sign-off's cell area)
      - `T17-top-eco-rounds.rst`
+   * - T18
+     - top
+     - ECO rounds `eco11` to `eco13` (the last sign-off misses, flat hold at `scan_out[8]`, clock skew and SRAM leads), route guides kept once per net; full sign-off run on `eco13`: SIGNOFF PASS with 30 checks
+     - +0.085 (sign-off, all modes and corners); flat +0.037
+     - 0
+     - +0.041 (sign-off and flat, all modes and corners)
+     - 0
+     - 0 (sign-off, kit's main rules); LVS clean
+     - 605,970 (sign-off's cell area), 45.1%
+     - `T18-top-last-rounds.rst`
 
 Verification runs
 -----------------

@@ -14,9 +14,11 @@ eco_tune_sram_leads 4.56 0.49 0.005 0 {u_bank4.u_macro/A_CLK u_bank5.u_macro/A_C
 # at 4.215 ns, 0.306 ns after its SRAM, behind a single 16x buffer.
 eco_tune_sram_leads 4.40 0.495 0.005 0 {u_addr_table.u_macro/A_CLK}
 
-# Flat clock timing reads the 2P RAMs' write clock pins at 3.46 ns, 1.11 ns
-# ahead of the latest sink at the slow corner (limit 0.8). Round eco2 aimed
-# them at the registers' mean less the read ports' lead.
+# Delay the 2P RAMs' write clock pins, which round eco2 aimed at the
+# registers' mean less the read ports' lead, to about 3.9 ns at the slow
+# corner. Flat clock timing reads the earliest SRAM clock pin at 3.46 ns,
+# 1.11 ns ahead of the latest sink (limit 0.8); round eco13 showed that pin
+# to be none of these two, since it stayed at 3.46 ns (run T18).
 eco_delay_write_clocks 4.00
 
 # The next earliest registers after round eco12's buffers
