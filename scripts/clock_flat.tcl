@@ -79,12 +79,20 @@ if {[flat::in_session]} {
     set values {}
     set registers {}
     set kinds {top {} partition {} sram {}}
+    set earliest ""
+    set latest ""
     foreach pin [all_registers -clock $name -clock_pins] {
       set value [flat::arrival $pin]
       if {$value eq ""} {
         continue
       }
       lappend values $value
+      if {$earliest eq "" || $value < [lindex $earliest 0]} {
+        set earliest [list $value [get_full_name $pin]]
+      }
+      if {$latest eq "" || $value > [lindex $latest 0]} {
+        set latest [list $value [get_full_name $pin]]
+      }
       if {[is_sram $pin]} {
         dict lappend kinds sram $value
         continue
@@ -115,6 +123,8 @@ if {[flat::in_session]} {
     check [expr {$high <= $limit}] [format "insertion %s: mean %.3f, %.3f to %.3f ns over %d sinks, limit %.1f" \
       $name $mean $low $high [llength $values] $limit]
     dict set figures insertion $name $high
+    puts [format "clock_flat:   earliest sink of %s %.3f ns at %s" $name {*}$earliest]
+    puts [format "clock_flat:   latest sink of %s %.3f ns at %s" $name {*}$latest]
 
     # The core clock meets at registers and SRAMs alike, the others at their registers
     if {$name ne "core_clk" && [llength $registers]} {
