@@ -50,6 +50,14 @@ the NWell check pass. Three targets are missed and stand in
 the flat clock report's `core_clk` skew at the slow corner, and
 utilization (see Open).
 
+`make signoff` has not yet run to its end from a clean checkout. Run F1
+started it on a clean clone of commit 725654f with an empty build folder:
+the partition rebuilt to GDS and its sign-off run gives SIGNOFF PASS with
+run P9's figures; the top's base repeats run T16's up to global route, but
+its detailed route does not repeat (see Open), and the ECO rounds were
+at round `eco7` of 13 when the run was stopped. The figures of the top in the table
+below are those of run T18's layout, not yet of the rebuilt one.
+
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
 test. The open items below are layout and clock items, which call for no
@@ -122,8 +130,10 @@ Open:
   the slow corner (limit 0.8): the earliest SRAM clock pin arrives at
   3.457 ns and the latest register at 4.579 ns. The top's two 2P RAM write
   clocks now arrive at about 3.9 ns (round `eco13`), and the earliest pin
-  stayed where it was, so it lies elsewhere; which pin it is has not been
-  read yet. Typical (0.779 ns) and fast (0.601 ns) pass.
+  stayed where it was, so it lies elsewhere. The flat clock report names
+  the earliest and latest sink of each clock since commit 6bbbf94, but has
+  not been run on round `eco13` since then. Typical (0.779 ns) and fast
+  (0.601 ns) pass.
 * Utilization is above plan in the partition (58.9%, the fanout limit's
   buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
@@ -150,6 +160,14 @@ Open:
   and sign-off allows no check inside the design in its bench. The
   reset-state runs (`scripts/reset_state.py`), which sign-off does not
   run, catch both (Runs, under Verification runs).
+* The top's detailed route does not repeat at a fixed thread count: run
+  F1 rebuilt the base from a clean checkout identically up to global
+  route, but its detailed route parted from run T16's at the first
+  iteration (39,951 against 39,985 violations) and ended with other
+  wires and one antenna violation left to the ECO rounds. The rounds'
+  repairs were sized on run T16's wires, so SIGNOFF PASS holds for run
+  T18's layout and has to be shown again on the rebuilt one; run F1 is
+  to end with sign-off and the own checks on it.
 * The top cannot be rebuilt as runs T8 to T12 had it, since those runs
   used partition views that the committed files no longer make; runs T13
   to T18 rebuilt it on the current partition.
