@@ -12,7 +12,7 @@ and the project's own checks. Excerpts are in
 
 Status of this record: it was written at 00:41 UTC, with rounds `eco1`
 to `eco6` ended and round `eco7` running. Sign-off and the project's own
-checks on the rebuilt top had not run yet; the session's stop ends the
+checks on the rebuilt top had not run yet; the build's stop ends the
 run there, and `make signoff` takes it up from the last round that ended.
 The figures of the top that the README gives remain those of run T18.
 
