@@ -10,8 +10,9 @@ one corner per session, builds the top to GDS, runs the 13 ECO rounds
 and the project's own checks. Excerpts are in
 `excerpts/F1-clean-signoff.txt`.
 
-Status of this record: it was written at 00:41 UTC, with rounds `eco1`
-to `eco6` ended and round `eco7` running. Sign-off and the project's own
+Status of this record: it was last brought up to date at 00:59 UTC, with
+rounds `eco1` to `eco8` ended (their GDS at 00:42 and 00:54 for the last
+two) and round `eco9` running. Sign-off and the project's own
 checks on the rebuilt top had not run yet; the build's stop ends the
 run there, and `make signoff` takes it up from the last round that ended.
 The figures of the top that the README gives remain those of run T18.
@@ -107,6 +108,14 @@ final report of each round (nominal extraction, not sign-off's) read:
      - 1, 2
      - 0
      - +0.52, 0
+   * - `eco7`
+     - 369, 582
+     - 11
+     - +0.52, 0
+   * - `eco8`
+     - 274, 440
+     - 0
+     - +0.50, 0
 
 Round `eco6` changed one cell here: most of its edits mend pins that
 sign-off failed on run T17's round `eco5`, and on the rebuilt wires they

@@ -293,7 +293,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - `T18-top-last-rounds.rst`
    * - F1
      - both
-     - `make signoff` from a clean checkout of commit 725654f: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, ECO rounds `eco1` to `eco6` of 13 ended when stopped
+     - `make signoff` from a clean checkout of commit 725654f: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, ECO rounds `eco1` to `eco8` of 13 ended when stopped
      - partition +0.148 (sign-off); top base -1.93 (flow's report, before the rounds)
      - top base -23.81
      - partition +0.032 (sign-off)

@@ -55,7 +55,7 @@ started it on a clean clone of commit 725654f with an empty build folder:
 the partition rebuilt to GDS and its sign-off run gives SIGNOFF PASS with
 run P9's figures; the top's base repeats run T16's up to global route, but
 its detailed route does not repeat (see Open), and the ECO rounds were
-at round `eco7` of 13 when the run was stopped. The figures of the top in the table
+at round `eco9` of 13 when the run was stopped. The figures of the top in the table
 below are those of run T18's layout, not yet of the rebuilt one.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
