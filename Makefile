@@ -58,7 +58,10 @@ views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,gds-port)
 	done
 	if [ $(VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/swc_port.gds; fi
 
-# Written anew when the partition's database is newer than them
+# Written anew when the partition's database is newer than them. The LEF is
+# written last, by the slow corner, so it dates the whole set. Sign-off asks
+# for this file rather than the views target, which would always write them
+# and, through the libraries, start the top again from synthesis.
 $(PORT_VIEWS)/swc_port.lef: $(wildcard $(PORT_RESULTS)/$(VIEW_STAGE).odb)
 	$(MAKE) views
 
@@ -167,7 +170,7 @@ SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing ho
 signoff:
 	python3 scripts/restamp.py
 	$(MAKE) --no-print-directory gds-port
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(PORT_VIEWS)/swc_port.lef
 	$(MAKE) --no-print-directory final-top
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
