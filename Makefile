@@ -88,18 +88,21 @@ TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
 ECO_VARIANT ?= eco1
 ECO_FROM ?= base
 
-# A round whose GDS is newer than its inputs and the round before is not
-# run again, so a build that was stopped goes on from the last round that
-# ended (after scripts/restamp.py on a new checkout)
+# A round whose GDS is newer than its inputs and the database that it starts
+# from is not run again, so a build that was stopped goes on from the last
+# round that ended (after scripts/restamp.py on a new checkout). The round
+# before is dated by its database and constraints, not its GDS, since the
+# flow's finish step merges the GDS again on every call.
 ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_edits.tcl \
 	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl flow/swc_core/eco_resume.tcl signoff/swc_core.toml \
 	scripts/guide_dedupe.py
 
 eco-top:
-	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; before=$(TOP_VARIANTS)/$(ECO_FROM)/6_final.gds; \
+	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; \
+	before="$(TOP_VARIANTS)/$(ECO_FROM)/6_final.odb $(TOP_VARIANTS)/$(ECO_FROM)/6_final.sdc"; \
 	routed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_route.odb; placed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_grt.odb; \
 	inputs="$(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before"; \
-	test -s $$before || { echo "eco-top: $$before is missing"; exit 1; }; \
+	for file in $$before; do test -s $$file || { echo "eco-top: $$file is missing"; exit 1; }; done; \
 	if [ -s $$gds ] && [ -z "$$(find $$inputs -newer $$gds)" ]; then \
 	  echo "eco-top: round $(ECO_VARIANT) is newer than its inputs, not run again"; \
 	elif [ -s $$routed ] && [ -z "$$(find $$inputs -newer $$routed)" ]; then \
