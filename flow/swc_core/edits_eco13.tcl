@@ -21,8 +21,10 @@ eco_tune_sram_leads 4.40 0.495 0.005 0 {u_addr_table.u_macro/A_CLK}
 # to be none of these two, since it stayed at 3.46 ns (run T18).
 eco_delay_write_clocks 4.00
 
-# The next earliest registers after round eco12's buffers
-eco_delay_early_registers core_clk 3.82 sg13g2_buf_4 3
+# Delay the next earliest registers after round eco12's buffers. Run T18's
+# layout had three such clock nets and the rebuilt one of run F1 has four,
+# so the round allows four.
+eco_delay_early_registers core_clk 3.82 sg13g2_buf_4 4
 
 set ::env(ECO_SKIP_REPAIR_DESIGN) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
