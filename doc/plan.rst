@@ -482,8 +482,17 @@ extracted parasitics as they are:
        address table by swaps alone, delays the 2P RAMs' write clock pins
        to about 3.9 ns at the slow corner, and buffers the registers that
        arrive before 3.82 ns. No repair_design.
+   * - eco14
+     - Drives every net over the slew or capacitance limit as eco4 does.
+       On the layout rebuilt from a clean checkout (run F1) that is one
+       1x buffer on a partition output. No repair_design.
+   * - eco15
+     - Gives every single-drive cell that drives over 95% of its 0.30 pF
+       limit at the slow corner its 2x version, since the wires that a
+       round adds can push a cell that close over its limit. No
+       repair_design.
 
-Rounds eco2 to eco13 also let setup repair change a cell's footprint.
+Rounds eco2 to eco15 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells

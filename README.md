@@ -198,8 +198,11 @@ A build folder that outlives its checkout (kept under `/var/cache` and
 linked as `build/`) is taken up again: `make final-top` and `make signoff`
 first run `make restamp`, which dates each tracked file that matches its
 last commit by that commit, so that the flow redoes only the stages whose
-inputs changed, and an ECO round whose GDS is newer than its inputs and
-the round before is not run again. The top's sign-off configuration reads
+inputs changed. The partition's views are written again only when its
+database is newer than them, and an ECO round whose GDS is newer than its
+inputs and the database and constraints of the round before is not run
+again. The flow's finish step merges each GDS again on every call, so a
+GDS's date says nothing of its round. The top's sign-off configuration reads
 the layout through the link `final` in the top's results, which `make
 final-top` and `make signoff-top` point at the last round (`make
 final-link`).
