@@ -120,7 +120,11 @@ models.
        of 11 ports over 0.5 ns), 0.275 to 0.415 ns at typical and 0.187
        to 0.366 ns at fast (3 ports under 0.2 ns), each miss at most
        0.032 ns. Sign-off (SIGNOFF PASS) and flat timing pass on round
-       eco13 (run T18).
+       eco13 (run T18). Rebuilt from a clean checkout (run F1), round
+       eco15 leads by 0.431 to 0.508 ns at slow (3 ports over 0.5 ns),
+       0.269 to 0.424 ns at typical and 0.181 to 0.370 ns at fast (4
+       ports under 0.2 ns), each miss at most 0.019 ns, and sign-off
+       (SIGNOFF PASS) and flat timing pass on it.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -166,7 +170,8 @@ models.
        on ECO rounds eco3, eco4 (run T10), eco6 (run T11), eco10 (run
        T12) and, on the rebuilt top, eco10 to eco13 (runs T17 and T18;
        on eco13 the `core_clk` port registers lie within 0.476 ns of
-       their mean at slow, against sign-off's 0.5 ns), and the clock
+       their mean at slow, against sign-off's 0.5 ns) and eco15 rebuilt
+       from a clean checkout (run F1, within 0.482 ns), and the clock
        report's port-register spread is at most
        0.004 ns on run T8.
    * - S1

@@ -293,13 +293,13 @@ the tree. Area is the standard-cell area as placed or routed.
      - `T18-top-last-rounds.rst`
    * - F1
      - both
-     - `make signoff` from a clean checkout of commit 725654f: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, ECO rounds `eco1` to `eco8` of 13 ended when stopped
-     - partition +0.148 (sign-off); top base -1.93 (flow's report, before the rounds)
-     - top base -23.81
-     - partition +0.032 (sign-off)
+     - `make signoff` from a clean checkout of commit 725654f, taken up after the build's stop at commits 28352c1 to 653f1f1: partition to GDS and its sign-off (SIGNOFF PASS, 29 checks); top base to GDS, ECO rounds `eco1` to `eco14`, sign-off failing one pin over its capacitance limit on `eco13` and on `eco14`; round `eco15` at commit bf9a695: SIGNOFF PASS (30 checks) and the own checks
+     - partition +0.148, top +0.037 (sign-off, `eco15`); top base -1.93 (flow's report, before the rounds)
+     - top base -23.81; 0 from round `eco3` on (flow's report)
+     - partition +0.032, top +0.051 (sign-off)
      - 0
-     - partition 0 (sign-off, extra rules); LVS clean
-     - partition 556,600 (sign-off's cell area)
+     - 0 at both levels (sign-off; the partition with the extra rules); LVS clean
+     - partition 556,600, top 605,389 (sign-off's cell area)
      - `F1-clean-signoff.rst`
 
 Verification runs

@@ -12,7 +12,7 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco13`, run T18): the four partitions
+after its last ECO round (round `eco15`, run F1): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
@@ -27,36 +27,42 @@ Both levels pass sign-off. The partition: run P9 builds it from RTL to
 GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with all
 checks that apply, DRC with the kit's extra rules, LVS, antennas,
 equivalence, gate-level simulation and timing in both modes at every
-corner among them; rebuilt on the current machine (run P10) it passes
-again under signoff 1.6d with 29 checks.
+corner among them. Rebuilt on the current machine (run P10) and again
+from a clean checkout (run F1), it passes under signoff 1.6d with 29
+checks and the same figures.
 
 The top is placed at a density of 0.32, routed, and then repaired on its
-routed database by 13 ECO rounds (`make final-top`, runs T16 to T18), each
-on sign-off's extraction of the round before. On the last round, `eco13`,
-`signoff run signoff/swc_core.toml --record` gives SIGNOFF PASS with 30
-checks (run T18): setup +0.085 ns and hold +0.041 ns over both modes and
-every corner, no slew, capacitance or fanout miss, clock slew and port
-skew within their limits, DRC with the kit's main rules and LVS clean,
-IR drop 0.76%, power 255.8 mW. Its figures are in `runs/signoff.csv`.
-Round `eco12` also gave SIGNOFF PASS (run T18).
+routed database by 15 ECO rounds (`make final-top`), each on sign-off's
+extraction of the round before. Run F1 rebuilt both levels from a clean
+checkout on the current machine with `make signoff`. The partition
+repeats run P9 to the picosecond. The top repeats run T16's base up to
+global route, but not its detailed route (see Open), so the rounds acted
+on new wires, and rounds `eco14` and `eco15` were added for two pins
+that they left over their capacitance limit. On round `eco15`, `signoff
+run signoff/swc_core.toml --record` gives SIGNOFF PASS with 30 checks
+(run F1): setup +0.037 ns and hold +0.051 ns over both modes and every
+corner, no slew, capacitance or fanout miss (the worst capacitance
+288.8 fF against 300), clock slew and port skew within their limits, DRC
+with the kit's main rules and LVS clean, IR drop 0.76%, power 255.7 mW.
+Its figures are in `runs/signoff.csv`.
 
-The project's own checks on round `eco13` (run T18): flat timing of both
-levels joined and the flat hold report pass in both modes at every corner,
-hold buffers take 0.34% and 0.91% of each level's cell area, the clock
-report's `core_clk` skew is 0.754, 0.569 and 0.453 ns at slow, typical and
-fast, and the scan chains, the four-state run, the reset-state runs and
-the NWell check pass. Three targets are missed and stand in
-`signoff/pending`: the top SRAMs' clock lead at the slow and fast corners,
-the flat clock report's `core_clk` skew at the slow corner, and
-utilization (see Open).
+The project's own checks on round `eco15` (run F1): flat timing of both
+levels joined and the flat hold report pass in both modes at every corner
+(setup +0.037 ns, hold +0.051 ns), hold buffers take 0.34% and 0.96% of
+each level's cell area, the clock report's `core_clk` skew over registers
+and partitions is 0.752, 0.564 and 0.454 ns at slow, typical and fast,
+and the scan chains, the four-state run and the NWell check pass, as do
+the reset-state runs on the RTL. Three targets are missed and stand in `signoff/pending`: the
+top SRAMs' clock lead at the slow and fast corners, the flat clock
+report's `core_clk` skew at the slow corner, and utilization (see Open).
 
-`make signoff` has not yet run to its end from a clean checkout. Run F1
-started it on a clean clone of commit 725654f with an empty build folder:
-the partition rebuilt to GDS and its sign-off run gives SIGNOFF PASS with
-run P9's figures; the top's base repeats run T16's up to global route, but
-its detailed route does not repeat (see Open), and the ECO rounds were
-at round `eco9` of 13 when the run was stopped. The figures of the top in the table
-below are those of run T18's layout, not yet of the rebuilt one.
+`make signoff` ran to its end at commit 653f1f1, with round `eco14` as
+the last round: both levels to GDS (taken up from the build that the
+first pass left, every stage whose inputs were unchanged kept), the
+partition's sign-off with SIGNOFF PASS (29 checks), the top's with one
+pin over its capacitance limit, and the own checks. Round `eco15` came
+after it, so its sign-off and own checks ran as the single targets, not
+as one pass of `make signoff`.
 
 RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
 RTL change after it needs a reason from a report, a review or a failing
@@ -64,29 +70,30 @@ test. The open items below are layout and clock items, which call for no
 RTL change.
 
 The figures below come from the runs named in the table: run P9
-(partition at commit 975e35b, repeated by run P10 at commit 67cce26), run
-T8 (top floorplan at commit cd68f50), run T18 (rounds `eco11` to `eco13`
-at commits bd573f7 to 4ea79d5, with sign-off's full run and the project's
-own checks on round `eco13`) and the bench at commit 975e35b.
+(partition at commit 975e35b, repeated by runs P10 and F1), run T8 (top
+floorplan at commit cd68f50), run F1 (both levels rebuilt at commits
+725654f to 653f1f1, round `eco15` at commit bf9a695, with sign-off's full
+run and the project's own checks on it) and the bench at commit
+975e35b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.085 ns at the slow corner (sign-off, extracted), +2.07 ns at typical; flat +0.037 ns (slow) | P9, T18 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top +0.041 ns (sign-off, both modes, fast); flat +0.041 ns (both modes, fast) | P9, T18 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.037 ns at the slow corner (sign-off, extracted), +1.82 ns at typical; flat +0.037 ns (slow) | P9, F1 |
+| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top +0.051 ns (sign-off, both modes, fast); flat +0.051 ns (both modes, fast) | P9, F1 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
 | Partition cells | about 16,000 | 24,161 after synthesis | P9 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 58.9% routed | P9 |
-| Top utilization | 52% | 45.1% routed | T18 |
+| Top utilization | 52% | 45.1% routed | F1 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.58 ns, 0.754 ns over registers and partitions at the slow corner (0.569 typical, 0.453 fast); across every sink with the SRAM clock pins (flat) 1.121 ns at slow, 0.779 ns at typical, 0.601 ns at fast | T18 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.456 to 0.532 ns at slow (8 of 11 ports over 0.5), 0.275 to 0.415 ns at typical, 0.187 to 0.366 ns at fast (3 ports under 0.2) | P9, T18 |
-| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.91% of each level's cell area (flat hold report) | T18 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.76% (9.1 mV on VDD) | P9, T18 |
-| DRC and LVS | clean | partition clean with the kit's extra rules; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | P9, T18 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.60 ns, 0.752 ns over registers and partitions at the slow corner (0.564 typical, 0.454 fast); across every sink with the SRAM clock pins (flat) 1.101 ns at slow, 0.769 ns at typical, 0.595 ns at fast | F1 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.431 to 0.508 ns at slow (3 of 11 ports over 0.5), 0.269 to 0.424 ns at typical, 0.181 to 0.370 ns at fast (4 ports under 0.2) | P9, F1 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.96% of each level's cell area (flat hold report) | F1 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.76% (9.1 mV on VDD) | P9, F1 |
+| DRC and LVS | clean | partition clean with the kit's extra rules; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | P9, F1 |
 
 Closed:
 
@@ -98,16 +105,19 @@ Closed:
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
 * The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
-  PASS (runs P9 and P10). Its own checks pass too, but utilization.
-* The top, from RTL to GDS with 13 ECO rounds on its routed database:
-  SIGNOFF PASS on round `eco13` (run T18).
+  PASS (runs P9, P10 and F1, the last from a clean checkout). Its own
+  checks pass too, but utilization.
+* The top, from RTL to GDS with 15 ECO rounds on its routed database:
+  SIGNOFF PASS on round `eco15` (run F1), rebuilt from a clean checkout.
+  Run T18's layout, which the rebuild does not repeat, passed on round
+  `eco13`.
 * Flat timing of both levels joined and the flat hold report pass in both
-  modes at every corner on round `eco13`; the clock report's `core_clk`
+  modes at every corner on round `eco15`; the clock report's `core_clk`
   skew over registers and partitions, `hclk` at its crossing, the PCS
-  clocks and `tx_clk` meet the plan at every corner (run T18).
+  clocks and `tx_clk` meet the plan at every corner (run F1).
 * The top's 24 scan chains (21,307 flip-flops) shift correctly, every scan
   flip-flop's enable is `scan_en`, and no control output is unknown after
-  reset (round `eco13`, run T18).
+  reset (round `eco15`, run F1).
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
@@ -119,58 +129,65 @@ Closed:
 Open:
 
 * The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns at the
-  slow corner on 8 of 11 ports, by at most 0.032 ns, and at the fast
-  corner on 3 ports, by at most 0.013 ns; typical passes. The lead shrinks
-  2.2 to 2.6 times from slow to fast, so the window holds at both only for
-  a lead of about 0.48 to 0.50 ns at slow, narrower than the spread of
-  each SRAM's read registers after the ECO rounds' trim (up to 0.06 ns). A
-  clock branch that serves each SRAM and its read registers together would
-  shrink both. Sign-off's timing passes on these paths.
-* Flat clock timing reads the block's `core_clk` sinks within 1.121 ns at
-  the slow corner (limit 0.8): the earliest SRAM clock pin arrives at
-  3.457 ns and the latest register at 4.579 ns. The top's two 2P RAM write
-  clocks now arrive at about 3.9 ns (round `eco13`), and the earliest pin
-  stayed where it was, so it lies elsewhere. The flat clock report names
-  the earliest and latest sink of each clock since commit 6bbbf94, but has
-  not been run on round `eco13` since then. Typical (0.779 ns) and fast
-  (0.601 ns) pass.
+  slow corner on 3 of 11 ports, by at most 0.008 ns, and at the fast
+  corner on 4 ports, by at most 0.019 ns; typical passes (round `eco15`,
+  run F1; run T18's layout missed 8 ports at slow and 3 at fast). The lead
+  shrinks 2.2 to 2.6 times from slow to fast, so the window holds at both
+  only for a lead of about 0.48 to 0.50 ns at slow, narrower than the
+  spread of each SRAM's read registers after the ECO rounds' trim (up to
+  0.06 ns). A clock branch that serves each SRAM and its read registers
+  together would shrink both. Sign-off's timing passes on these paths.
+* Flat clock timing reads the block's `core_clk` sinks within 1.101 ns at
+  the slow corner (limit 0.8); typical (0.769 ns) and fast (0.595 ns)
+  pass. The flat clock report names the earliest sink: the write clock
+  pin `A_CLK` of a partition's descriptor-queue SRAM
+  (`u_port0/u_desc_queue.u_macro/A_CLK`, 3.495 ns at slow), against the
+  latest register at 4.596 ns. The partition's tree leaves that write-only
+  port about 0.9 ns after the partition's clock pin, where its registers
+  are at about 1.8 ns, and the partition's own clock report does not
+  count SRAM pins in its skew. Delaying those pins, as round `eco13` did
+  for the top's 2P RAMs, is a change to the partition and so a rebuild of
+  both levels.
 * Utilization is above plan in the partition (58.9%, the fanout limit's
   buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
   checked on the top. Its configuration sets `[decks] extra_rules = false`,
   as sign-off does for a release run on a block of over 10,000 cells; the
   latch-up part never ended on an earlier top (over four hours, runs T11
-  and T12). The partition passes the extra rules (runs P9 and P10).
+  and T12). The partition passes the extra rules (runs P9, P10 and F1).
 * The antenna repairs load long nets that a partition drives with dozens
   of diodes, since the partition's abstract gives its pins no gate area or
   diffusion, and sign-off's antenna check cannot see the partition's
-  inputs. The kit's antenna deck made stricter, so that a diode earns no
-  credit, was last run on round `eco6` (64 markers on 18 cells over the
-  ratio of 200, six of them over 220, run T11); it has not been run on the
-  rebuilt top.
+  inputs. The kit's antenna deck made stricter, so that a small diode
+  earns no credit, reads 18 cells over the ratio of 200 on rounds `eco13`
+  and `eco14` of run F1, eight of them over 220 (up to 355 on the 2x
+  buffer `wire11950`, and three partition input buffers at 238 to 259).
+  Sign-off's notes on closing let a ratio up to 220 stand. The deck has
+  not been run on round `eco15`, which resized none of these cells.
 * The router's antenna repair puts more diodes on a net than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
 * `duplicates` lists 191 pairs of places that share six or more lines,
-  most of them in the frozen RTL's port lists and in the gate-level
-  benches. The clock report keeps its own search for each SRAM's read
-  registers, the same as the clock hook's, so that the check does not
-  rest on the code that it checks.
+  168 of them in the frozen RTL (most in its port lists) and the rest in
+  the gate-level benches, scripts and models. The clock report keeps its
+  own search for each SRAM's read registers, the same as the clock
+  hook's, so that the check does not rest on the code that it checks.
 * Two mutants survive sign-off's bench. Neither can be seen at the pins,
   and sign-off allows no check inside the design in its bench. The
   reset-state runs (`scripts/reset_state.py`), which sign-off does not
   run, catch both (Runs, under Verification runs).
-* The top's detailed route does not repeat at a fixed thread count: run
-  F1 rebuilt the base from a clean checkout identically up to global
-  route, but its detailed route parted from run T16's at the first
-  iteration (39,951 against 39,985 violations) and ended with other
-  wires and one antenna violation left to the ECO rounds. The rounds'
-  repairs were sized on run T16's wires, so SIGNOFF PASS holds for run
-  T18's layout and has to be shown again on the rebuilt one; run F1 is
-  to end with sign-off and the own checks on it.
+* The top's detailed route repeats on one machine but not across
+  machines. Run F1 rebuilt the base identically up to global route, but
+  its detailed route parted from run T16's at the first iteration (39,951
+  against 39,985 violations). A second route of the same global route on
+  the same machine gave run F1's counts after each of its first eleven
+  iterations. The cause of the change between machines, host or tool
+  build, was not found. The ECO rounds find their cells by rule and by
+  name, but a rebuild can still need a new round, as rounds `eco14` and
+  `eco15` were for run F1, so a hand-off keeps the routed database.
 * The top cannot be rebuilt as runs T8 to T12 had it, since those runs
   used partition views that the committed files no longer make; runs T13
-  to T18 rebuilt it on the current partition.
+  to F1 rebuilt it on the current partition.
 
 ## Building and testing
 
@@ -193,7 +210,11 @@ rounds (`make final-top`, one variant per round, each on sign-off's
 extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
-xprop nwell-check reset-state`), and counts the steps that failed. It takes hours.
+xprop nwell-check reset-state`), and counts the steps that failed. From an
+empty build folder it takes about nine hours on this machine (run F1):
+the partition 35 minutes, the top's base two hours, the ECO rounds four,
+sign-off 25 minutes for the partition and 50 for the top, and the own
+checks about an hour.
 A build folder that outlives its checkout (kept under `/var/cache` and
 linked as `build/`) is taken up again: `make final-top` and `make signoff`
 first run `make restamp`, which dates each tracked file that matches its
