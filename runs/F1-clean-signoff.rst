@@ -245,6 +245,15 @@ PASS, 29 checks), and failed the top's on one other pin:
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire11998/X 307 fF (at most 300)
            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst wire11998/X 307 fF (at most 300)
 
+The third pass ran to its end in 2 hours 34 minutes and counted four
+failed steps: the top's sign-off, the clock report, utilization and the
+flat clock report. The last three are the targets in `signoff/pending`,
+with round `eco14`'s figures within a picosecond of round `eco15`'s
+below (the link RAM's lead at slow, 0.500 ns in both, is just over the
+window on `eco14` and just inside it on `eco15`). Flat timing, the flat hold report, the scan
+shift, the four-state run, the NWell check and the reset-state runs
+passed.
+
 `wire11998` is the 1x buffer on the next partition output, `lkp_da[75]`,
 and drove less than 300 fF on round `eco13`, so the repeaters' new wires
 beside it pushed it over. A probe on sign-off's slow extraction of round
@@ -362,8 +371,8 @@ Stricter antenna deck
 
 The kit's antenna deck, changed by the three `sed` edits of sign-off's
 notes on closing (the changed copy is written outside the repository and
-not kept), ran on the GDS of rounds `eco13` and `eco14` in 39 and 37
-minutes. Both give the same 186 markers on 44 gate polygons, which make 18
+not kept), ran on the GDS of rounds `eco13`, `eco14` and `eco15` in 39,
+37 and 42 minutes. All three give the same 186 markers on 44 gate polygons, which make 18
 cells, 8 of them over a cumulative ratio of 220 (run T11 on round `eco6`:
 64 markers, 18 cells, six over 220). A probe mapped each marker to the
 cell whose outline holds it, in the top's database or, inside a
@@ -402,8 +411,7 @@ partition, in the partition's:
 
 The other ten lie between 200.2 and 214.6, under the 220 that sign-off's
 notes let stand. Sign-off's antenna check and the router's own check pass
-on the same layouts. Round `eco15` resized none of these cells, and the
-deck was not run on its GDS.
+on the same layouts.
 
 Flat clock report on the rebuilt base
 -------------------------------------

@@ -60,7 +60,9 @@ report's `core_clk` skew at the slow corner, and utilization (see Open).
 the last round: both levels to GDS (taken up from the build that the
 first pass left, every stage whose inputs were unchanged kept), the
 partition's sign-off with SIGNOFF PASS (29 checks), the top's with one
-pin over its capacitance limit, and the own checks. Round `eco15` came
+pin over its capacitance limit, and the own checks, in 2 hours 34
+minutes. It counted four failed steps, the top's sign-off and the three
+pending targets. Round `eco15` came
 after it, so its sign-off and own checks ran as the single targets, not
 as one pass of `make signoff`.
 
@@ -159,11 +161,11 @@ Open:
   of diodes, since the partition's abstract gives its pins no gate area or
   diffusion, and sign-off's antenna check cannot see the partition's
   inputs. The kit's antenna deck made stricter, so that a small diode
-  earns no credit, reads 18 cells over the ratio of 200 on rounds `eco13`
-  and `eco14` of run F1, eight of them over 220 (up to 355 on the 2x
-  buffer `wire11950`, and three partition input buffers at 238 to 259).
-  Sign-off's notes on closing let a ratio up to 220 stand. The deck has
-  not been run on round `eco15`, which resized none of these cells.
+  earns no credit, reads 18 cells over the ratio of 200 on round `eco15`
+  of run F1 (and the same on `eco13` and `eco14`), eight of them over 220
+  (up to 355 on the 2x buffer `wire11950`, and three partition input
+  buffers at 238 to 259). Sign-off's notes on closing let a ratio up to
+  220 stand, and no round repairs these eight yet.
 * The router's antenna repair puts more diodes on a net than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
