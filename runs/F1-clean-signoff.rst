@@ -4,16 +4,16 @@ F1: make signoff from a clean checkout
 The build machine was replaced again without its build folder, so the
 build started empty. Run F1 is `make signoff` on a clean clone of commit
 725654f, with the build folder linked from `/var/cache`, started at
-19:26 UTC. It rebuilds the partition from RTL to GDS, writes its views
+19:26 UTC on 23 December. It rebuilds the partition from RTL to GDS, writes its views
 one corner per session, builds the top to GDS, runs the 13 ECO rounds
 (`make final-top`), and then runs `signoff run` on both configurations
 and the project's own checks. Excerpts are in
 `excerpts/F1-clean-signoff.txt`.
 
-The build's stop ended the first pass during round `eco9`. The next
-session took it up in the same clone, pulled to later commits, and
-`make signoff` went on from round `eco9` once two faults in taking a build
-up again were mended (below). The rebuilt round `eco13` then failed one
+The build's stop ended the first pass during round `eco9`. From 01:15
+UTC on 24 December, `make signoff` was taken up in the same clone, pulled
+to later commits, and went on from round `eco9` once two faults in taking
+a build up again were mended (below). The rebuilt round `eco13` then failed one
 pin at sign-off, and so did round `eco14`, which mended it; rounds `eco14`
 and `eco15` were added for them. The last full pass of `make signoff` ran
 at commit 653f1f1 with `eco14` as the last round, and sign-off's full
