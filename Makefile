@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top final-link eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
-	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state self-test restamp
+	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state unit self-test restamp
 
 all: gds
 
@@ -233,6 +233,17 @@ nwell-check:
 reset-state:
 	python3 scripts/reset_state.py --work build/reset_state
 
+# FIFO resets asserted between the other side's clock edges
+UNIT_DIR = build/unit
+UNIT_FILES = tb/unit/swc_async_fifo_tb.sv rtl/swc_fifo_reset.sv rtl/swc_sync.sv rtl/swc_reset_sync.sv
+
+unit:
+	rm -rf $(UNIT_DIR)/fifo && mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module swc_async_fifo_tb -Mdir $(UNIT_DIR)/fifo \
+	  $(UNIT_FILES) rtl/swc_async_fifo.sv > $(UNIT_DIR)/fifo_build.log
+	$(UNIT_DIR)/fifo/Vswc_async_fifo_tb | tee $(UNIT_DIR)/fifo.log
+	grep -q "swc_async_fifo_tb: PASS" $(UNIT_DIR)/fifo.log
+
 # Date the tracked files by their last commit (scripts/restamp.py)
 restamp:
 	python3 scripts/restamp.py
@@ -243,6 +254,14 @@ self-test:
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/xprop.py --self-test
 	python3 scripts/reset_state.py --self-test --work build/reset_state_self_test
+	# The FIFO test must fail when the write pointers follow the read side's reset pin
+	rm -rf $(UNIT_DIR)/mutant && mkdir -p $(UNIT_DIR)/mutant
+	sed 's/: !wclear_q;/: (wrst_n \&\& rrst_n);/' rtl/swc_async_fifo.sv > $(UNIT_DIR)/mutant/swc_async_fifo.sv
+	! cmp -s rtl/swc_async_fifo.sv $(UNIT_DIR)/mutant/swc_async_fifo.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module swc_async_fifo_tb -Mdir $(UNIT_DIR)/mutant/obj \
+	  $(UNIT_FILES) $(UNIT_DIR)/mutant/swc_async_fifo.sv > $(UNIT_DIR)/mutant/build.log
+	$(UNIT_DIR)/mutant/obj/Vswc_async_fifo_tb | tee $(UNIT_DIR)/mutant/run.log
+	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/mutant/run.log
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
 	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
@@ -266,7 +285,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # The continuous integration test: every step runs, and any failure fails it
-CI_STEPS = bench reset-state place-port early-port floorplan-check views synth-top early-top
+CI_STEPS = bench unit reset-state place-port early-port floorplan-check views synth-top early-top
 
 ci:
 	@passed=0; failed=0; \

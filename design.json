@@ -6,6 +6,7 @@
     "rtl/swc_rx_pkg.sv",
     "rtl/swc_ahb.sv",
     "rtl/swc_async_fifo.sv",
+    "rtl/swc_fifo_reset.sv",
     "rtl/swc_bank_xbar.sv",
     "rtl/swc_core_regs.sv",
     "rtl/swc_crc.sv",

@@ -93,10 +93,10 @@ set_false_path -hold -from $scan_inputs
 set_max_delay 8.51 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
-# The receive FIFO's words and write pointer cross into core_clk, and its
-# read pointer and the core reset cross back. Pointers and resets pass
-# two-flop synchronizers, so each crossing is bounded to one period of its
-# source clock and has no hold check.
+# The receive FIFO's words, write pointer and reset handshake cross into
+# core_clk, and its read pointer and handshake cross back. Pointers and
+# handshakes pass two-flop synchronizers, so each crossing is bounded to one
+# period of its source clock and has no hold check.
 set_max_delay 12.798 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]

@@ -12,6 +12,7 @@ module swc_async_fifo #(
   output logic              wfull,
   output logic [ADDR_W:0]   wlevel,
   output logic              wreset,
+  output logic              wclear,
 
   input  logic              rclk,
   input  logic              rrst_n,
@@ -19,15 +20,20 @@ module swc_async_fifo #(
   output logic [WIDTH-1:0]  rdata,
   output logic              rempty,
   output logic [ADDR_W:0]   rlevel,
-  output logic              rreset
+  output logic              rreset,
+  output logic              rclear
 );
 
   localparam int DEPTH = 1 << ADDR_W;
 
   logic             wside_rst_n;
   logic             rside_rst_n;
-  logic             rrst_in_w_n;
-  logic             wrst_in_r_n;
+  logic             wrequest;
+  logic             wclear_q;
+  logic             wbusy;
+  logic             rrequest;
+  logic             rclear_q;
+  logic             rbusy;
 
   logic [ADDR_W:0]  wbin;
   logic [ADDR_W:0]  wgray;
@@ -39,44 +45,62 @@ module swc_async_fifo #(
   logic [ADDR_W:0]  wbin_in_r;
   logic [ADDR_W:0]  wbin_next;
   logic [ADDR_W:0]  rbin_next;
+  logic [ADDR_W:0]  wlevel_raw;
+  logic [ADDR_W:0]  rlevel_raw;
+  logic             wpush;
+  logic             rpop;
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  // Reset each side while either side is in reset
-  swc_reset_sync u_rrst_in_w (
+  // Reset each side while either side is in reset. A side that is reset
+  // by its own input keeps its pointers until the other side has cleared
+  // its own, and a request from the other side clears them on an edge of
+  // this side's clock. The flags that each side's logic samples therefore
+  // change only on that side's clock edges or under its own reset.
+  swc_fifo_reset u_wside_reset (
     .clk(wclk),
-    .rst_n(rrst_n),
-    .test_mode(test_mode),
-    .rst_n_out(rrst_in_w_n)
-  );
-
-  swc_reset_sync u_wrst_in_r (
-    .clk(rclk),
     .rst_n(wrst_n),
-    .test_mode(test_mode),
-    .rst_n_out(wrst_in_r_n)
+    .far_request(rrequest),
+    .far_clear(rclear_q),
+    .request(wrequest),
+    .clear(wclear_q),
+    .busy(wbusy)
   );
 
-  assign wside_rst_n = wrst_n & rrst_in_w_n;
-  assign rside_rst_n = rrst_n & wrst_in_r_n;
-  assign wreset = !wside_rst_n;
-  assign rreset = !rside_rst_n;
+  swc_fifo_reset u_rside_reset (
+    .clk(rclk),
+    .rst_n(rrst_n),
+    .far_request(wrequest),
+    .far_clear(wclear_q),
+    .request(rrequest),
+    .clear(rclear_q),
+    .busy(rbusy)
+  );
+
+  // Pass the raw resets in test mode so that scan controls them from the pins
+  assign wside_rst_n = test_mode ? (wrst_n && rrst_n) : !wclear_q;
+  assign rside_rst_n = test_mode ? (wrst_n && rrst_n) : !rclear_q;
+  assign wclear = !wside_rst_n;
+  assign rclear = !rside_rst_n;
+  assign wreset = test_mode ? !(wrst_n && rrst_n) : wbusy;
+  assign rreset = test_mode ? !(wrst_n && rrst_n) : rbusy;
 
   // Write side
   assign wbin_next = wbin + 1'b1;
+  assign wpush = winc && !wlevel_raw[ADDR_W] && !wreset;
 
   always_ff @(posedge wclk or negedge wside_rst_n) begin
     if (!wside_rst_n) begin
       wbin <= '0;
       wgray <= '0;
-    end else if (winc && !wfull) begin
+    end else if (wpush) begin
       wbin <= wbin_next;
       wgray <= wbin_next ^ (wbin_next >> 1);
     end
   end
 
   always_ff @(posedge wclk) begin
-    if (winc && !wfull) begin
+    if (wpush) begin
       storage[wbin[ADDR_W-1:0]] <= wdata;
     end
   end
@@ -97,17 +121,20 @@ module swc_async_fifo #(
     end
   end
 
-  assign wlevel = wbin - rbin_in_w;
+  // Writes while the side is reset are dropped
+  assign wlevel_raw = wbin - rbin_in_w;
+  assign wlevel = wreset ? '0 : wlevel_raw;
   assign wfull = wlevel[ADDR_W];
 
   // Read side
   assign rbin_next = rbin + 1'b1;
+  assign rpop = rinc && !rempty;
 
   always_ff @(posedge rclk or negedge rside_rst_n) begin
     if (!rside_rst_n) begin
       rbin <= '0;
       rgray <= '0;
-    end else if (rinc && !rempty) begin
+    end else if (rpop) begin
       rbin <= rbin_next;
       rgray <= rbin_next ^ (rbin_next >> 1);
     end
@@ -129,7 +156,9 @@ module swc_async_fifo #(
     end
   end
 
-  assign rlevel = wbin_in_r - rbin;
+  // The side reads empty while it is reset
+  assign rlevel_raw = wbin_in_r - rbin;
+  assign rlevel = rreset ? '0 : rlevel_raw;
   assign rempty = (rlevel == '0);
   assign rdata = storage[rbin[ADDR_W-1:0]];
 

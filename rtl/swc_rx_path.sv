@@ -110,13 +110,15 @@ module swc_rx_path
     .wfull(fifo_full),
     .wlevel(),
     .wreset(decoder_in_reset),
+    .wclear(),
     .rclk(core_clk),
     .rrst_n(core_rst_n),
     .rinc(fifo_read),
     .rdata(fifo_word),
     .rempty(fifo_empty),
     .rlevel(),
-    .rreset(fifo_read_reset)
+    .rreset(fifo_read_reset),
+    .rclear()
   );
 
   // Register the partition inputs

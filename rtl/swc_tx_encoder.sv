@@ -13,14 +13,16 @@ module swc_tx_encoder
   input  logic        fifo_empty,
   input  logic [3:0]  fifo_level,
   input  logic        frame_ready,
+  input  logic        fifo_reset,
   output logic        fifo_read,
 
   // Client interface
   output logic [31:0] pcs_tx_d,
   output logic [3:0]  pcs_tx_c,
 
-  // Flips once per frame cut by an underrun
-  output logic        discard_toggle
+  // Flip once per frame cut by an underrun, and once per frame finished
+  output logic        discard_toggle,
+  output logic        done_toggle
 );
 
   typedef enum logic [2:0] {
@@ -40,6 +42,7 @@ module swc_tx_encoder
   localparam logic [4:0]  GAP_FULL = 5'd16;
 
   phase_t      phase;
+  logic        cut;
   logic [63:0] word;
   logic [3:0]  word_bytes;
   logic        word_last;
@@ -69,6 +72,7 @@ module swc_tx_encoder
   logic        start_short;
   logic [1:0]  end_bytes;
   logic [31:0] end_half;
+  logic        frame_done;
 
   assign head_data = fifo_data[63:0];
   assign head_bytes = fifo_data[67:64];
@@ -198,6 +202,22 @@ module swc_tx_encoder
     end
   end
 
+  // Mark a frame cut by an underrun until the next start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+    end else if (underrun) begin
+      cut <= 1'b1;
+    end else if (phase == PHASE_IDLE && phase_next == PHASE_PREAMBLE) begin
+      cut <= 1'b0;
+    end
+  end
+
+  // A frame is finished at its terminate, or, when an underrun cut it, as
+  // its last word is dropped from the FIFO
+  assign frame_done = (terminate && (phase != PHASE_TERMINATE || !cut))
+    || (phase == PHASE_IDLE && fifo_read && head_eof);
+
   always_ff @(posedge clk) begin
     if (load) begin
       word <= head_data;
@@ -236,13 +256,21 @@ module swc_tx_encoder
     end
   end
 
-  // Underrun count, crossed to the core clock as a toggle. It is reset only
-  // with the core, so a transmit reset never reads as an event.
+  // Underruns and finished frames, crossed to the core clock as toggles.
+  // They are reset only with the core, so a transmit reset never reads as
+  // an event, and they hold while the FIFO side is reset, since the empty
+  // FIFO then cuts the frame for the reset and not for a late source.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       discard_toggle <= 1'b0;
-    end else if (underrun) begin
-      discard_toggle <= !discard_toggle;
+      done_toggle <= 1'b0;
+    end else if (!fifo_reset) begin
+      if (underrun) begin
+        discard_toggle <= !discard_toggle;
+      end
+      if (frame_done) begin
+        done_toggle <= !done_toggle;
+      end
     end
   end
 

@@ -108,12 +108,16 @@ module swc_tx_path
   logic [FIFO_W-1:0]       fifo_wdata;
   logic                    fifo_full;
   logic                    fifo_wreset;
+  logic                    fifo_wclear;
   logic                    fifo_read;
   logic [FIFO_W-1:0]       fifo_rdata;
   logic                    fifo_empty;
   logic [3:0]              fifo_rlevel;
   logic                    fifo_rreset;
+  logic                    fifo_rclear;
   logic                    frame_ready;
+  logic                    stored_eof;
+  logic                    dropped_eof;
 
   logic                    tx_reset_n;
   logic                    core_reset_in_tx_n;
@@ -122,7 +126,16 @@ module swc_tx_path
   logic                    underrun_toggle_in_core;
   logic                    underrun_toggle_seen;
   logic                    underrun_event;
-  logic                    discard_held;
+  logic                    done_toggle;
+  logic                    done_toggle_in_core;
+  logic                    done_toggle_seen;
+  logic                    done_event;
+  logic [3:0]              frames_unsent;
+  logic                    wreset_q;
+  logic                    wreset_qq;
+  logic                    flush;
+  logic [4:0]              discard_backlog;
+  logic [4:0]              discard_total;
 
   // Register the partition inputs
   always_ff @(posedge core_clk) begin
@@ -278,21 +291,27 @@ module swc_tx_path
     .wfull(fifo_full),
     .wlevel(),
     .wreset(fifo_wreset),
+    .wclear(fifo_wclear),
     .rclk(tx_clk),
     .rrst_n(tx_reset_n),
     .rinc(fifo_read),
     .rdata(fifo_rdata),
     .rempty(fifo_empty),
     .rlevel(fifo_rlevel),
-    .rreset(fifo_rreset)
+    .rreset(fifo_rreset),
+    .rclear(fifo_rclear)
   );
+
+  // Last words that the FIFO stores, and those that it drops in reset
+  assign stored_eof = fifo_write && !fifo_full && fifo_wdata[69] && !fifo_wreset;
+  assign dropped_eof = fifo_write && !fifo_full && fifo_wdata[69] && fifo_wreset;
 
   swc_tx_frame_count u_frame_count (
     .wclk(core_clk),
-    .wrst_n(!fifo_wreset),
-    .eof_write(fifo_write && !fifo_full && fifo_wdata[69]),
+    .wrst_n(!fifo_wclear),
+    .eof_write(stored_eof),
     .rclk(tx_clk),
-    .rrst_n(!fifo_rreset),
+    .rrst_n(!fifo_rclear),
     .eof_read(fifo_read && fifo_rdata[69]),
     .frame_ready
   );
@@ -304,24 +323,19 @@ module swc_tx_path
     .fifo_data(fifo_rdata),
     .fifo_empty,
     .fifo_level(fifo_rlevel),
+    .fifo_reset(fifo_rreset),
     .frame_ready,
     .fifo_read,
     .pcs_tx_d,
     .pcs_tx_c,
-    .discard_toggle(underrun_toggle)
+    .discard_toggle(underrun_toggle),
+    .done_toggle
   );
 
-  // Transmit side in reset, as seen in core_clk
-  swc_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_tx_in_reset (
-    .clk(core_clk),
-    .rst_n(core_rst_n),
-    .d(fifo_wreset),
-    .q(tx_in_reset)
-  );
+  // The FIFO's write side is in core_clk
+  assign tx_in_reset = fifo_wreset;
 
-  // Bring the underrun count across and merge it with the discards
+  // Bring the underruns and the finished frames across
   swc_sync u_underrun_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -329,20 +343,54 @@ module swc_tx_path
     .q(underrun_toggle_in_core)
   );
 
-  assign underrun_event = underrun_toggle_in_core != underrun_toggle_seen;
+  swc_sync u_done_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(done_toggle),
+    .q(done_toggle_in_core)
+  );
 
-  // Two discards in one cycle leave the second one for the next cycle.
-  // Stomp discards are at least two cycles apart and underruns a frame
-  // apart, so one held event is enough.
+  assign underrun_event = underrun_toggle_in_core != underrun_toggle_seen;
+  assign done_event = done_toggle_in_core != done_toggle_seen;
+
+  // Count the frames whose last word the FIFO holds or the encoder has not
+  // yet sent. The transmit reset removes them, so they are counted as
+  // discards one cycle after the write side enters its reset, when the
+  // last finished frame before the reset has crossed.
+  assign flush = wreset_q && !wreset_qq;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       underrun_toggle_seen <= 1'b0;
-      discard_held <= 1'b0;
-      tx_discard_event <= 1'b0;
+      done_toggle_seen <= 1'b0;
+      frames_unsent <= '0;
+      wreset_q <= 1'b1;
+      wreset_qq <= 1'b1;
     end else begin
       underrun_toggle_seen <= underrun_toggle_in_core;
-      tx_discard_event <= stomp_discard_event || underrun_event || discard_held;
-      discard_held <= stomp_discard_event && underrun_event;
+      done_toggle_seen <= done_toggle_in_core;
+      wreset_q <= fifo_wreset;
+      wreset_qq <= wreset_q;
+      if (flush) begin
+        frames_unsent <= '0;
+      end else begin
+        frames_unsent <= frames_unsent + 4'(stored_eof) - 4'(done_event);
+      end
+    end
+  end
+
+  // Merge the discards, which can come several in one cycle, into one
+  // event per cycle
+  assign discard_total = discard_backlog + 5'(stomp_discard_event) + 5'(underrun_event) + 5'(dropped_eof)
+    + (flush ? 5'(frames_unsent) : 5'd0);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      discard_backlog <= '0;
+      tx_discard_event <= 1'b0;
+    end else begin
+      discard_backlog <= discard_total - 5'(discard_total != '0);
+      tx_discard_event <= (discard_total != '0);
     end
   end
 

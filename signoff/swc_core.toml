@@ -69,7 +69,7 @@ reason = "asynchronous core reset, released and asserted through the two-flop sy
 [[crossing]]
 scheme = "other"
 from = ["pcs*_rx_rst_n", "tx_rst_n"]
-reason = "each partition releases these resets through its own reset synchronizers in every clock domain"
+reason = "each partition asserts these resets asynchronously only in their own clock domain and releases them through a reset synchronizer there; the core side of each FIFO sees them through the FIFO's reset handshake, on a core clock edge"
 
 # Scan data into the partitions' chains, which begin in the receive domain
 [[crossing]]

@@ -103,13 +103,18 @@ reason = "PORT_CTRL uses write data bits 0, 1 and 16 to 27; the other bits are r
 scheme = "synchroniser"
 from = ["u_rx_path.u_fifo.rgray", "u_rx_path.u_fifo.wgray", "u_rx_path.u_fifo.rbin[3]", "u_rx_path.u_fifo.wbin[3]",
         "u_tx_path.u_tx_fifo.rgray", "u_tx_path.u_tx_fifo.wgray", "u_tx_path.u_tx_fifo.rbin[3]", "u_tx_path.u_tx_fifo.wbin[3]",
-        "u_tx_path.u_frame_count.written_gray", "u_tx_path.u_frame_count.written[4]", "u_tx_path.u_encoder.discard_toggle"]
-reason = "Gray-coded FIFO pointers and frame count, and the encoder's discard toggle, each through a two-flop synchronizer; synthesis merges each Gray count's top bit with its binary count's"
+        "u_tx_path.u_frame_count.written_gray", "u_tx_path.u_frame_count.written[4]",
+        "u_tx_path.u_encoder.discard_toggle", "u_tx_path.u_encoder.done_toggle",
+        "u_rx_path.u_fifo.u_wside_reset.request", "u_rx_path.u_fifo.u_wside_reset.clear",
+        "u_rx_path.u_fifo.u_rside_reset.request", "u_rx_path.u_fifo.u_rside_reset.clear",
+        "u_tx_path.u_tx_fifo.u_wside_reset.request", "u_tx_path.u_tx_fifo.u_wside_reset.clear",
+        "u_tx_path.u_tx_fifo.u_rside_reset.request", "u_tx_path.u_tx_fifo.u_rside_reset.clear"]
+reason = "Gray-coded FIFO pointers and frame count, the encoder's toggles and each FIFO side's reset request and clear, each through a two-flop synchronizer; synthesis merges each Gray count's top bit with its binary count's. A FIFO side sees the other side's reset only through the request and clear, so it is cleared on its own clock edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "tx_rst_n", "core_reset_q_n", "u_rx_path.u_rx_reset_sync.stage2", "u_tx_path.u_tx_reset_sync.stage2"]
-reason = "each domain's reset, and the reset of the far side of each FIFO, asserts asynchronously and is released through a reset synchronizer in the receiving domain"
+from = ["rx_rst_n", "tx_rst_n", "core_reset_q_n"]
+reason = "each reset asserts asynchronously only in its own domain and is released through a reset synchronizer there; the core reset reaches the transmit clock through u_core_reset_sync, which asserts asynchronously and clears only the encoder's two toggles, whose only readers are core registers held in the same reset"
 
 [[crossing]]
 scheme = "qualified"
