@@ -233,9 +233,18 @@ ready while an earlier one still waits is lost, with these effects.
   it in `RX_DROPS`. Frames that lose their first word while the same word
   waits share one such word and count once.
 
-A reset of either side resets both sides. The write side is held in reset
-while the core reset is active, and the read side while the receive reset is
-active.
+A reset of either side resets both sides (`swc_fifo_reset` on each side).
+A side that its own reset input resets sends a request to the other side
+and keeps its pointers until the other side answers that it has cleared
+its own. It then clears its pointers for one cycle and drops the request.
+The other side sees the request through a two-flop synchronizer, clears
+its pointers on an edge of its own clock and stays cleared until the
+request ends. So the flags that each side's logic reads change only on that
+side's clock edges or under its own reset, for a reset pulse of any width.
+While a side is reset or waits for the answer, it reads empty and drops
+writes. The write side is held in reset while the core reset is active, and
+the read side while the receive reset is active. The transmit FIFO works
+the same way.
 
 CRC and verdict
 ---------------
@@ -622,7 +631,10 @@ The register map is in Interface, under Registers.
 * Under sustained backlog the encoder uses the 8-byte minimum gap, rounded
   up to its column, so a congested port sends gaps of 8 to 11 bytes.
 * `TX_FRAMES` counts a frame when its last word enters the transmit FIFO.
-  A frame that later underruns counts in `TX_DISCARDS` as well.
+  A frame that later underruns, or that the transmit reset removes from the
+  FIFO or cuts on the wire, counts in `TX_DISCARDS` as well. A frame that
+  has underrun and meets a transmit reset before the encoder has dropped its
+  last word counts in `TX_DISCARDS` twice.
 * `br_addr` may change while `br_valid` is 0, and the top ignores it then.
 * `DESC_DROPS` and `IRQ_STATUS[1]` count refusals for either reason. The
   share limit is reached before a queue can fill, because every queued
