@@ -284,7 +284,9 @@ holds:
 * No head segment is in hand at the frame start.
 
 A dropped frame counts once in `RX_DROPS` and is otherwise read out of the
-FIFO and discarded.
+FIFO and discarded. A frame with no byte after its preamble is discarded by
+the decoder and not counted. Runts of 17 to 63 bytes are forwarded and leave
+stomped.
 
 Forwarding decision
 -------------------
@@ -458,7 +460,9 @@ The top counts, for each destination port E, the segments held for E: one
 for each segment of a frame whose mask holds E, from the decision (the
 head) or the link message (later segments) until E's egress decrements it.
 The ingress's own reference on a head segment is not counted. A decision
-refuses E while its count is at `SEG_LIMIT` = 192 or more. Frames already
+refuses E while its count is at `SEG_LIMIT` = 192 or more. The count takes
+a grant one cycle after its decision, so the decision in the next cycle can
+still admit E at 192, and the count can reach 193. Frames already
 admitted can still grow, by at most 4 x 24 segments, so one congested
 output holds at most 288 segments and leaves at least 224 for traffic to
 the other ports. Only traffic to the congested port is then lost.
@@ -557,7 +561,9 @@ If the FIFO runs empty inside a frame, the encoder sends an Error column and
 a terminate column, discards the rest of that frame from the FIFO, and
 counts it in `TX_DISCARDS`. This happens only when a source stops in
 mid-frame (its clock stops and the ingress cuts the frame after its
-timeout) or a reset cuts the frame. The testbench checks every transmit port
+timeout) or a reset cuts the frame. Until `rx_clk` has made three rising
+edges after the one that samples its terminate column, a frame counts as
+in mid-frame. The testbench checks every transmit port
 in every run for an Error column inside a frame, and accepts one only where
 one of these causes applies.
 
@@ -614,9 +620,11 @@ The register map is in Interface, under Registers.
   character) drops the frame at the ingress. An Error character later in
   the frame makes it errored. The byte stored in its place is not
   specified, and the frame leaves stomped.
-* A frame that starts in the first two `rx_clk` cycles after its receive
-  reset is released can be dropped whole, since the release passes a
-  synchronizer.
+* A frame whose Start column is sampled at one of the first six `rx_clk`
+  edges after `pcsN_rx_rst_n` rises can be dropped whole, since the release
+  passes a synchronizer and the receive FIFO's reset handshake.
+* A frame whose Start column is sampled at one of the first seven `rx_clk`
+  edges after `core_rst_n` rises can be dropped whole.
 * The core reset synchronizer and the release register have no reset of
   their own, so `core_rst_n` must be held low for at least four core
   cycles before its state is defined. The testbench turns its assertions on
@@ -624,8 +632,8 @@ The register map is in Interface, under Registers.
 * The core leaves reset three core cycles after `core_rst_n` rises at the
   pin (two synchronizer flops and the release register), and the AHB side
   sees it two cycles later. An AHB access whose data phase ends before
-  that gets ERROR, so the first access that is sure to complete is in the
-  fourth `hclk` cycle after the release.
+  that gets ERROR. An access whose address phase is sampled at the fourth
+  `hclk` edge after `core_rst_n` rises, or later, completes.
 * A frame that the transmit reset cuts on the wire ends without a
   terminate, since the PCS transmitter is in reset too.
 * Under sustained backlog the encoder uses the 8-byte minimum gap, rounded
