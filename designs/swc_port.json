@@ -9,6 +9,7 @@
     "rtl/swc_reset_sync.sv",
     "rtl/swc_sync.sv",
     "rtl/swc_async_fifo.sv",
+    "rtl/swc_fifo_reset.sv",
     "rtl/swc_crc.sv",
     "rtl/swc_parser.sv",
     "rtl/swc_ingress.sv",
