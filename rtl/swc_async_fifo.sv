@@ -77,13 +77,15 @@ module swc_async_fifo #(
     .busy(rbusy)
   );
 
-  // Pass the raw resets in test mode so that scan controls them from the pins
+  // Pass the raw resets to the pointers in test mode so that scan controls
+  // them from the pins. The busy flags feed only logic, so that no path
+  // runs from a reset pin through the test multiplexer into the FIFO's data.
   assign wside_rst_n = test_mode ? (wrst_n && rrst_n) : !wclear_q;
   assign rside_rst_n = test_mode ? (wrst_n && rrst_n) : !rclear_q;
   assign wclear = !wside_rst_n;
   assign rclear = !rside_rst_n;
-  assign wreset = test_mode ? !(wrst_n && rrst_n) : wbusy;
-  assign rreset = test_mode ? !(wrst_n && rrst_n) : rbusy;
+  assign wreset = wbusy;
+  assign rreset = rbusy;
 
   // Write side
   assign wbin_next = wbin + 1'b1;

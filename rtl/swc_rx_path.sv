@@ -63,6 +63,7 @@ module swc_rx_path
 
   logic                rx_sync_rst_n;
   logic                decoder_in_reset;
+  logic                decoder_rst_n;
   logic                decoder_valid;
   rx_word_t            decoder_word;
   logic                fifo_full;
@@ -87,10 +88,13 @@ module swc_rx_path
     .rst_n_out(rx_sync_rst_n)
   );
 
-  // The decoder runs while the write side of the FIFO is out of reset
+  // The decoder runs while the write side of the FIFO is out of reset. In
+  // test mode the reset pins control it, as they do the FIFO's pointers.
+  assign decoder_rst_n = test_mode ? (rx_sync_rst_n && core_rst_n) : !decoder_in_reset;
+
   swc_rx_decoder u_decoder (
     .clk(rx_clk),
-    .rst_n(!decoder_in_reset),
+    .rst_n(decoder_rst_n),
     .pcs_d(pcs_rx_d),
     .pcs_c(pcs_rx_c),
     .word_valid(decoder_valid),
