@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
 	synth-port place-port route-port gds-port \
 	synth-top place-top route-top gds-top final-link eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
-	signoff-port signoff-top early-port early-top floorplan-check clock-report-port \
+	signoff-port signoff-top early-port early-top floorplan-check clock-report-port handoff \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state self-test restamp
 
 all: gds
@@ -150,6 +150,58 @@ final-link:
 	test -s $(TOP_FINAL)/6_final.gds
 	ln -sfn $(TOP_VARIANT) $(TOP_VARIANTS)/final
 
+# Hand-off views for chip integration, from the signed-off layout and
+# sign-off's own export and extraction of it. The top's netlist and
+# parasitics take in the partition's, so that the block reads flat.
+# HANDOFF_DESIGN=swc_port writes the partition's set the same way.
+HANDOFF_DESIGN ?= swc_core
+HANDOFF_OUT = $(ROOT)/build/handoff/$(HANDOFF_DESIGN)
+ifeq ($(HANDOFF_DESIGN),swc_port)
+HANDOFF_FLOW = $(PORT_FLOW)
+HANDOFF_RESULTS = $(PORT_RESULTS)
+HANDOFF_PARTS =
+else
+HANDOFF_FLOW = $(TOP_FLOW)
+HANDOFF_RESULTS = $(ROOT)/$(TOP_VARIANTS)/final
+HANDOFF_PARTS = swc_port
+endif
+HANDOFF_LAYOUT = $(SIGNOFF_OUT)/$(HANDOFF_DESIGN)/layout
+
+handoff:
+	@test -s $(HANDOFF_RESULTS)/6_final.odb || { echo "handoff: FAIL, no signed-off database $(HANDOFF_RESULTS)/6_final.odb"; exit 1; }
+	@test -s $(HANDOFF_RESULTS)/6_final.gds || { echo "handoff: FAIL, no GDS $(HANDOFF_RESULTS)/6_final.gds"; exit 1; }
+	# Check that sign-off passed each level on its database and left its extraction
+	$(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/$(HANDOFF_DESIGN) \
+	  $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds
+	$(if $(HANDOFF_PARTS),$(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/swc_port $(PORT_RESULTS)/6_final.odb)
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	# Write each corner's timing model in a session of its own, then the abstract and each mode's constraints at the slow corner
+	for session in func:fast func:typ func:slow shift:slow; do \
+	  HANDOFF_MODE=$${session%%:*} HANDOFF_CORNER=$${session#*:} HANDOFF_DIR=$(HANDOFF_OUT) \
+	    HANDOFF_ODB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_PARASITICS=$(SIGNOFF_OUT)/$(HANDOFF_DESIGN)/parasitics \
+	    $(HANDOFF_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${session/:/_} || exit 1; \
+	done
+	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/$(HANDOFF_DESIGN).gds
+	@echo "handoff: wrote $(HANDOFF_OUT)/$(HANDOFF_DESIGN).gds"
+	# Put the partition's module ahead of the top's, without and with supply pins
+	@for kind in v pg.v; do \
+	  cat $(foreach level,$(HANDOFF_PARTS) $(HANDOFF_DESIGN),$(SIGNOFF_OUT)/$(level)/layout/final.$$kind) > $(HANDOFF_OUT)/$(HANDOFF_DESIGN).$$kind; \
+	  echo "handoff: wrote $(HANDOFF_OUT)/$(HANDOFF_DESIGN).$$kind"; \
+	done
+	# Join the top's wires to the partitions' at their pins
+	@for entry in $(CORNER_NAMES); do \
+	  name=$${entry#*:}; spef=$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_$$name.spef; \
+	  if [ -n "$(HANDOFF_PARTS)" ]; then \
+	    python3 scripts/spef_stitch.py --top $(SIGNOFF_OUT)/$(HANDOFF_DESIGN)/parasitics/$$name.spef \
+	      --partition $(SIGNOFF_OUT)/$(HANDOFF_PARTS)/parasitics/$$name.spef --out $$spef || exit 1; \
+	  else \
+	    cp $(SIGNOFF_OUT)/$(HANDOFF_DESIGN)/parasitics/$$name.spef $$spef; \
+	  fi; \
+	  echo "handoff: wrote $$spef"; \
+	done
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_OUT) $(HANDOFF_DESIGN) $(HANDOFF_PARTS)
+
 # Size, slack and congestion of the placed top
 report-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_core/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -247,6 +299,10 @@ self-test:
 	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
 	grep -q "drivers have only part of their wires" build/flat_self_test.log
+	# The hand-off must refuse a database that sign-off did not judge
+	set -o pipefail; if $(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/swc_port $(PORT_RESULTS)/3_place.odb \
+	  | tee build/handoff_self_test.log; then exit 1; fi
+	grep -q "is not among the inputs" build/handoff_self_test.log
 
 # Constraints and taps before routing
 early-port:
