@@ -234,13 +234,18 @@ chain, a cut scan enable and a forced unknown, flat timing stopping on the
 top's wires alone, the NWell check failing on the kit's SRAM without
 its contacts, and the reset-state runs failing on a copy of the RTL in
 which one synchronizer stage and one partition input register lose their
-reset.
+reset, and the hand-off refusing a partition database that sign-off did
+not judge.
 
 Other targets: `make place`, `make route` and `make gds` for both levels
 (`-port` or `-top` for one), `make views` for the partition's views, `make
 model` for the Murphi models, `make congestion-top` for a global route of
 the placed top, `make grt-timing-top` for the timing of the top's clock
-tree database after a global route. Build output goes to `build/`.
+tree database after a global route. `make handoff` writes the block's
+hand-off views (GDS, abstract LEF, Liberty and SPEF at each corner, the
+netlist of both levels and SDC by mode) into `build/handoff/swc_core/` from
+the signed-off layout and sign-off's extraction of it, as Chip
+integration describes. Build output goes to `build/`.
 
 ## Tools
 
@@ -265,5 +270,5 @@ The project needs these tools on the machine, as installed there:
 | `flow/` | Flow configuration and Tcl hooks of both levels |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `scripts/` | The project's own checks and the layout picture |
-| `doc/` | Specification, interface, physical plans, review table |
+| `doc/` | Specification, interface, physical plans, integration notes, review table |
 | `runs/` | Run table and run records |
