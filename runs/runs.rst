@@ -301,6 +301,16 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 at both levels (sign-off; the partition with the extra rules); LVS clean
      - partition 556,600, top 605,389 (sign-off's cell area)
      - `F1-clean-signoff.rst`
+   * - H1
+     - partition
+     - rebuilt to GDS, full sign-off run, then `make handoff HANDOFF_DESIGN=swc_port`; the read-back of the set in OpenSTA gives sign-off's slack within 4 ps
+     - +0.148 (sign-off, slow, extracted)
+     - 0
+     - +0.032 (sign-off, fast, both modes)
+     - 0
+     - clean; SIGNOFF PASS
+     - 556,600 (sign-off's cell area)
+     - `H1-port-handoff.rst`
 
 Verification runs
 -----------------
