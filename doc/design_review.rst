@@ -4,7 +4,8 @@ Design review
 The review of the plan found the cases R1 to R12, and a second review of
 the plan the cases S1 to S5. The cases V1 to V3 were found while the
 testbench was extended for coverage and mutants, by stopping the core clock
-until a receive FIFO filled. Each case has a fix in the specification or
+until a receive FIFO filled. The cases V4 and V5 were reported against the
+layout of run F1. Each case has a fix in the specification or
 the physical plan, and a test or run that covers it. Bench runs are named by their
 `+test` option. The verification models are described in Verification
 models.
@@ -252,3 +253,36 @@ models.
        periods while the bus and the outputs are idle.
      - `+test=flood`, `+test=crc_stomp`, `+test=back_to_back`
      - Passes
+   * - V4
+     - A reset of one side of an asynchronous FIFO reached the other side
+       through a synchronizer that asserts asynchronously, so the other
+       side's pointers and flags changed between its clock edges. A
+       transmit reset a few hundred picoseconds before a `core_clk` edge,
+       with the transmit FIFO full, let the prefetch buffer's read pointer
+       advance without its count, and the egress never read again until
+       a core reset.
+     - Serious
+     - Each FIFO side has a reset handshake (`swc_fifo_reset`). A side
+       reset by its own input keeps its pointers until the other side has
+       cleared its own on its own clock edge, so each side's flags change
+       only on its own clock edges or under its own reset (Receive FIFO in
+       the specification). The transmit frame count is reset with the
+       pointer clears.
+     - `make unit` (600 resets of either side at random phases, every
+       output change timed against its clock's edges, reads checked for
+       order and stale words), which failed with 1,023 errors on the
+       earlier FIFO; the reset-state runs
+     - Unit test and bench pass; the layout of run F2 carries the fix
+   * - V5
+     - `TX_DISCARDS` missed a frame that a transmit reset removed after its
+       last word had entered the transmit FIFO, from the FIFO or on the
+       wire; `TX_FRAMES` counted it.
+     - Minor
+     - The encoder reports each finished frame; the core side counts the
+       frames whose last word the FIFO took and that the encoder has not
+       finished, and adds them to `TX_DISCARDS` when the transmit reset
+       reaches the write side (Behaviour at the edges in the
+       specification).
+     - `+test=reset_tx` (counters against the frames seen whole at the
+       pins) and BENCHTEST, which failed on the earlier RTL
+     - Bench passes; the layout of run F2 carries the fix

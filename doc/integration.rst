@@ -188,19 +188,30 @@ input, and the other three kinds are asynchronous.
      - The AHB subordinate. The access in flight is abandoned.
    * - `pcsN_rx_rst_n`
      - `rx_clkN`
-     - Asserted at once, released through a reset synchronizer
+     - Asserted at once in `rx_clkN`, released through a reset
+       synchronizer. The core side of the FIFO follows on a `core_clk`
+       edge.
      - Both sides of port N's receive FIFO. The frame in progress ends as
        errored, and input is dropped until the next frame start.
    * - `tx_rst_n`
      - `tx_clk`
-     - Asserted at once, released through a reset synchronizer
+     - Asserted at once in `tx_clk`, released through a reset
+       synchronizer. The core side of each FIFO follows on a `core_clk`
+       edge.
      - Both sides of every transmit FIFO. The egresses discard their frames
-       until the release, and the encoders send idle.
+       until the release, and the encoders send idle. Each frame that the
+       reset removes counts in `TX_DISCARDS`.
 
-The first AHB access that is sure to complete is in the fourth `hclk` cycle
-after `core_rst_n` is released. A frame that starts in the first two
-`rx_clk` cycles after its receive reset is released can be dropped whole,
-since the release passes a synchronizer. A frame that the transmit reset
+A reset of one side of an asynchronous FIFO reaches the other side through
+a request and acknowledge handshake, so a pulse of any width resets both
+sides, and each side changes state only on its own clock edges or under its
+own reset. A side whose reset has ended waits for the other side to clear,
+so with the other side's clock stopped it stays in reset until that clock
+runs. An AHB access whose address phase is sampled at the fourth `hclk`
+edge after `core_rst_n` rises, or later, completes. A frame whose Start
+column is sampled at one of the first six `rx_clk` edges after
+`pcsN_rx_rst_n` rises, or one of the first seven after `core_rst_n` rises,
+can be dropped whole. A frame that the transmit reset
 cuts on the wire ends without a terminate, since the PCS transmitter is in
 reset too.
 
