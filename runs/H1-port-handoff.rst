@@ -5,7 +5,8 @@ The top has no routed database in the build folder of this run, and
 rebuilding it to its last ECO round takes about six hours (run F1), so `make handoff` was proven on the
 partition, whose set it writes with `HANDOFF_DESIGN=swc_port` through the
 same script and checks. `make gds-port NUM_CORES=4` built the partition
-from RTL to GDS in 37 minutes, and `signoff run signoff/swc_port.toml`
+of commit 7c78433 (the RTL before the FIFO reset handshake) from RTL to GDS
+in 37 minutes, and `signoff run signoff/swc_port.toml`
 (signoff 1.6d) gave SIGNOFF PASS with 29 checks in 23 minutes, with run
 P9's setup (+0.148 ns) and hold (+0.032 ns) slack.
 

@@ -303,7 +303,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - `F1-clean-signoff.rst`
    * - H1
      - partition
-     - rebuilt to GDS, full sign-off run, then `make handoff HANDOFF_DESIGN=swc_port`; the read-back of the set in OpenSTA gives sign-off's slack within 4 ps
+     - partition of commit 7c78433 rebuilt to GDS, full sign-off run, then `make handoff HANDOFF_DESIGN=swc_port`; the read-back of the set in OpenSTA gives sign-off's slack within 4 ps
      - +0.148 (sign-off, slow, extracted)
      - 0
      - +0.032 (sign-off, fast, both modes)
