@@ -103,6 +103,21 @@ module swc_tb;
   // Frames starting this soon after a reset release may be dropped whole
   localparam realtime GRACE_NS = 1000.0;
 
+  // Transmit reset in a frame on an idle switch, after its Start and 1 to
+  // (length / 4 - 1) more columns, so that the terminate is never sent
+  localparam int CUT_FRAMES = 20;
+  localparam int FLUSH_FRAMES = 2;
+  localparam realtime CUT_HOLD_NS = 200.0;
+
+  // The reset is asserted after the monitor has sampled the column that the
+  // edge launched, because the encoder's output register resets at once
+  localparam realtime CUT_DELAY = 2.0;
+
+  // A 64-byte frame is eight words and fits the eight-entry transmit FIFO,
+  // so with tx_clk held it waits there whole before its Start
+  localparam int FLUSH_FRAME_BYTES = 64;
+  localparam realtime FLUSH_RESUME_NS = 100.0;
+
   localparam logic [47:0] BROADCAST = 48'hFFFF_FFFF_FFFF;
   localparam int MIXED_SIZES [16] = '{64, 65, 127, 1000, 1518, 71, 256, 519, 128, 1023, 66, 300, 1517, 72, 600, 99};
 
@@ -998,15 +1013,194 @@ module swc_tb;
     finish_run(1'b1);
   endtask
 
+  // TX_FRAMES, TX_BYTES, TX_STOMPS and TX_DISCARDS of one port
+  task automatic read_tx_counters(input int port, output logic [31:0] value [4]);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(port_reg(port, OFFSET_TX_FRAMES + 4 * k), value[k]);
+    end
+  endtask
+
+  // A good frame that the transmit reset kept from leaving whole counts once
+  // in TX_DISCARDS, and in TX_FRAMES only if its last word reached the FIFO
+  task automatic check_cut_counters(input tb_frame f, input int dst, input string what, input logic [31:0] old_value [4],
+                                    input logic [31:0] new_value [4], input int frames_low, output bit counted);
+    int frames;
+    int bytes;
+    int stomps;
+    int discards;
+    frames = new_value[0] - old_value[0];
+    bytes = new_value[1] - old_value[1];
+    stomps = new_value[2] - old_value[2];
+    discards = new_value[3] - old_value[3];
+    counted = (frames == 1);
+    if (f.seen_whole[dst]) begin
+      board.fail($sformatf("port %0d: %s left whole", dst, what));
+    end
+    if (discards != 1) begin
+      board.fail($sformatf("port %0d: %s raised TX_DISCARDS by %0d and TX_FRAMES by %0d, expected TX_DISCARDS +1",
+                           dst, what, discards, frames));
+    end
+    if (frames < frames_low || frames > 1) begin
+      board.fail($sformatf("port %0d: %s raised TX_FRAMES by %0d, expected %s", dst, what, frames, pick(frames_low == 1, "1", "0 or 1")));
+    end
+    if (bytes != frames * f.data.size() || stomps != 0) begin
+      board.fail($sformatf("port %0d: %s raised TX_BYTES by %0d and TX_STOMPS by %0d with TX_FRAMES +%0d",
+                           dst, what, bytes, stomps, frames));
+    end
+  endtask
+
+  // Assert the transmit reset for a given time and check the idle encoders
+  task automatic pulse_tx_reset(input realtime hold, input realtime resume_after);
+    realtime asserted_at;
+    tx_rst_n = 1'b0;
+    asserted_at = $realtime;
+    board.release_in_flight();
+    if (resume_after > 0.0) begin
+      #(resume_after);
+      clock_hold[PORTS] = 1'b0;
+    end
+    @(posedge tx_clk);
+    @(posedge tx_clk);
+    tx_idle_check = 1'b1;
+    #(asserted_at + hold - $realtime);
+    tx_idle_check = 1'b0;
+    tx_rst_n = 1'b1;
+  endtask
+
+  // Reset the transmit side a number of columns after the frame's Start
+  task automatic cut_after_start(input int src, input int dst, input int length, input int columns, input realtime hold,
+                                 output bit counted);
+    tb_frame f;
+    logic [31:0] old_value [4];
+    logic [31:0] new_value [4];
+    string what;
+    int waited;
+    counted = 1'b0;
+    read_tx_counters(dst, old_value);
+    f = send_new(src, host_mac(dst), -1, length);
+
+    // Find the Start column at the destination
+    waited = 0;
+    do begin
+      @(posedge tx_clk);
+      #(CUT_DELAY);
+      waited++;
+    end while (!tx_in_frame[dst] && waited < 200);
+    if (!tx_in_frame[dst]) begin
+      board.fail($sformatf("port %0d: no Start for a %0d-byte frame from port %0d on an idle switch", dst, length, src));
+      return;
+    end
+    repeat (columns) begin
+      @(posedge tx_clk);
+    end
+    #(CUT_DELAY);
+    pulse_tx_reset(hold, 0.0);
+
+    // Let the source end and the egress free the frame
+    while (!f.finished) begin
+      #(20.0);
+    end
+    #(LATENCY_BOUND_NS);
+    read_tx_counters(dst, new_value);
+    what = $sformatf("%0d-byte frame from port %0d cut at column %0d after its Start", length, src, columns);
+    check_cut_counters(f, dst, what, old_value, new_value, 0, counted);
+    $display("reset_tx: %0d-byte frame, port %0d to port %0d, reset at column %0d after the Start for %0.0f ns: TX_FRAMES +%0d, TX_DISCARDS +%0d",
+             length, src, dst, columns, hold, new_value[0] - old_value[0], new_value[3] - old_value[3]);
+  endtask
+
+  // Hold tx_clk while a frame is written whole into the transmit FIFO, then
+  // reset the transmit side before the encoder can send its Start
+  task automatic flush_before_start(input int src, input int dst, input realtime hold);
+    tb_frame f;
+    logic [31:0] old_value [4];
+    logic [31:0] new_value [4];
+    logic [31:0] waiting;
+    realtime asserted_at;
+    string what;
+    bit counted;
+    read_tx_counters(dst, old_value);
+    clock_hold[PORTS] = 1'b1;
+    f = send_new(src, host_mac(dst), -1, FLUSH_FRAME_BYTES);
+    while (!f.finished) begin
+      #(20.0);
+    end
+    #(LATENCY_BOUND_NS);
+    reg_read(port_reg(dst, OFFSET_TX_FRAMES), waiting);
+    if (waiting - old_value[0] != 1) begin
+      board.fail($sformatf("port %0d: TX_FRAMES rose by %0d for a frame written whole into the transmit FIFO, expected 1",
+                           dst, waiting - old_value[0]));
+    end
+
+    asserted_at = $realtime;
+    pulse_tx_reset(hold, FLUSH_RESUME_NS);
+    #(QUIET_NS);
+    read_tx_counters(dst, new_value);
+    what = $sformatf("%0d-byte frame from port %0d flushed from the transmit FIFO before its Start", FLUSH_FRAME_BYTES, src);
+    if (f.seen_mask() != 4'd0 || tx_last_activity[dst] > asserted_at) begin
+      board.fail($sformatf("port %0d: %s was sent in part", dst, what));
+    end
+    check_cut_counters(f, dst, what, old_value, new_value, 1, counted);
+    $display("reset_tx: %0d-byte frame, port %0d to port %0d, in the transmit FIFO before its Start, reset for %0.0f ns: TX_FRAMES +%0d, TX_DISCARDS +%0d",
+             FLUSH_FRAME_BYTES, src, dst, hold, new_value[0] - old_value[0], new_value[3] - old_value[3]);
+  endtask
+
+  // Single frames cut by the transmit reset on an idle switch
+  task automatic cut_frames(output int flushed [PORTS]);
+    int src;
+    int dst;
+    int length;
+    int columns;
+    int in_fifo;
+    bit counted;
+    board.allow_fragments = 1'b1;
+    board.unseen_may_forward = 1'b1;
+
+    // Sweep the reset over sizes, cut points and reset lengths
+    $display("reset_tx: %0d frames cut by the transmit reset after their Start", CUT_FRAMES);
+    in_fifo = 0;
+    for (int i = 0; i < CUT_FRAMES; i++) begin
+      src = i % PORTS;
+      dst = (src + 1 + (i / PORTS) % 3) % PORTS;
+      length = 64 + (i * 41) % 97;
+      columns = 1 + ((3 * i) % 10) * (length / 4 - 2) / 9;
+      cut_after_start(src, dst, length, columns, CUT_HOLD_NS + (i * 173) % 801, counted);
+      if (counted) begin
+        in_fifo++;
+      end
+    end
+    $display("reset_tx: %0d of %0d cut frames had their last word in the transmit FIFO", in_fifo, CUT_FRAMES);
+    if (in_fifo == 0) begin
+      board.fail("bench: no cut frame had its last word in the transmit FIFO");
+    end
+
+    // Complete frames that never reach their Start
+    $display("reset_tx: %0d frames flushed from the transmit FIFO before their Start", FLUSH_FRAMES);
+    for (int p = 0; p < PORTS; p++) begin
+      flushed[p] = 0;
+    end
+    for (int k = 0; k < FLUSH_FRAMES; k++) begin
+      src = PORTS - 1 - k;
+      dst = (src + 2) % PORTS;
+      flush_before_start(src, dst, 300.0 + 500.0 * k);
+      flushed[dst]++;
+    end
+    board.allow_fragments = 1'b0;
+  endtask
+
   // Transmit reset alone: encoders idle, queued frames discarded
   task automatic test_reset_tx();
-    swc_counters low;
-    swc_counters high;
     logic [31:0] value;
     logic [31:0] frames;
     logic [31:0] discards;
+    logic [31:0] discards_before [PORTS];
+    int flushed [PORTS];
     int forwarded [PORTS];
+    int whole [PORTS];
     set_hosts();
+    cut_frames(flushed);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_reg(p, OFFSET_TX_DISCARDS), discards_before[p]);
+    end
 
     $display("reset_tx: traffic on every port");
     for (int i = 0; i < 24; i++) begin
@@ -1050,26 +1244,36 @@ module swc_tb;
     end
     finish_run(1'b1);
 
-    // Each frame forwarded to a port was either written whole or discarded
+    // A frame forwarded to a port and not sent whole counts in TX_DISCARDS,
+    // and in TX_FRAMES as well when its last word had entered the FIFO
     for (int p = 0; p < PORTS; p++) begin
       forwarded[p] = 0;
+      whole[p] = 0;
     end
     foreach (board.sent[i]) begin
       for (int p = 0; p < PORTS; p++) begin
         if (board.sent[i].started && board.sent[i].mask[p]) begin
           forwarded[p]++;
+          if (board.sent[i].seen_whole[p]) begin
+            whole[p]++;
+          end
         end
       end
     end
     for (int p = 0; p < PORTS; p++) begin
       reg_read(port_reg(p, OFFSET_TX_FRAMES), frames);
       reg_read(port_reg(p, OFFSET_TX_DISCARDS), discards);
-      $display("reset_tx: port %0d %0d frames forwarded, %0d sent whole, %0d discarded", p, forwarded[p], frames, discards);
-      if (frames + discards != forwarded[p]) begin
-        board.fail($sformatf("port %0d: TX_FRAMES %0d + TX_DISCARDS %0d differ from the %0d frames forwarded", p, frames, discards, forwarded[p]));
+      $display("reset_tx: port %0d %0d frames forwarded, %0d left whole, TX_FRAMES %0d, TX_DISCARDS %0d",
+               p, forwarded[p], whole[p], frames, discards);
+      if (discards != forwarded[p] - whole[p]) begin
+        board.fail($sformatf("port %0d: TX_DISCARDS is %0d, but %0d frames were forwarded and %0d left whole",
+                             p, discards, forwarded[p], whole[p]));
       end
-      if (discards == 0) begin
-        board.fail($sformatf("port %0d: no frame discarded during the transmit reset", p));
+      if (frames < whole[p] + flushed[p] || frames > forwarded[p]) begin
+        board.fail($sformatf("port %0d: TX_FRAMES is %0d, expected %0d to %0d", p, frames, whole[p] + flushed[p], forwarded[p]));
+      end
+      if (discards == discards_before[p]) begin
+        board.fail($sformatf("port %0d: no frame discarded during the transmit reset in traffic", p));
       end
     end
   endtask
@@ -2194,6 +2398,7 @@ module swc_tb;
       "back_to_back": watchdog_ns = 900000.0;
       "reset_core": watchdog_ns = 250000.0;
       "unplug": watchdog_ns = 200000.0;
+      "reset_tx": watchdog_ns = 200000.0;
       default: watchdog_ns = 120000.0;
     endcase
 
