@@ -283,6 +283,8 @@ models.
        finished, and adds them to `TX_DISCARDS` when the transmit reset
        reaches the write side (Behaviour at the edges in the
        specification).
-     - `+test=reset_tx` (counters against the frames seen whole at the
-       pins) and BENCHTEST, which failed on the earlier RTL
+     - `+test=reset_tx`: 20 frames cut on the wire and two flushed from
+       the FIFO on an idle switch, each checked for one discard, then the
+       counters of every port against the frames seen whole at the pins;
+       it failed with 19 errors on the earlier RTL
      - Bench passes; the layout of run F2 carries the fix
