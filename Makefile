@@ -314,6 +314,16 @@ self-test:
 	  $(UNIT_FILES) $(UNIT_DIR)/mutant/swc_async_fifo.sv > $(UNIT_DIR)/mutant/build.log
 	$(UNIT_DIR)/mutant/obj/Vswc_async_fifo_tb | tee $(UNIT_DIR)/mutant/run.log
 	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/mutant/run.log
+	# It must fail too when a side drops its request without the other side's answer
+	rm -rf $(UNIT_DIR)/early_release && mkdir -p $(UNIT_DIR)/early_release
+	sed 's/assign request_next = request && !far_clear_seen;/assign request_next = 1'"'"'b0;/' rtl/swc_fifo_reset.sv \
+	  > $(UNIT_DIR)/early_release/swc_fifo_reset.sv
+	! cmp -s rtl/swc_fifo_reset.sv $(UNIT_DIR)/early_release/swc_fifo_reset.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module swc_async_fifo_tb -Mdir $(UNIT_DIR)/early_release/obj \
+	  tb/unit/swc_async_fifo_tb.sv $(UNIT_DIR)/early_release/swc_fifo_reset.sv rtl/swc_sync.sv rtl/swc_reset_sync.sv \
+	  rtl/swc_async_fifo.sv > $(UNIT_DIR)/early_release/build.log
+	$(UNIT_DIR)/early_release/obj/Vswc_async_fifo_tb | tee $(UNIT_DIR)/early_release/run.log
+	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/early_release/run.log
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
 	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi
