@@ -316,16 +316,15 @@ Verification runs
 -----------------
 
 The testbench's twelve runs pass in `signoff run signoff/swc_core.toml
---only lock,design,bench,mutants`, with the figure `bench_line_rate_pct` =
-100. The mutant bars pass (93.3% over all modules and every control-logic
-mutant caught, against the command's bars of 26 of 30 and 14 of 20). The
-same run at commit c8a88b6 with `-j 4`, once the reset-state runs below
-were added, gave the same figures, 28 of 30 and
-20 of 20 caught, with the bench in 178 s including its build (3.0 s of
-simulation) and the mutants in 380 s. The command's bench is unchanged, so mutants 7
-and 10 still survive it.
+--only lock,design,bench,coverage,mutants` at commit a32c9d1 (the RTL with
+the FIFO reset handshake), with the figure `bench_line_rate_pct` = 100, in
+118 s for the bench with its build and 322 s for the mutants. The mutant
+bars pass: 27 of 30 caught over all modules (90%, bar 85%) and 19 of 20 in
+control logic (95%, bar 70%). The survivors are mutants 7, 10, 14 and 107
+(table below). On the RTL before the handshake, 28 of 30 and 20 of 20 were
+caught, with mutants 7 and 10 surviving.
 
-Both take the asynchronous reset off a register whose input is itself held
+Mutants 7 and 10 take the asynchronous reset off a register whose input is itself held
 in reset, so the register is right again from the first clock edge of the
 reset, and no pin shows the difference. Only a check inside the design can
 see it, and the command's bench may not reach inside the design (its help
@@ -353,6 +352,9 @@ edge, and compares the group with its reset value.
    * - `swc_reset_sync`
      - `stage1`, `stage2`
      - `rst_n`
+   * - `swc_fifo_reset`
+     - `request`, `busy`, `clear`
+     - `rst_n`
    * - `swc_async_fifo`
      - `wbin`, `wgray`
      - `wside_rst_n`
@@ -365,11 +367,12 @@ edge, and compares the group with its reset value.
      - `core_rst_n`
    * - `swc_tx_path`
      - `seg_next_valid_q`, `fsi_done_q`, `underrun_toggle_seen`,
-       `discard_held`, `tx_discard_event`
+       `done_toggle_seen`, `frames_unsent`, `wreset_q`, `wreset_qq`,
+       `discard_backlog`, `tx_discard_event`
      - `core_rst_n`
 
-On the RTL all 24 runs pass, with 5,032 checks in all, in about two
-minutes with the build. The self-test (`--self-test`) takes the reset off
+On the RTL all 24 runs pass, with 10,364 checks in all, in about three
+minutes with the build (CI at commit 3d3f4fe). The self-test (`--self-test`) takes the reset off
 the register instance of each survivor in a copy of the RTL, keeping its
 clock, and requires the check to fail there. Both fail in the first run
 from a start of ones, and the self-test takes about three minutes.
@@ -380,7 +383,7 @@ from a start of ones, and the self-test takes about three minutes.
    * - Mutant
      - Place
      - Why the command's bench misses it
-     - Caught by the reset-state runs
+     - Caught by
    * - 7
      - `swc_sync.sv` line 14: a synchronizer stage of the transmit FIFO's
        read pointer never reset
@@ -388,16 +391,37 @@ from a start of ones, and the self-test takes about three minutes.
        1 in bit 3 of the synchronized read pointer makes the level 1 and
        leaves the full flag at 0. The stage loads 0 at the first `core_clk`
        edge of the reset, and `wlevel` is not connected.
-     - In `workload` from ones,
+     - The reset-state runs: in `workload` from ones,
        `u_port3.u_tx_path.u_tx_fifo.g_rgray_sync[3].u_sync` reads 01
        against 00 at 0.5 ns, when the resets first assert.
    * - 10
      - `swc_rx_path.sv` line 123: `seg_alloc_valid_q` never reset
      - No pin shows it. A stale 1 lasts only the first cycle of the
        partition's reset, while the ingress is itself in reset.
-     - In `workload` from ones, `u_port0.u_rx_path` reads 10100 against
+     - The reset-state runs: in `workload` from ones, `u_port0.u_rx_path` reads 10100 against
        10000 at 21.8 ns, when the partition's reset asserts on the third
        `core_clk` edge.
+   * - 14
+     - `swc_fifo_reset.sv` line 40: `request_next` stuck at 0 on the write
+       side of port 2's receive FIFO
+     - After a receive reset the write side drops its request without the
+       core side's answer and never clears its pointers, so the core side
+       reads up to seven stale words again. The ingress drops words until
+       a frame start, and the bench accepts losses on a port around its
+       receive reset; why no pin shows the stale words was not traced
+       further.
+     - Not by these runs. The FIFO unit test (`make unit`) catches it: the
+       same change in `swc_fifo_reset` fails it with 771 errors, the first
+       a word read after a reset that is older than the write side's first
+       word, and `make self-test` repeats that.
+   * - 107
+     - `swc_ingress.sv` line 408: `spare_id` loaded from `frame_head` in
+       every cycle, not only when a frame is dropped
+     - Equivalent by reasoning, not proved: `spare_id` is read only while
+       `spare_valid` is set, which only a drop sets, and while it is set
+       `frame_head` changes only to `spare_id` itself, so the register
+       holds the same value at every read.
+     - Not caught, and no test can catch it if the reasoning holds.
 
 Mutants 15 (the tag's top bit in the egress) and 101 (a link wait that
 survived a core reset) survived an earlier bench and are now caught by
@@ -410,8 +434,9 @@ the receive FIFO before a Start, and mutant 96 loses the next frame. In
 edge after the clock resumes, and mutant 99 sends it 42 to 55 ns late
 instead of at 29.2 ns.
 
-With these runs the bench covers 98.2% of the RTL's lines and 96.9% of its
-branches (the command's coverage check, bar 90%), with no exclusion.
+With these runs the bench covers 98.3% of the RTL's lines and 96.9% of its
+branches (the command's coverage check at commit a32c9d1, bar 90%), with
+no exclusion.
 
 `make model` passes both Murphi models in about three minutes, and its six
 must-fail variants fail as they must (Verification models).
