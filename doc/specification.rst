@@ -118,7 +118,8 @@ In the functional mode `func` every clock runs at its own rate. In the scan
 shift mode `shift` one 25 MHz test clock drives every clock pin, `scan_en`
 and `test_mode` are 1, the resets are inactive and every clock gate is
 forced on. In `test_mode` every reset synchronizer passes its raw reset
-input, so resets are controlled from the pins. The partition has four scan
+input, and each FIFO's pointers and each receive decoder are reset by the
+reset pins of both FIFO sides, so resets are controlled from the pins. The partition has four scan
 chains and the top eight. A chain that changes clock domain has a lockup
 latch (`sg13g2_dllrq_1`) at the change. Top chains 0 to 7 are the top's own,
 and chains 8 + 4N to 11 + 4N are those of partition N.

@@ -12,114 +12,108 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco15`, run F1): the four partitions
+after its last ECO round (round `eco15` of run F1, on the RTL before the
+FIFO reset handshake): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
 lookup green, segment manager blue, registers and AHB purple). The routed
-partition (run P9) is in `doc/figures/port_final.png`, and the routed base
+partition of the current RTL (run F2) is in `doc/figures/port_final.png`, and the routed base
 of the top before its ECO rounds (run T16) in
 `doc/figures/top_base_t16.png`.
 
 ## Status
 
-Both levels pass sign-off. The partition: run P9 builds it from RTL to
-GDS and `signoff run signoff/swc_port.toml` gives SIGNOFF PASS with all
-checks that apply, DRC with the kit's extra rules, LVS, antennas,
-equivalence, gate-level simulation and timing in both modes at every
-corner among them. Rebuilt on the current machine (run P10) and again
-from a clean checkout (run F1), it passes under signoff 1.6d with 29
-checks and the same figures.
+The block is not signed off at the current commit. The RTL now has a reset
+handshake in each asynchronous FIFO, so that a reset of one side clears
+the other side on that side's own clock edge, and counts in `TX_DISCARDS`
+the frames that a transmit reset removes after their last word entered the
+transmit FIFO (review cases V4 and V5). Both levels are being laid out
+again on this RTL (run F2).
 
-The top is placed at a density of 0.32, routed, and then repaired on its
-routed database by 15 ECO rounds (`make final-top`), each on sign-off's
-extraction of the round before. Run F1 rebuilt both levels from a clean
-checkout on the current machine with `make signoff`. The partition
-repeats run P9 to the picosecond. The top repeats run T16's base up to
-global route, but not its detailed route (see Open), so the rounds acted
-on new wires, and rounds `eco14` and `eco15` were added for two pins
-that they left over their capacitance limit. On round `eco15`, `signoff
-run signoff/swc_core.toml --record` gives SIGNOFF PASS with 30 checks
-(run F1): setup +0.037 ns and hold +0.051 ns over both modes and every
-corner, no slew, capacitance or fanout miss (the worst capacitance
-288.8 fF against 300), clock slew and port skew within their limits, DRC
-with the kit's main rules and LVS clean, IR drop 0.76%, power 255.7 mW.
-Its figures are in `runs/signoff.csv`.
+The partition of the current RTL is built from RTL to GDS and signed off:
+`signoff run signoff/swc_port.toml --record` gives SIGNOFF PASS with 28
+checks (run F2), DRC with the kit's extra rules, LVS, antennas,
+equivalence, the gate-level runs and timing in both modes at every corner
+among them, with setup +0.138 ns and hold +0.013 ns. Its clock report
+passes at every corner (`core_clk` skew 0.192 ns at slow, SRAM lead 0.425
+to 0.452 ns at slow and 0.207 to 0.222 ns at fast).
 
-The project's own checks on round `eco15` (run F1): flat timing of both
-levels joined and the flat hold report pass in both modes at every corner
-(setup +0.037 ns, hold +0.051 ns), hold buffers take 0.34% and 0.96% of
-each level's cell area, the clock report's `core_clk` skew over registers
-and partitions is 0.752, 0.564 and 0.454 ns at slow, typical and fast,
-and the scan chains, the four-state run and the NWell check pass, as do
-the reset-state runs on the RTL. Three targets are missed and stand in `signoff/pending`: the
-top SRAMs' clock lead at the slow and fast corners, the flat clock
-report's `core_clk` skew at the slow corner, and utilization (see Open).
+The top is rebuilt on the new partition views: its base is routed with no
+router violation (flow's report WNS -2.15 ns before the ECO rounds), and
+its ECO rounds run in order (`make final-top`). When this was written
+(21:20 UTC on 24 December), round `eco1` was routed and in its antenna
+loop. The later rounds, the top's sign-off and the project's own checks
+on the top have not run on the current RTL.
 
-`make signoff` ran to its end at commit 653f1f1, with round `eco14` as
-the last round: both levels to GDS (taken up from the build that the
-first pass left, every stage whose inputs were unchanged kept), the
-partition's sign-off with SIGNOFF PASS (29 checks), the top's with one
-pin over its capacitance limit, and the own checks, in 2 hours 34
-minutes. It counted four failed steps, the top's sign-off and the three
-pending targets. Round `eco15` came
-after it, so its sign-off and own checks ran as the single targets, not
-as one pass of `make signoff`.
+The top's figures in the table below are those of run F1, on the RTL of
+commit 7c78433, before the FIFO reset handshake. On that RTL the top was
+placed at a density of 0.32, routed and repaired by 15 ECO rounds on its
+routed database (`make final-top`), each on sign-off's extraction of the
+round before, and round `eco15` gave SIGNOFF PASS with 30 checks: setup
++0.037 ns and hold +0.051 ns over both modes and every corner, no slew,
+capacitance or fanout miss, DRC with the kit's main rules and LVS clean,
+IR drop 0.76%, power 255.7 mW. The project's own checks on that round
+passed but for three targets, which stand in `signoff/pending`: the top
+SRAMs' clock lead at the slow and fast corners, the flat clock report's
+`core_clk` skew at the slow corner, and utilization (see Open). None of
+these top figures is measured on run F2's layout yet, and
+`runs/signoff.csv` still holds run F1's top figures.
 
-RTL freeze is declared at commit 4602f1a, the fix of review case V2. Every
-RTL change after it needs a reason from a report, a review or a failing
-test. The open items below are layout and clock items, which call for no
-RTL change.
+RTL freeze is declared at commit 4602f1a. Every RTL change after it needs a
+reason from a report, a review or a failing test; the FIFO reset handshake
+and the discard count (commits cb485df and bbb3c45) follow review cases V4
+and V5 and their failing tests.
 
-The figures below come from the runs named in the table: run P9
-(partition at commit 975e35b, repeated by runs P10 and F1), run T8 (top
-floorplan at commit cd68f50), run F1 (both levels rebuilt at commits
-725654f to 653f1f1, round `eco15` at commit bf9a695, with sign-off's full
-run and the project's own checks on it) and the bench at commit
-975e35b.
+The figures below come from the runs named in the table: run F2 (the
+partition of the current RTL, built at commit bbb3c45, signed off at commit
+a32c9d1), run T8 (top floorplan at commit cd68f50), run F1 (the top on the
+RTL of commit 7c78433, rebuilt at commits 725654f to 653f1f1, round `eco15`
+at commit bf9a695, with sign-off's full run and the project's own checks on
+it) and the bench at commit a32c9d1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.148 ns setup (extracted, slow corner); top +0.037 ns at the slow corner (sign-off, extracted), +1.82 ns at typical; flat +0.037 ns (slow) | P9, F1 |
-| Hold, every mode and corner | met | partition +0.032 ns, both modes, all three corners; top +0.051 ns (sign-off, both modes, fast); flat +0.051 ns (both modes, fast) | P9, F1 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.138 ns setup (sign-off, extracted, slow corner); top +0.037 ns at the slow corner (sign-off, extracted), +1.82 ns at typical; flat +0.037 ns (slow) | F2, F1 |
+| Hold, every mode and corner | met | partition +0.013 ns, both modes, all three corners; top +0.051 ns (sign-off, both modes, fast); flat +0.051 ns (both modes, fast) | F2, F1 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | bench |
-| Partition cells | about 16,000 | 24,161 after synthesis | P9 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 96.9% of branches | bench |
+| Partition cells | about 16,000 | 24,530 after synthesis | F2 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
-| Partition utilization | 54% | 58.9% routed | P9 |
+| Partition utilization | 54% | 59.3% routed | F2 |
 | Top utilization | 52% | 45.1% routed | F1 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
-| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.93 ns, 0.17 ns at the slow corner, extracted | P9 |
+| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.89 ns mean, 0.19 ns at the slow corner, extracted | F2 |
 | Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.60 ns, 0.752 ns over registers and partitions at the slow corner (0.564 typical, 0.454 fast); across every sink with the SRAM clock pins (flat) 1.101 ns at slow, 0.769 ns at typical, 0.595 ns at fast | F1 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.41 to 0.45 ns at slow, 0.20 to 0.23 ns at fast; top 0.431 to 0.508 ns at slow (3 of 11 ports over 0.5), 0.269 to 0.424 ns at typical, 0.181 to 0.370 ns at fast (4 ports under 0.2) | P9, F1 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.425 to 0.452 ns at slow, 0.207 to 0.222 ns at fast; top 0.431 to 0.508 ns at slow (3 of 11 ports over 0.5), 0.269 to 0.424 ns at typical, 0.181 to 0.370 ns at fast (4 ports under 0.2) | F2, F1 |
 | Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.96% of each level's cell area (flat hold report) | F1 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.76 mV); top 0.76% (9.1 mV on VDD) | P9, F1 |
-| DRC and LVS | clean | partition clean with the kit's extra rules; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | P9, F1 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.07% (0.80 mV); top 0.76% (9.1 mV on VDD) | F2, F1 |
+| DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2, F1 |
 
 Closed:
 
 * Specification, interface and design review table (`doc/`).
 * RTL of both levels at full size, with all 15 SRAMs behind wrappers, frozen
-  at commit 4602f1a.
+  at commit 4602f1a and changed since only for review cases V4 and V5.
 * Self-checking testbench with twelve runs, all passing, and the reference
   model. The mutant bars and the coverage bar are met, and CI runs both.
+  The FIFO unit test (`make unit`, in CI) resets either side of the
+  asynchronous FIFO at random phases and checks that each side changes
+  only on its own clock edges and reads no stale word.
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
-* The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
-  PASS (runs P9, P10 and F1, the last from a clean checkout). Its own
-  checks pass too, but utilization.
-* The top, from RTL to GDS with 15 ECO rounds on its routed database:
-  SIGNOFF PASS on round `eco15` (run F1), rebuilt from a clean checkout.
-  Run T18's layout, which the rebuild does not repeat, passed on round
-  `eco13`.
-* Flat timing of both levels joined and the flat hold report pass in both
-  modes at every corner on round `eco15`; the clock report's `core_clk`
-  skew over registers and partitions, `hclk` at its crossing, the PCS
-  clocks and `tx_clk` meet the plan at every corner (run F1).
-* The top's 24 scan chains (21,307 flip-flops) shift correctly, every scan
-  flip-flop's enable is `scan_en`, and no control output is unknown after
-  reset (round `eco15`, run F1).
+* The partition of the current RTL, from RTL to GDS, with scan and its
+  clock tree: SIGNOFF PASS (run F2). Its clock report passes at every
+  corner, and it misses only utilization.
+* On the RTL of commit 7c78433, before the FIFO reset handshake: the top
+  from RTL to GDS with 15 ECO rounds on its routed database, SIGNOFF PASS
+  on round `eco15` (run F1), rebuilt from a clean checkout; flat timing of
+  both levels joined and the flat hold report in both modes at every
+  corner; the top's 24 scan chains (21,307 flip-flops) and the four-state
+  run. These are not yet repeated on the current RTL.
+* `make handoff` writes the block's hand-off views and checks them (run
+  H1, on the partition); chip integration notes in `doc/integration.rst`.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
@@ -129,6 +123,25 @@ Closed:
   partition pins (`scripts/spef_stitch.py`).
 
 Open:
+
+* The top of the current RTL has no sign-off yet, so neither the top nor
+  the block is signed off at this commit, and `make handoff` has not run
+  on the top. Run F2 is laying the top out again (see Status); then
+  `signoff run signoff/swc_core.toml --record`, the project's own checks
+  and `make handoff` follow. The ECO rounds were written for the layouts of
+  runs T8 to F1; those that the new layout does not need will leave
+  `ECO_ROUNDS` and stay in the tree with the commit at which they last ran
+  (bf9a695).
+* The partition's views that the top reads (`make views`) are timed with
+  the flow's own extraction at every corner. Against sign-off's corner
+  extractions their slow clock-to-output is 21 to 148 ps early and their
+  fast one 9 to 61 ps late (run H1). Sign-off and flat timing of the top
+  use sign-off's extractions, so this affects only the top's flow.
+* Mutant 14 (a FIFO side that drops its reset request early) survives
+  sign-off's bench and is caught only by the FIFO unit test, and mutant
+  107 is equivalent by reasoning but not proved (Runs, under Verification
+  runs). A frame that has underrun and then meets a transmit reset counts
+  twice in `TX_DISCARDS` (Behaviour at the edges in the specification).
 
 * The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns at the
   slow corner on 3 of 11 ports, by at most 0.008 ns, and at the fast
@@ -174,9 +187,9 @@ Open:
   the gate-level benches, scripts and models. The clock report keeps its
   own search for each SRAM's read registers, the same as the clock
   hook's, so that the check does not rest on the code that it checks.
-* Two mutants survive sign-off's bench. Neither can be seen at the pins,
-  and sign-off allows no check inside the design in its bench. The
-  reset-state runs (`scripts/reset_state.py`), which sign-off does not
+* Mutants 7 and 10 survive sign-off's bench too. Neither can be seen at
+  the pins, and sign-off allows no check inside the design in its bench.
+  The reset-state runs (`scripts/reset_state.py`), which sign-off does not
   run, catch both (Runs, under Verification runs).
 * The top's detailed route repeats on one machine but not across
   machines. Run F1 rebuilt the base identically up to global route, but
@@ -198,8 +211,8 @@ The test command is:
     make ci
 
 It runs `signoff run signoff/swc_core.toml --only
-lock,design,bench,coverage,mutants`, the reset-state runs of the bench
-(`make reset-state`), the partition's flow through placement
+lock,design,bench,coverage,mutants`, the FIFO unit test (`make unit`),
+the reset-state runs of the bench (`make reset-state`), the partition's flow through placement
 and its clock tree, `signoff run --early` on the placed partition, the
 floorplan check, the partition's views written after its clock tree, the
 top's synthesis and `signoff run --early` on the top's netlist. It prints
@@ -229,7 +242,10 @@ GDS's date says nothing of its round. The top's sign-off configuration reads
 the layout through the link `final` in the top's results, which `make
 final-top` and `make signoff-top` point at the last round (`make
 final-link`).
-`make self-test` shows the scan and four-state checks failing on a cut
+`make self-test` shows the FIFO unit test failing on a copy whose write
+pointers follow the read side's reset pin and on one whose side drops its
+reset request without the other side's answer, the scan and four-state
+checks failing on a cut
 chain, a cut scan enable and a forced unknown, flat timing stopping on the
 top's wires alone, the NWell check failing on the kit's SRAM without
 its contacts, and the reset-state runs failing on a copy of the RTL in
