@@ -105,12 +105,12 @@ The ECO rounds then run in order, each on sign-off's extraction of the
 round before. Round `eco1` repairs most: on the base's extraction it
 starts from -3.00 ns worst setup slack (TNS -76.2 ns) and ends its repair
 at -2.39 ns (TNS -16.8 ns), with hold at +0.050 ns. In run F1 the flow's
-report had no setup miss from round `eco3` on. At 21:20 UTC on 24
-December, round `eco1` was routed and in its antenna loop (its first
-antenna round's detailed route at 5 violations), and the build went on
-beyond this record. Round `eco1` takes longer than in run F1, where it
-took 76 minutes from the base's GDS; here it had run for 1 hour 40
-minutes.
+report had no setup miss from round `eco3` on. Round `eco1` needed three
+rounds of antenna repair, each with a detailed route of the whole top,
+and ended at 21:45 UTC with the flow's report at WNS -1.79 ns and TNS
+-22.56 ns, about two hours after the base's GDS (run F1: 76 minutes).
+Round `eco2` had begun when this record was written, and the build went
+on beyond it.
 
 Not run yet
 -----------

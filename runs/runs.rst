@@ -313,7 +313,7 @@ the tree. Area is the standard-cell area as placed or routed.
      - `H1-port-handoff.rst`
    * - F2
      - both
-     - RTL with the FIFO reset handshake: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks, recorded); top base to GDS; ECO rounds under way (round `eco1` was routed and in its antenna loop at 21:20 UTC on 24 December); top sign-off not run
+     - RTL with the FIFO reset handshake: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks, recorded); top base to GDS; ECO rounds `eco1` ended (flow's report -1.79), `eco2` begun when recorded; top sign-off not run
      - partition +0.138 (sign-off); top base -2.15 (flow's report, before the rounds)
      - partition 0; top base -29.08 (flow's report)
      - partition +0.013 (sign-off)

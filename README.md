@@ -42,8 +42,9 @@ to 0.452 ns at slow and 0.207 to 0.222 ns at fast).
 The top is rebuilt on the new partition views: its base is routed with no
 router violation (flow's report WNS -2.15 ns before the ECO rounds), and
 its ECO rounds run in order (`make final-top`). When this was written
-(21:20 UTC on 24 December), round `eco1` was routed and in its antenna
-loop. The later rounds, the top's sign-off and the project's own checks
+(21:45 UTC on 24 December), round `eco1` had ended (flow's report WNS
+-1.79 ns, TNS -22.56 ns, antennas clean) and round `eco2` had begun. The
+later rounds, the top's sign-off and the project's own checks
 on the top have not run on the current RTL.
 
 The top's figures in the table below are those of run F1, on the RTL of
