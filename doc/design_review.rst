@@ -272,7 +272,8 @@ models.
        output change timed against its clock's edges, reads checked for
        order and stale words), which failed with 1,023 errors on the
        earlier FIFO; the reset-state runs
-     - Unit test and bench pass; the layout of run F2 carries the fix
+     - Unit test and bench pass; the partition of run F2 carries the fix
+       and is signed off, and the top's layout of run F2 is under way
    * - V5
      - `TX_DISCARDS` missed a frame that a transmit reset removed after its
        last word had entered the transmit FIFO, from the FIFO or on the
@@ -287,4 +288,5 @@ models.
        the FIFO on an idle switch, each checked for one discard, then the
        counters of every port against the frames seen whole at the pins;
        it failed with 19 errors on the earlier RTL
-     - Bench passes; the layout of run F2 carries the fix
+     - Bench passes; the partition of run F2 carries the fix and is
+       signed off, and the top's layout of run F2 is under way
