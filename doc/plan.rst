@@ -491,8 +491,13 @@ extracted parasitics as they are:
        limit at the slow corner its 2x version, since the wires that a
        round adds can push a cell that close over its limit. No
        repair_design.
+   * - eco16
+     - Moves the loads over 350 um from the driver of each net over the
+       slew limit to an 8x repeater halfway to them. eco4's chain aims at
+       the centre of all loads, which on run F2's layout lies within
+       350 um of the driver of the one such net. No repair_design.
 
-Rounds eco2 to eco15 also let setup repair change a cell's footprint.
+Rounds eco2 to eco16 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells
