@@ -495,7 +495,12 @@ extracted parasitics as they are:
      - Moves the loads over 350 um from the driver of each net over the
        slew limit to an 8x repeater halfway to them. eco4's chain aims at
        the centre of all loads, which on run F2's layout lies within
-       350 um of the driver of the one such net. No repair_design.
+       350 um of the driver of the one such net. Then each `core_clk`
+       register on a scan port's path that arrives over 0.45 ns after the
+       mean of the block's `core_clk` registers at the slow corner (there
+       two read registers of `u_bank5` that end and begin a top scan
+       chain) moves up the tree, one level at a time, behind a clock cell
+       of its own fitted to 0.40 ns after the mean. No repair_design.
 
 Rounds eco2 to eco16 also let setup repair change a cell's footprint.
 

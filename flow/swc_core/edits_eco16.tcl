@@ -94,5 +94,121 @@ proc eco_split_far_loads {limit} {
 
 eco_split_far_loads 2
 
+# Sign-off's clock check on round eco11 of run F2 fails the port skew of
+# core_clk at the slow corner: u_xbar.bank_q[368], which ends the top's scan
+# chain to scan_out[2], arrives at 4.513 ns against a mean of 3.969 ns over
+# the block's core_clk registers (limit 0.5 ns), and one more port register
+# is over. The register is a read register of u_bank5, whose latest leaf
+# group arrives late on the tree's own wires, and round eco12 brings the
+# other groups to it. The read path from u_bank5 to it has 1.16 ns of setup
+# slack, so the register alone can come earlier. Each core_clk register on
+# a scan port's path that arrives more than over ns after the mean at the
+# slow corner (arrivals are read with the late derate and divided by it, as
+# sign-off reads them without) moves to the input net of its clock driver,
+# up to three levels, and gets a clock cell of its own beside it, fitted
+# along the ladder to aim ns after the mean. Its SRAM's clock pin then
+# leads it by less than before, and the lead of each read port is printed.
+proc eco_pull_port_registers {clock over aim derate limit} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sram_clock_pin $iterm]
+    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0} continue
+    set arrival [sram_clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 945 "edits: no $clock register found"
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "edits: %d %s registers, mean arrival %.3f ns (%.3f without the derate)" $count $clock $mean [expr {$mean / $derate}]]
+
+  # Registers that drive a scan output or take a scan input, through
+  # buffers and delay cells
+  set insts {}
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$port getName]] || [$port getNet] eq "NULL"} continue
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[$port getIoType] eq "OUTPUT" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend insts $inst
+          } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lappend next [[sram_clock_signal_iterm $inst [expr {[$port getIoType] ne "OUTPUT"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set insts [lsort -unique $insts]
+  puts "edits: [llength $insts] registers on the scan ports' paths"
+  set late {}
+  foreach inst $insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+    if {[lsearch $late $clock_iterm] >= 0} continue
+    set clock_pin [sram_clock_pin $clock_iterm]
+    if {[lsearch [get_full_name [get_property $clock_pin clocks]] $clock] < 0} continue
+    set excess [expr {([sram_clock_arrival $clock_pin] - $mean) / $derate}]
+    if {$excess > $over} {
+      lappend late $clock_iterm
+      puts [format "edits: port register %s at %.3f ns, %.3f after the mean" [$inst getName] \
+        [expr {[sram_clock_arrival $clock_pin] / $derate}] $excess]
+    }
+  }
+  if {[llength $late] > $limit} {
+    utl::error FLW 946 "edits: [llength $late] late port registers, more than the round's $limit"
+  }
+  set want [expr {$mean + $aim * $derate}]
+  foreach iterm $late {
+    set pin [sram_clock_pin $iterm]
+    set before [sram_clock_arrival $pin]
+    set levels 0
+    set cell ""
+    while {$levels < 3} {
+      set driver [sram_clock_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} break
+      set upper [[sram_clock_signal_iterm $driver 0] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      incr levels
+      set cell [clock_insert $iterm [eco_clock_cell_for [expr {max($want - [sram_clock_arrival $pin], 0.1)}]] clock_port_register]
+      set error [eco_clock_fit [list $cell] $pin $want]
+      if {$error <= 0.05} break
+      # Still late with its own cell: take the cell out and go one level up
+      sram_clock_bypass $cell
+      set cell ""
+    }
+    if {$cell eq ""} {
+      utl::error FLW 947 "edits: [[$iterm getInst] getName] stays late after $levels levels"
+    }
+    puts [format "edits: %s from %.3f to %.3f ns (%.3f after the mean), %d levels up, behind %s (%s)" \
+      [[$iterm getInst] getName] [expr {$before / $derate}] [expr {[sram_clock_arrival $pin] / $derate}] \
+      [expr {([sram_clock_arrival $pin] - $mean) / $derate}] $levels [$cell getName] [[$cell getMaster] getName]]
+  }
+  # The read ports' leads, as they are now
+  foreach entry [eco_sram_read_ports] {
+    lassign $entry clock_iterm name readers groups
+    lassign [sram_clock_span $readers] first last
+    set arrival [sram_clock_arrival [sram_clock_pin $clock_iterm]]
+    puts [format "edits: %s lead %.3f to %.3f ns (without the derate)" $name \
+      [expr {($first - $arrival) / $derate}] [expr {($last - $arrival) / $derate}]]
+  }
+}
+
+eco_pull_port_registers core_clk 0.45 0.40 1.05 4
+
 set ::env(ECO_SKIP_REPAIR_DESIGN) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
