@@ -81,7 +81,7 @@ gds-top: route-top
 # variant of its own that starts from the round before, or from the flow's
 # own result, with sign-off's extraction of it, and ends with the flow's
 # final report and GDS. The last round is the top's final database.
-ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16
+ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco17
 TOP_VARIANT = $(lastword $(ECO_ROUNDS))
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/swc_core/$(TOP_VARIANT)
 TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core

@@ -501,8 +501,13 @@ extracted parasitics as they are:
        two read registers of `u_bank5` that end and begin a top scan
        chain) moves up the tree, one level at a time, behind a clock cell
        of its own fitted to 0.40 ns after the mean. No repair_design.
+   * - eco17
+     - Swaps each clock cell of eco16 along the ladder, on eco16's
+       extraction, to bring its register to 0.35 ns after the mean: the
+       new branch of the upper tree net had no wire in eco16's timing, and
+       the registers came out 0.70 ns after the mean. No repair_design.
 
-Rounds eco2 to eco16 also let setup repair change a cell's footprint.
+Rounds eco2 to eco17 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells
