@@ -269,8 +269,8 @@ def main():
             if pin in held["func"] or pin in unconnected or pin in ("VDD", "VSS"):
                 continue
             if entry["clock"]:
-                check({"min_clock_tree_path", "max_clock_tree_path"} <= kinds, f"{corner}: clock {pin} has no insertion delay")
-                clocks.setdefault(corner, {})[pin] = max(first for kind, _, first in entry["arcs"] if kind == "max_clock_tree_path")
+                if check({"min_clock_tree_path", "max_clock_tree_path"} <= kinds, f"{corner}: clock {pin} has no insertion delay"):
+                    clocks.setdefault(corner, {})[pin] = max(first for kind, _, first in entry["arcs"] if kind == "max_clock_tree_path")
             elif kinds & {"rising_edge", "falling_edge", "combinational"}:
                 outputs += [first for kind, _, first in entry["arcs"] if first is not None and kind in ("rising_edge", "falling_edge")]
             elif not kinds & {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}:
