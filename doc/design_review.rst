@@ -125,7 +125,12 @@ models.
        eco15 leads by 0.431 to 0.508 ns at slow (3 ports over 0.5 ns),
        0.269 to 0.424 ns at typical and 0.181 to 0.370 ns at fast (4
        ports under 0.2 ns), each miss at most 0.019 ns, and sign-off
-       (SIGNOFF PASS) and flat timing pass on it.
+       (SIGNOFF PASS) and flat timing pass on it. On the RTL with the FIFO
+       reset handshake (run F2), round eco17 leads by 0.150 to 0.545 ns
+       at slow (9 of 11 ports outside the window, each miss at most
+       0.050 ns), 0.136 to 0.388 ns at typical (2 under 0.2 ns) and 0.125
+       to 0.299 ns at fast (5 under 0.2 ns), and sign-off (SIGNOFF PASS)
+       and flat timing pass on it.
    * - R9
      - Reset assertion cuts a command at the `hclk` crossing or at an SRAM
        pin.
@@ -174,7 +179,10 @@ models.
        their mean at slow, against sign-off's 0.5 ns) and eco15 rebuilt
        from a clean checkout (run F1, within 0.482 ns), and the clock
        report's port-register spread is at most
-       0.004 ns on run T8.
+       0.004 ns on run T8. On run F2 two read registers of `u_bank5` on
+       top scan ports missed sign-off's check at slow (0.54 ns after the
+       mean on rounds eco4 to eco15, 0.698 ns on round eco16); round eco17
+       brings them to 0.306 ns, and sign-off's clock check passes.
    * - S1
      - A frame that never gets its terminate holds its destinations
        without end.
@@ -272,8 +280,9 @@ models.
        output change timed against its clock's edges, reads checked for
        order and stale words), which failed with 1,023 errors on the
        earlier FIFO; the reset-state runs
-     - Unit test and bench pass; the partition of run F2 carries the fix
-       and is signed off, and the top's layout of run F2 is under way
+     - Unit test and bench pass; both levels of run F2 carry the fix and
+       are signed off (SIGNOFF PASS on the partition and on the top's
+       round `eco17`)
    * - V5
      - `TX_DISCARDS` missed a frame that a transmit reset removed after its
        last word had entered the transmit FIFO, from the FIFO or on the
@@ -288,5 +297,5 @@ models.
        the FIFO on an idle switch, each checked for one discard, then the
        counters of every port against the frames seen whole at the pins;
        it failed with 19 errors on the earlier RTL
-     - Bench passes; the partition of run F2 carries the fix and is
-       signed off, and the top's layout of run F2 is under way
+     - Bench passes; both levels of run F2 carry the fix and are signed
+       off (SIGNOFF PASS on the partition and on the top's round `eco17`)

@@ -97,7 +97,14 @@ clock at 78.125 MHz plus 100 ppm.
 
 The block's clock trees start at its pins. Sign-off timed the block with no
 source latency, so the chip's tree ends at each clock pin and the block's
-insertion delay is inside the timing model.
+insertion delay is inside the timing model's arcs. The models' clock-tree
+paths, which a chip's tree builder reads as the block's insertion delay,
+are incomplete: `rx_clk0` to `rx_clk3` have none, since each reaches one
+partition's clock pin with no cell of the top between, and the path of
+`tx_clk` ends at the partitions' clock pins (1.03 ns at the slow corner)
+rather than at their registers (about 1.70 ns). Add the partitions'
+insertion (about 1.0 ns for `rx_clkN` and 0.7 ns for `tx_clk` inside the
+partition at the slow corner, run F2's clock report) when balancing.
 
 Port budgets
 ------------

@@ -313,13 +313,13 @@ the tree. Area is the standard-cell area as placed or routed.
      - `H1-port-handoff.rst`
    * - F2
      - both
-     - RTL with the FIFO reset handshake: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks, recorded); top base to GDS; ECO rounds `eco1` ended (flow's report -1.79), `eco2` begun when recorded; top sign-off not run
-     - partition +0.138 (sign-off); top base -2.15 (flow's report, before the rounds)
-     - partition 0; top base -29.08 (flow's report)
-     - partition +0.013 (sign-off)
+     - RTL with the FIFO reset handshake: partition to GDS and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, 17 ECO rounds (new rounds `eco16` and `eco17` for the slew of one net and the scan ports' clock skew), sign-off on round `eco17` (SIGNOFF PASS, 30 checks), the project's own checks and `make handoff` on the block; both levels recorded
+     - partition +0.138, top +0.261 (sign-off, slow, extracted); flat +0.138
      - 0
-     - partition 0 with the extra rules, LVS clean; top base 0 router violations
-     - partition 561,092 (sign-off's cell area)
+     - partition +0.013, top +0.047 (sign-off, fast, both modes); flat +0.011
+     - 0
+     - 0 at both levels (sign-off; the partition with the extra rules); LVS clean
+     - partition 561,092, top 606,051 (sign-off's cell area)
      - `F2-reset-handshake.rst`
 
 Verification runs

@@ -1,18 +1,18 @@
 name,figure,value
 swc_core,bench_line_rate_pct,100
-swc_core,cell_area_um2,605389
+swc_core,cell_area_um2,606051
 swc_core,core_area_um2,9.26988e+06
 swc_core,die_area_um2,9.37244e+06
 swc_core,excepted_endpoints,3592
 swc_core,exceptions,10
-swc_core,hold_slack_ns,0.051358
+swc_core,hold_slack_ns,0.046757
 swc_core,max_delays_ns,21.308
 swc_core,period_ns,8.51
-swc_core,power_mw,255.691
-swc_core,setup_slack_ns,0.036693
+swc_core,power_mw,256.086
+swc_core,setup_slack_ns,0.260725
 swc_core,synth_cells,22596
 swc_core,timed_endpoints,21982
-swc_core,wire_length_um,7.33315e+06
+swc_core,wire_length_um,7.31071e+06
 swc_port,bench_line_rate_pct,100
 swc_port,cell_area_um2,561092
 swc_port,core_area_um2,1.1083e+06

@@ -12,54 +12,49 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco15` of run F1, on the RTL before the
-FIFO reset handshake): the four partitions
+after its last ECO round (round `eco17` of run F2): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
 lookup green, segment manager blue, registers and AHB purple). The routed
-partition of the current RTL (run F2) is in `doc/figures/port_final.png`, and the routed base
-of the top before its ECO rounds (run T16) in
-`doc/figures/top_base_t16.png`.
+partition is in `doc/figures/port_final.png`, and the routed base of the
+top before its ECO rounds (run T16) in `doc/figures/top_base_t16.png`.
 
 ## Status
 
-The block is not signed off at the current commit. The RTL now has a reset
-handshake in each asynchronous FIFO, so that a reset of one side clears
-the other side on that side's own clock edge, and counts in `TX_DISCARDS`
-the frames that a transmit reset removes after their last word entered the
-transmit FIFO (review cases V4 and V5). Both levels are being laid out
-again on this RTL (run F2).
+The block is signed off at the RTL with the FIFO reset handshake (review
+cases V4 and V5), by run F2. Both levels were laid out again on that RTL:
 
-The partition of the current RTL is built from RTL to GDS and signed off:
-`signoff run signoff/swc_port.toml --record` gives SIGNOFF PASS with 28
-checks (run F2), DRC with the kit's extra rules, LVS, antennas,
-equivalence, the gate-level runs and timing in both modes at every corner
-among them, with setup +0.138 ns and hold +0.013 ns. Its clock report
-passes at every corner (`core_clk` skew 0.192 ns at slow, SRAM lead 0.425
-to 0.452 ns at slow and 0.207 to 0.222 ns at fast).
+* The partition: `signoff run signoff/swc_port.toml --record` gives SIGNOFF
+  PASS with 28 checks, DRC with the kit's extra rules, LVS, antennas,
+  equivalence, the gate-level runs and timing in both modes at every
+  corner among them, with setup +0.138 ns and hold +0.013 ns. Its clock
+  report passes at every corner.
+* The top: placed at a density of 0.32, routed, and repaired by 17 ECO
+  rounds on its routed database (`make final-top`), each on sign-off's
+  extraction of the round before. `signoff run signoff/swc_core.toml
+  --record` on round `eco17` gives SIGNOFF PASS with 30 checks: setup
+  +0.261 ns and hold +0.047 ns over both modes and every corner, no slew,
+  capacitance or fanout miss, the clock checks (port skew among them), DRC
+  with the kit's main rules and LVS clean, IR drop 0.76% (9.07 mV on VDD), power 256.1 mW.
+* The project's own checks on round `eco17`: flat timing of both levels
+  joined passes (setup +0.138 ns, hold +0.011 ns), as do the flat hold
+  report, the scan shift of all 24 chains, the four-state run, the NWell
+  check and the reset-state runs. Three targets miss and stand in
+  `signoff/pending`: the top SRAMs' clock lead, the flat clock report and
+  utilization (see Open).
+* `make handoff` wrote the block's twelve hand-off files from round
+  `eco17` and sign-off's extraction. Its check fails on one item: the
+  Liberty models give `rx_clk0` to `rx_clk3` no insertion delay (see
+  Open); every other item of the check passes.
 
-The top is rebuilt on the new partition views: its base is routed with no
-router violation (flow's report WNS -2.15 ns before the ECO rounds), and
-its ECO rounds run in order (`make final-top`). When this was written
-(21:45 UTC on 24 December), round `eco1` had ended (flow's report WNS
--1.79 ns, TNS -22.56 ns, antennas clean) and round `eco2` had begun. The
-later rounds, the top's sign-off and the project's own checks
-on the top have not run on the current RTL.
-
-The top's figures in the table below are those of run F1, on the RTL of
-commit 7c78433, before the FIFO reset handshake. On that RTL the top was
-placed at a density of 0.32, routed and repaired by 15 ECO rounds on its
-routed database (`make final-top`), each on sign-off's extraction of the
-round before, and round `eco15` gave SIGNOFF PASS with 30 checks: setup
-+0.037 ns and hold +0.051 ns over both modes and every corner, no slew,
-capacitance or fanout miss, DRC with the kit's main rules and LVS clean,
-IR drop 0.76%, power 255.7 mW. The project's own checks on that round
-passed but for three targets, which stand in `signoff/pending`: the top
-SRAMs' clock lead at the slow and fast corners, the flat clock report's
-`core_clk` skew at the slow corner, and utilization (see Open). None of
-these top figures is measured on run F2's layout yet, and
-`runs/signoff.csv` still holds run F1's top figures.
+Rounds `eco16` and `eco17` are new with run F2: the new layout left one
+net over the slew limit that the earlier rounds' repair of long nets could
+not mend, and two read registers of `u_bank5` that end and begin a top
+scan chain 0.54 ns after the block's mean `core_clk` arrival, against
+sign-off's port skew limit of 0.5 ns. Every round in `ECO_ROUNDS` runs on
+the current layout; rounds `eco6` and `eco11`, written for run T17's
+layout, changed no cell and one cell (run F2's record).
 
 RTL freeze is declared at commit 4602f1a. Every RTL change after it needs a
 reason from a report, a review or a failing test; the FIFO reset handshake
@@ -67,30 +62,30 @@ and the discard count (commits cb485df and bbb3c45) follow review cases V4
 and V5 and their failing tests.
 
 The figures below come from the runs named in the table: run F2 (the
-partition of the current RTL, built at commit bbb3c45, signed off at commit
-a32c9d1), run T8 (top floorplan at commit cd68f50), run F1 (the top on the
-RTL of commit 7c78433, rebuilt at commits 725654f to 653f1f1, round `eco15`
-at commit bf9a695, with sign-off's full run and the project's own checks on
-it) and the bench at commit a32c9d1.
+partition built at commit bbb3c45 and signed off at commit a32c9d1; the
+top's base built at commit bbb3c45, its rounds to `eco17` at commit
+14ea615, with sign-off's full run and the project's own checks on it), run
+T8 (top floorplan at commit cd68f50), run T2 (the top's synthesis) and the
+bench at commit a32c9d1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.138 ns setup (sign-off, extracted, slow corner); top +0.037 ns at the slow corner (sign-off, extracted), +1.82 ns at typical; flat +0.037 ns (slow) | F2, F1 |
-| Hold, every mode and corner | met | partition +0.013 ns, both modes, all three corners; top +0.051 ns (sign-off, both modes, fast); flat +0.051 ns (both modes, fast) | F2, F1 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.138 ns setup (sign-off, extracted, slow corner); top +0.261 ns at the slow corner (sign-off, extracted); flat +0.138 ns (slow) | F2 |
+| Hold, every mode and corner | met | partition +0.013 ns, both modes, all three corners; top +0.047 ns (sign-off, both modes, fast); flat +0.011 ns (both modes, fast) | F2 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 96.9% of branches | bench |
 | Partition cells | about 16,000 | 24,530 after synthesis | F2 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 59.3% routed | F2 |
-| Top utilization | 52% | 45.1% routed | F1 |
+| Top utilization | 52% | 45.1% routed | F2 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.89 ns mean, 0.19 ns at the slow corner, extracted | F2 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.60 ns, 0.752 ns over registers and partitions at the slow corner (0.564 typical, 0.454 fast); across every sink with the SRAM clock pins (flat) 1.101 ns at slow, 0.769 ns at typical, 0.595 ns at fast | F1 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.425 to 0.452 ns at slow, 0.207 to 0.222 ns at fast; top 0.431 to 0.508 ns at slow (3 of 11 ports over 0.5), 0.269 to 0.424 ns at typical, 0.181 to 0.370 ns at fast (4 ports under 0.2) | F2, F1 |
-| Hold buffers | under 8% (partition), 10% (top) | 0.34% and 0.96% of each level's cell area (flat hold report) | F1 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.07% (0.80 mV); top 0.76% (9.1 mV on VDD) | F2, F1 |
-| DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2, F1 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.62 ns at most (mean 4.17 ns), 0.716 ns over registers and partitions at the slow corner (0.486 typical, 0.355 fast); across every sink with the SRAM clock pins (flat) 1.063 ns at slow, 0.675 ns at typical, 0.475 ns at fast | F2 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.425 to 0.452 ns at slow, 0.207 to 0.222 ns at fast; top 0.150 to 0.545 ns at slow (9 of 11 read ports outside), 0.136 to 0.388 ns at typical (2 under 0.2), 0.125 to 0.299 ns at fast (5 under 0.2) | F2 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.29% and 0.91% of each level's cell area (flat hold report) | F2 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.07% (0.80 mV); top 0.76% (9.07 mV on VDD) | F2 |
+| DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2 |
 
 Closed:
 
@@ -104,17 +99,17 @@ Closed:
   only on its own clock edges and reads no stale word.
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
-* The partition of the current RTL, from RTL to GDS, with scan and its
-  clock tree: SIGNOFF PASS (run F2). Its clock report passes at every
-  corner, and it misses only utilization.
-* On the RTL of commit 7c78433, before the FIFO reset handshake: the top
-  from RTL to GDS with 15 ECO rounds on its routed database, SIGNOFF PASS
-  on round `eco15` (run F1), rebuilt from a clean checkout; flat timing of
-  both levels joined and the flat hold report in both modes at every
-  corner; the top's 24 scan chains (21,307 flip-flops) and the four-state
-  run. These are not yet repeated on the current RTL.
-* `make handoff` writes the block's hand-off views and checks them (run
-  H1, on the partition); chip integration notes in `doc/integration.rst`.
+* The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
+  PASS (run F2). Its clock report passes at every corner, and it misses
+  only utilization.
+* The top from RTL to GDS with 17 ECO rounds on its routed database,
+  SIGNOFF PASS on round `eco17` (run F2); flat timing of both levels
+  joined and the flat hold report in both modes at every corner; the
+  top's 24 scan chains (21,447 flip-flops) and the four-state run.
+* `make handoff` writes the block's hand-off views from the signed-off
+  layout and checks them (run F2 on the block, where the check misses one
+  item, see Open; run H1 on the partition); chip integration notes in
+  `doc/integration.rst`.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
@@ -125,14 +120,22 @@ Closed:
 
 Open:
 
-* The top of the current RTL has no sign-off yet, so neither the top nor
-  the block is signed off at this commit, and `make handoff` has not run
-  on the top. Run F2 is laying the top out again (see Status); then
-  `signoff run signoff/swc_core.toml --record`, the project's own checks
-  and `make handoff` follow. The ECO rounds were written for the layouts of
-  runs T8 to F1; those that the new layout does not need will leave
-  `ECO_ROUNDS` and stay in the tree with the commit at which they last ran
-  (bf9a695).
+* The ECO rounds are written for the layouts they met. Rounds `eco1` to
+  `eco15` were written on runs T8 to F1, and rounds `eco16` and `eco17` on
+  run F2; each finds its cells by rule or by name and stops on a guard
+  where it finds more than it was written for. All 17 run on the current
+  layout, none was taken out, and a rebuild that parts from run F2's
+  layout can need a new round (see the note on the detailed route below).
+* The block's Liberty models (`make handoff`, run F2) carry no
+  clock-tree path, and so no insertion delay, for `rx_clk0` to `rx_clk3`:
+  each of these pins reaches only one partition's clock pin, with no cell
+  of the top between, and OpenSTA's `write_timing_model` writes no such
+  path there. The hand-off check fails on these four clocks at each
+  corner (12 items). Their setup, hold and clock-to-output arcs are in the
+  models (74 arcs name `rx_clk0` at slow). The path written for `tx_clk`
+  ends at the partitions' clock pins (1.03 ns at slow), not at their
+  registers (about 1.70 ns in the clock report). A chip tree balanced on
+  these models would need the partitions' insertion added by hand.
 * The partition's views that the top reads (`make views`) are timed with
   the flow's own extraction at every corner. Against sign-off's corner
   extractions their slow clock-to-output is 21 to 148 ps early and their
@@ -144,27 +147,36 @@ Open:
   runs). A frame that has underrun and then meets a transmit reset counts
   twice in `TX_DISCARDS` (Behaviour at the edges in the specification).
 
-* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns at the
-  slow corner on 3 of 11 ports, by at most 0.008 ns, and at the fast
-  corner on 4 ports, by at most 0.019 ns; typical passes (round `eco15`,
-  run F1; run T18's layout missed 8 ports at slow and 3 at fast). The lead
+* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 9 of
+  11 read ports at the slow corner (seven over 0.5 ns by at most 0.045
+  ns, `u_bank4` and `u_bank5` under 0.2 ns by at most 0.050 ns), on 2 at
+  typical and on 5 at fast, by at most 0.075 ns (round `eco17`, run F2;
+  run F1's round `eco15` missed 3 at slow and 4 at fast). The lead
   shrinks 2.2 to 2.6 times from slow to fast, so the window holds at both
   only for a lead of about 0.48 to 0.50 ns at slow, narrower than the
-  spread of each SRAM's read registers after the ECO rounds' trim (up to
-  0.06 ns). A clock branch that serves each SRAM and its read registers
-  together would shrink both. Sign-off's timing passes on these paths.
-* Flat clock timing reads the block's `core_clk` sinks within 1.101 ns at
-  the slow corner (limit 0.8); typical (0.769 ns) and fast (0.595 ns)
-  pass. The flat clock report names the earliest sink: the write clock
-  pin `A_CLK` of a partition's descriptor-queue SRAM
-  (`u_port0/u_desc_queue.u_macro/A_CLK`, 3.495 ns at slow), against the
-  latest register at 4.596 ns. The partition's tree leaves that write-only
+  spread of each SRAM's read registers after the ECO rounds' trim. On run
+  F2's layout the latest read groups of `u_bank4` and `u_bank5` arrive
+  late on the tree's own wires, so rounds `eco12` and `eco13` raise and
+  trim their other groups around them, and round `eco16` takes two of
+  `u_bank5`'s read registers earlier for the scan ports' skew. A clock
+  branch that serves each SRAM and its read registers together would
+  shrink both. Sign-off's timing passes on these paths.
+* Flat clock timing reads the block's `core_clk` sinks within 1.063 ns at
+  the slow corner (limit 0.8); typical (0.675 ns) and fast (0.475 ns)
+  pass (round `eco17`, run F2). The flat clock report names the earliest
+  sink: the write clock pin `A_CLK` of a partition's descriptor-queue SRAM
+  (`u_port2/u_desc_queue.u_macro/A_CLK`, 3.560 ns at slow), against the
+  latest register at 4.623 ns. It also reads the pairs of registers that
+  cross between `hclk` and `core_clk` within -0.544 to 0.406 ns at slow
+  (limit 0.5; `u_ahb.cmd_toggle` to `u_regs.op_wdata[0]`), where run F1
+  passed; typical and fast pass. Sign-off's timing of that crossing
+  passes. The partition's tree leaves that write-only
   port about 0.9 ns after the partition's clock pin, where its registers
   are at about 1.8 ns, and the partition's own clock report does not
   count SRAM pins in its skew. Delaying those pins, as round `eco13` did
   for the top's 2P RAMs, is a change to the partition and so a rebuild of
   both levels.
-* Utilization is above plan in the partition (58.9%, the fanout limit's
+* Utilization is above plan in the partition (59.3%, the fanout limit's
   buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
   checked on the top. Its configuration sets `[decks] extra_rules = false`,
@@ -175,11 +187,12 @@ Open:
   of diodes, since the partition's abstract gives its pins no gate area or
   diffusion, and sign-off's antenna check cannot see the partition's
   inputs. The kit's antenna deck made stricter, so that a small diode
-  earns no credit, reads 18 cells over the ratio of 200 on round `eco15`
+  earns no credit, read 18 cells over the ratio of 200 on round `eco15`
   of run F1 (and the same on `eco13` and `eco14`), eight of them over 220
   (up to 355 on the 2x buffer `wire11950`, and three partition input
   buffers at 238 to 259). Sign-off's notes on closing let a ratio up to
-  220 stand, and no round repairs these eight yet.
+  220 stand, and no round repairs these eight yet. That deck was not run
+  on run F2's layout.
 * The router's antenna repair puts more diodes on a net than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
@@ -200,10 +213,11 @@ Open:
   iterations. The cause of the change between machines, host or tool
   build, was not found. The ECO rounds find their cells by rule and by
   name, but a rebuild can still need a new round, as rounds `eco14` and
-  `eco15` were for run F1, so a hand-off keeps the routed database.
+  `eco15` were for run F1 and rounds `eco16` and `eco17` for run F2, so a
+  hand-off keeps the routed database.
 * The top cannot be rebuilt as runs T8 to T12 had it, since those runs
-  used partition views that the committed files no longer make; runs T13
-  to F1 rebuilt it on the current partition.
+  used partition views that the committed files no longer make; run F2
+  rebuilt it on the current partition.
 
 ## Building and testing
 
@@ -227,10 +241,10 @@ extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
 xprop nwell-check reset-state`), and counts the steps that failed. From an
-empty build folder it takes about nine hours on this machine (run F1):
-the partition 35 minutes, the top's base two hours, the ECO rounds four,
-sign-off 25 minutes for the partition and 50 for the top, and the own
-checks about an hour.
+empty build folder it takes about ten hours on this machine (run F2):
+the partition 36 minutes, the top's base two hours, the ECO rounds about
+six (round `eco1` two of them), sign-off 31 minutes for the partition and
+about 45 for the top, and the own checks about an hour.
 A build folder that outlives its checkout (kept under `/var/cache` and
 linked as `build/`) is taken up again: `make final-top` and `make signoff`
 first run `make restamp`, which dates each tracked file that matches its
