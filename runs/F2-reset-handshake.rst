@@ -186,15 +186,16 @@ GDS to the next. The flow's final report of each round
      - 0
      - +0.56, 0, +0.034
 
-The flow's report reads hold with both corners loaded in one session; its
-hold misses at rounds `eco7` and `eco8` were not seen by sign-off's timing
-on the later rounds, which loads one corner at a time.
+The flow's report reads hold with both corners loaded in one session. It
+read hold misses after rounds `eco7` and `eco8`, which the hold repair of
+round `eco9` on sign-off's extraction removed; sign-off did not run on
+those two rounds.
 
 Round `eco6` changed no cell on this layout: its edits mend pins of run
 T17's layout, and its hold repair found nothing to repair. Round `eco11`
-changed one cell, since its buffers and repeaters are for nets of run T17's
-layout; round `eco14`'s repair of long nets found one net and could not
-mend it (below). Rounds `eco12` and `eco13` acted on this layout by rule:
+changed one cell: its clock-pin slews found no register to buffer, and its
+repair of long nets found one net and added no repeater (below); so did
+round `eco14`'s. Rounds `eco12` and `eco13` acted on this layout by rule:
 round `eco12` brought the early read groups of `u_bank4` and `u_bank5` to
 their latest group (4.70 to 4.76 ns with the late derate), and round
 `eco13` tuned them back to 4.54 to 4.75 ns with the SRAM clock pins
