@@ -472,11 +472,13 @@ wrap, and are read only.
      - TX_STOMPS
      - RO
      - 0
-     - Of those, frames sent stomped
+     - Of those, frames sent stomped. A stomped frame counts here together
+       with `TX_FRAMES`, also when it later underruns.
    * - 0x2C
      - TX_DISCARDS
      - RO
      - 0
      - Frames freed without being sent whole
 
-Other offsets in a port block read 0 and ignore writes.
+Other offsets in a port block read 0 and ignore writes. In every register,
+bits that its row does not name read 0, and writes to them are ignored.

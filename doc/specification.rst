@@ -86,6 +86,9 @@ when the reset asserts. Registers that launch data or addresses across the
 `hclk` crossing or into SRAM pins have no reset. Only their valid and enable
 bits are reset.
 
+The address table is not reset. It keeps its entries through every reset,
+and after power-up they are unknown until written.
+
 A reset of one domain alone has these effects.
 
 * Receive reset of port N. Both sides of that port's receive FIFO are reset.
@@ -481,7 +484,8 @@ segment is in hand and the top reports the free list empty
 record with the error flag and drops the rest of the frame. A frame is also
 cut short when no word has arrived for 64 core cycles while it is open, and
 when its receive reset asserts. After cutting a frame the ingress drops
-input until the next frame start.
+input until the next frame start, and that input is not counted in
+`RX_DROPS`.
 
 The ingress writes words through a staging buffer of four words, in the
 order of their positions. The end record of a frame is written just before
@@ -550,9 +554,9 @@ Start. The encoder keeps a deficit idle count D between 0 and 3. At the end
 of a frame it sends the shortest gap of at least 12 bytes that ends on a
 column boundary, or 4 bytes less if D plus the shortfall stays at most 3,
 and adds the shortfall to D or subtracts the excess from it. This keeps
-the average gap at 12 bytes. When the next frame is already waiting at
-`START_LEVEL`, the encoder may shorten a gap to 8 bytes, the stated minimum,
-and then clears D. An output with 12-byte input gaps therefore never falls
+the average gap at 12 bytes. The encoder may end a gap at 8 bytes, the
+stated minimum, in any column in which `START_LEVEL` words of the next frame
+are in the FIFO, and then clears D. An output with 12-byte input gaps therefore never falls
 behind its input, even with `rx_clk` at +100 ppm and `tx_clk` at -100 ppm.
 
 The encoder sends the Start in the first column in which the gap rule is
@@ -573,7 +577,13 @@ Latency
 
 Cut-through latency counts core cycles from the read of word 0 out of the
 receive FIFO to its write into the destination's transmit FIFO, with no
-contention. It is at most 32 cycles.
+contention. It is at most 32 cycles. At the pins this gives a bound of
+588 ns, from the first data column at the receive pins to the Start column
+at the transmit pins. The bound adds to the 32 cycles the receive path
+(five `rx_clk` cycles), the pointer synchronizers (three `core_clk` and
+five `tx_clk` cycles, the encoder's registers among them), the wait for
+`START_LEVEL` words at the source's pace (five words of 25.6 ns) and one
+period of each of the three clocks for their phase.
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,7 @@ bench at commit a32c9d1.
 | Core clock | 8.51 ns (117.5 MHz) | partition +0.138 ns setup (sign-off, extracted, slow corner); top +0.261 ns at the slow corner (sign-off, extracted); flat +0.138 ns (slow) | F2 |
 | Hold, every mode and corner | met | partition +0.013 ns, both modes, all three corners; top +0.047 ns (sign-off, both modes, fast); flat +0.011 ns (both modes, fast) | F2 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
-| Cut-through latency | at most 32 core cycles | pin-to-pin 410 ns against the bound of 588 ns derived from it | bench `test=back_to_back` |
+| Cut-through latency | at most 32 core cycles | 410 ns from the first data column at the receive pins to the Start column at the transmit pins, against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 96.9% of branches | bench |
 | Partition cells | about 16,000 | 24,530 after synthesis | F2 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
