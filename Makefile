@@ -316,7 +316,7 @@ self-test:
 	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/mutant/run.log
 	# It must fail too when a side drops its request without the other side's answer
 	rm -rf $(UNIT_DIR)/early_release && mkdir -p $(UNIT_DIR)/early_release
-	sed 's/assign request_next = request && !far_clear_seen;/assign request_next = 1'"'"'b0;/' rtl/swc_fifo_reset.sv \
+	sed 's/assign request_next = !rst_n || (request \&\& !(far_clear_seen \&\& clear));/assign request_next = !rst_n;/' rtl/swc_fifo_reset.sv \
 	  > $(UNIT_DIR)/early_release/swc_fifo_reset.sv
 	! cmp -s rtl/swc_fifo_reset.sv $(UNIT_DIR)/early_release/swc_fifo_reset.sv
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module swc_async_fifo_tb -Mdir $(UNIT_DIR)/early_release/obj \

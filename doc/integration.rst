@@ -212,13 +212,16 @@ input, and the other three kinds are asynchronous.
 A reset of one side of an asynchronous FIFO reaches the other side through
 a request and acknowledge handshake, so a pulse of any width resets both
 sides, and each side changes state only on its own clock edges or under its
-own reset. A side whose reset has ended waits for the other side to clear,
-so with the other side's clock stopped it stays in reset until that clock
-runs. An AHB access whose address phase is sampled at the fourth `hclk`
-edge after `core_rst_n` rises, or later, completes. A frame whose Start
-column is sampled at one of the first six `rx_clk` edges after
-`pcsN_rx_rst_n` rises, or one of the first seven after `core_rst_n` rises,
-can be dropped whole. A frame that the transmit reset
+own reset. The handshake runs during the reset while both clocks run. A
+side whose reset has ended before the other side answered waits for that
+answer, so with the other side's clock stopped it
+stays in reset until that clock runs. An AHB access whose address phase is
+sampled at the fourth `hclk` edge after `core_rst_n` rises, or later,
+completes. A frame whose Start column is sampled at the third `rx_clk`
+edge after `pcsN_rx_rst_n` rises, or later, is received when that reset
+was held low for at least 100 ns, and so is one sampled at the fifth edge
+after `core_rst_n` rises, or later, when `core_rst_n` was held low for at
+least 12 core cycles. A frame that the transmit reset
 cuts on the wire ends without a terminate, since the PCS transmitter is in
 reset too.
 

@@ -240,15 +240,18 @@ ready while an earlier one still waits is lost, with these effects.
 A reset of either side resets both sides (`swc_fifo_reset` on each side).
 A side that its own reset input resets sends a request to the other side
 and keeps its pointers until the other side answers that it has cleared
-its own. It then clears its pointers for one cycle and drops the request.
-The other side sees the request through a two-flop synchronizer, clears
-its pointers on an edge of its own clock and stays cleared until the
-request ends. So the flags that each side's logic reads change only on that
-side's clock edges or under its own reset, for a reset pulse of any width.
-While a side is reset or waits for the answer, it reads empty and drops
-writes. The write side is held in reset while the core reset is active, and
-the read side while the receive reset is active. The transmit FIFO works
-the same way.
+its own. The other side sees the request through a two-flop synchronizer,
+clears its pointers on an edge of its own clock and stays cleared until the
+request ends. The handshake runs on the clock edges during the reset, so
+the requesting side clears its pointers under the answer while it is still
+in reset and drops the request as the reset ends. After a reset too short
+for that, it keeps requesting, clears its pointers for one cycle once the
+answer comes and then drops the request. So the flags that each side's
+logic reads change only on that side's clock edges or under its own reset,
+for a reset pulse of any width. While a side is reset, waits for the answer
+or clears its pointers, it reads empty and drops writes. The write side is
+held in reset while the core reset is active, and the read side while the
+receive reset is active. The transmit FIFO works the same way.
 
 CRC and verdict
 ---------------
@@ -631,11 +634,16 @@ The register map is in Interface, under Registers.
   character) drops the frame at the ingress. An Error character later in
   the frame makes it errored. The byte stored in its place is not
   specified, and the frame leaves stomped.
-* A frame whose Start column is sampled at one of the first six `rx_clk`
+* A frame whose Start column is sampled at one of the first two `rx_clk`
   edges after `pcsN_rx_rst_n` rises can be dropped whole, since the release
-  passes a synchronizer and the receive FIFO's reset handshake.
-* A frame whose Start column is sampled at one of the first seven `rx_clk`
-  edges after `core_rst_n` rises can be dropped whole.
+  passes a synchronizer. From the third edge on every frame is received,
+  provided the reset was held low for at least 100 ns, so that the receive
+  FIFO's reset handshake ends within the reset. After a shorter pulse the
+  handshake can hold the decoder for up to 100 ns more.
+* A frame whose Start column is sampled at one of the first four `rx_clk`
+  edges after `core_rst_n` rises can be dropped whole. From the fifth edge
+  on every frame is received, provided `core_rst_n` was held low for at
+  least 12 core cycles.
 * The core reset synchronizer and the release register have no reset of
   their own, so `core_rst_n` must be held low for at least four core
   cycles before its state is defined. The testbench turns its assertions on
@@ -651,9 +659,8 @@ The register map is in Interface, under Registers.
   up to its column, so a congested port sends gaps of 8 to 11 bytes.
 * `TX_FRAMES` counts a frame when its last word enters the transmit FIFO.
   A frame that later underruns, or that the transmit reset removes from the
-  FIFO or cuts on the wire, counts in `TX_DISCARDS` as well. A frame that
-  has underrun and meets a transmit reset before the encoder has dropped its
-  last word counts in `TX_DISCARDS` twice.
+  FIFO or cuts on the wire, counts in `TX_DISCARDS` as well, once, also
+  when a transmit reset follows its underrun.
 * `br_addr` may change while `br_valid` is 0, and the top ignores it then.
 * `DESC_DROPS` and `IRQ_STATUS[1]` count refusals for either reason. The
   share limit is reached before a queue can fill, because every queued

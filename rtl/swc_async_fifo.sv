@@ -12,6 +12,7 @@ module swc_async_fifo #(
   output logic              wfull,
   output logic [ADDR_W:0]   wlevel,
   output logic              wreset,
+  output logic              whold,
   output logic              wclear,
 
   input  logic              rclk,
@@ -21,6 +22,7 @@ module swc_async_fifo #(
   output logic              rempty,
   output logic [ADDR_W:0]   rlevel,
   output logic              rreset,
+  output logic              rhold,
   output logic              rclear
 );
 
@@ -56,7 +58,7 @@ module swc_async_fifo #(
   // by its own input keeps its pointers until the other side has cleared
   // its own, and a request from the other side clears them on an edge of
   // this side's clock. The flags that each side's logic samples therefore
-  // change only on that side's clock edges or under its own reset.
+  // change only on that side's clock edges.
   swc_fifo_reset u_wside_reset (
     .clk(wclk),
     .rst_n(wrst_n),
@@ -64,6 +66,7 @@ module swc_async_fifo #(
     .far_clear(rclear_q),
     .request(wrequest),
     .clear(wclear_q),
+    .hold(whold),
     .busy(wbusy)
   );
 
@@ -74,6 +77,7 @@ module swc_async_fifo #(
     .far_clear(wclear_q),
     .request(rrequest),
     .clear(rclear_q),
+    .hold(rhold),
     .busy(rbusy)
   );
 

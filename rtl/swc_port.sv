@@ -142,6 +142,7 @@ module swc_port
   swc_rx_path u_rx_path (
     .core_clk,
     .core_rst_n(core_reset_n),
+    .core_reset_next_n(core_rst_n),
     .test_mode,
     .scan_en,
     .rx_clk,
@@ -193,6 +194,7 @@ module swc_port
   swc_tx_path u_tx_path (
     .core_clk,
     .core_rst_n(core_reset_n),
+    .core_reset_next_n(core_rst_n),
     .test_mode,
     .scan_en,
     .tx_clk,

@@ -5,6 +5,7 @@ module swc_rx_path
 (
   input  logic                core_clk,
   input  logic                core_rst_n,
+  input  logic                core_reset_next_n,
   input  logic                test_mode,
   input  logic                scan_en,
 
@@ -62,7 +63,7 @@ module swc_rx_path
 );
 
   logic                rx_sync_rst_n;
-  logic                decoder_in_reset;
+  logic                decoder_hold;
   logic                decoder_rst_n;
   logic                decoder_valid;
   rx_word_t            decoder_word;
@@ -88,9 +89,10 @@ module swc_rx_path
     .rst_n_out(rx_sync_rst_n)
   );
 
-  // The decoder runs while the write side of the FIFO is out of reset. In
-  // test mode the reset pins control it, as they do the FIFO's pointers.
-  assign decoder_rst_n = test_mode ? (rx_sync_rst_n && core_rst_n) : !decoder_in_reset;
+  // The decoder runs once the write side of the FIFO has done its reset
+  // handshake. In test mode the reset pins control it, as they do the
+  // FIFO's pointers.
+  assign decoder_rst_n = test_mode ? (rx_sync_rst_n && core_rst_n) : (rx_sync_rst_n && !decoder_hold);
 
   swc_rx_decoder u_decoder (
     .clk(rx_clk),
@@ -113,15 +115,17 @@ module swc_rx_path
     .wdata(decoder_word),
     .wfull(fifo_full),
     .wlevel(),
-    .wreset(decoder_in_reset),
+    .wreset(),
+    .whold(decoder_hold),
     .wclear(),
     .rclk(core_clk),
-    .rrst_n(core_rst_n),
+    .rrst_n(core_reset_next_n),
     .rinc(fifo_read),
     .rdata(fifo_word),
     .rempty(fifo_empty),
     .rlevel(),
     .rreset(fifo_read_reset),
+    .rhold(),
     .rclear()
   );
 

@@ -6,6 +6,7 @@ module swc_tx_path
 ) (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    core_reset_next_n,
   input  logic                    test_mode,
   input  logic                    scan_en,
 
@@ -131,6 +132,10 @@ module swc_tx_path
   logic                    done_toggle_seen;
   logic                    done_event;
   logic [3:0]              frames_unsent;
+  logic                    cut_stored;
+  logic                    cut_coming;
+  logic                    cut_eof;
+  logic                    cut_counted;
   logic                    wreset_q;
   logic                    wreset_qq;
   logic                    flush;
@@ -285,12 +290,13 @@ module swc_tx_path
   ) u_tx_fifo (
     .test_mode,
     .wclk(core_clk),
-    .wrst_n(core_rst_n),
+    .wrst_n(core_reset_next_n),
     .winc(fifo_write),
     .wdata(fifo_wdata),
     .wfull(fifo_full),
     .wlevel(),
     .wreset(fifo_wreset),
+    .whold(),
     .wclear(fifo_wclear),
     .rclk(tx_clk),
     .rrst_n(tx_reset_n),
@@ -299,6 +305,7 @@ module swc_tx_path
     .rempty(fifo_empty),
     .rlevel(fifo_rlevel),
     .rreset(fifo_rreset),
+    .rhold(),
     .rclear(fifo_rclear)
   );
 
@@ -359,11 +366,20 @@ module swc_tx_path
   // last finished frame before the reset has crossed.
   assign flush = wreset_q && !wreset_qq;
 
+  // Count a frame that underran once. Its last word is either in the FIFO
+  // already, when a frame is unsent as the underrun crosses, or still to
+  // come, and it must then not count again when the transmit reset removes
+  // it from the FIFO, the write side drops it or the stomp stage discards it.
+  assign cut_eof = cut_coming || (underrun_event && frames_unsent == '0);
+  assign cut_counted = cut_eof && (dropped_eof || stomp_discard_event);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       underrun_toggle_seen <= 1'b0;
       done_toggle_seen <= 1'b0;
       frames_unsent <= '0;
+      cut_stored <= 1'b0;
+      cut_coming <= 1'b0;
       wreset_q <= 1'b1;
       wreset_qq <= 1'b1;
     end else begin
@@ -376,13 +392,25 @@ module swc_tx_path
       end else begin
         frames_unsent <= frames_unsent + 4'(stored_eof) - 4'(done_event);
       end
+
+      // Follow the last word of the frame that underran
+      if (cut_eof && (stored_eof || dropped_eof || stomp_discard_event)) begin
+        cut_coming <= 1'b0;
+      end else if (underrun_event && frames_unsent == '0) begin
+        cut_coming <= 1'b1;
+      end
+      if (flush || (cut_stored && done_event)) begin
+        cut_stored <= 1'b0;
+      end else if ((underrun_event && frames_unsent != '0) || (cut_eof && stored_eof)) begin
+        cut_stored <= 1'b1;
+      end
     end
   end
 
   // Merge the discards, which can come several in one cycle, into one
   // event per cycle
   assign discard_total = discard_backlog + 5'(stomp_discard_event) + 5'(underrun_event) + 5'(dropped_eof)
-    + (flush ? 5'(frames_unsent) : 5'd0);
+    - 5'(cut_counted) + (flush ? 5'(frames_unsent - 4'(cut_stored)) : 5'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

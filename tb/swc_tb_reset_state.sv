@@ -53,13 +53,6 @@ bind swc_reset_sync swc_tb_reset_state #(.WIDTH(2)) u_reset_state (
   .expected(2'b00)
 );
 
-// FIFO reset handshake
-bind swc_fifo_reset swc_tb_reset_state #(.WIDTH(3)) u_reset_state (
-  .rst_n(rst_n),
-  .value({request, busy, clear}),
-  .expected(3'b110)
-);
-
 // FIFO pointers, each side on its own reset
 bind swc_async_fifo swc_tb_reset_state #(.WIDTH(2 * (ADDR_W + 1))) u_write_reset_state (
   .rst_n(wside_rst_n),
@@ -80,9 +73,9 @@ bind swc_rx_path swc_tb_reset_state #(.WIDTH(5)) u_reset_state (
   .expected(5'b10000)
 );
 
-bind swc_tx_path swc_tb_reset_state #(.WIDTH(19)) u_reset_state (
+bind swc_tx_path swc_tb_reset_state #(.WIDTH(21)) u_reset_state (
   .rst_n(core_rst_n),
-  .value({seg_next_valid_q, fsi_done_q, underrun_toggle_seen, done_toggle_seen, frames_unsent, wreset_q, wreset_qq,
-          discard_backlog, tx_discard_event}),
-  .expected(19'b0_0000_0_0_0000_1_1_00000_0)
+  .value({seg_next_valid_q, fsi_done_q, underrun_toggle_seen, done_toggle_seen, frames_unsent, cut_stored, cut_coming,
+          wreset_q, wreset_qq, discard_backlog, tx_discard_event}),
+  .expected(21'b0_0000_0_0_0000_0_0_1_1_00000_0)
 );
