@@ -81,7 +81,7 @@ gds-top: route-top
 # variant of its own that starts from the round before, or from the flow's
 # own result, with sign-off's extraction of it, and ends with the flow's
 # final report and GDS. The last round is the top's final database.
-ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco17
+ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco17 eco18 eco19
 TOP_VARIANT = $(lastword $(ECO_ROUNDS))
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/swc_core/$(TOP_VARIANT)
 TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
@@ -97,11 +97,15 @@ ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_e
 	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl flow/swc_core/eco_resume.tcl signoff/swc_core.toml \
 	scripts/guide_dedupe.py
 
+# Files that only some rounds' edits read
+ROUND_SOURCES_eco18 = flow/swc_core/eco_leads.tcl
+ROUND_SOURCES_eco19 = flow/swc_core/eco_leads.tcl
+
 eco-top:
 	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; \
 	before="$(TOP_VARIANTS)/$(ECO_FROM)/6_final.odb $(TOP_VARIANTS)/$(ECO_FROM)/6_final.sdc"; \
 	routed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_route.odb; placed=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_0_eco_grt.odb; \
-	inputs="$(ROUND_INPUTS) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before"; \
+	inputs="$(ROUND_INPUTS) $(ROUND_SOURCES_$(ECO_VARIANT)) $(wildcard flow/swc_core/edits_$(ECO_VARIANT).tcl) $$before"; \
 	for file in $$before; do test -s $$file || { echo "eco-top: $$file is missing"; exit 1; }; done; \
 	if [ -s $$gds ] && [ -z "$$(find $$inputs -newer $$gds)" ]; then \
 	  echo "eco-top: round $(ECO_VARIANT) is newer than its inputs, not run again"; \

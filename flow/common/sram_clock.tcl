@@ -13,7 +13,8 @@
 # fails it.
 #
 # Usage, in a hook after clock_tree_synthesis, with propagated clocks and
-# parasitics estimated:  sram_clock_lead 0.44 0.2 0.5
+# parasitics estimated:  sram_clock_lead 0.44 0.2 0.5, and a fourth argument
+# for the room left under the window's top (0.02 ns by default)
 
 proc sram_clock_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -282,7 +283,7 @@ proc sram_clock_equalize {readers step name} {
   list $first $last
 }
 
-proc sram_clock_lead {target low high} {
+proc sram_clock_lead {target low high {margin 0.02}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -304,13 +305,13 @@ proc sram_clock_lead {target low high} {
 
       # Lead the earliest register by the target, or by less where the
       # registers spread so far that the latest would leave the window
-      set aim [expr {max($low + 0.03, min($target, $high - 0.02 - ($last - $first)))}]
+      set aim [expr {max($low + 0.03, min($target, $high - $margin - ($last - $first)))}]
       for {set round 0} {1} {incr round} {
         lassign [sram_clock_span $readers] first last
         set arrival [sram_clock_arrival $pin]
         set lead [expr {$first - $arrival}]
         set lead_last [expr {$last - $arrival}]
-        if {$lead_last > $high - 0.02 && $lead > $low + 0.1 && $round < 24} {
+        if {$lead_last > $high - $margin && $lead > $low + 0.1 && $round < 24} {
           sram_clock_delay $iterm $lead $high
           estimate_parasitics -placement
           continue

@@ -57,7 +57,7 @@ proc eco_tune_port_registers {clock aim derate} {
     incr tuned
   }
   if {$tuned == 0} {
-    utl::error FLW 950 "edits: no clock cell of round eco16 found"
+    puts "edits: round eco16 made no clock cell, nothing to tune"
   }
   foreach entry [eco_sram_read_ports] {
     lassign $entry clock_iterm name readers groups
