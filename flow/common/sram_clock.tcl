@@ -326,6 +326,30 @@ proc sram_clock_lead {target low high {margin 0.02}} {
         sram_clock_bypass $buffer
         estimate_parasitics -placement
       }
+
+      # Size the cell in front of the pin for the last few picoseconds, which
+      # taking out a whole delay buffer overshoots
+      set driver [sram_clock_driver [$iterm getNet]]
+      if {$lead < $aim && $driver ne "NULL" && [string match sram_clock_delay_* [$driver getName]]} {
+        set best [list [[$driver getMaster] getName] $lead]
+        foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+          $driver swapMaster [[ord::get_db] findMaster $master]
+          estimate_parasitics -placement
+          lassign [sram_clock_span $readers] first last
+          set arrival [sram_clock_arrival $pin]
+          set trial [expr {$first - $arrival}]
+          if {$last - $arrival <= $high - $margin && abs($trial - $aim) < abs([lindex $best 1] - $aim)} {
+            set best [list $master $trial]
+          }
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        lassign [sram_clock_span $readers] first last
+        set arrival [sram_clock_arrival $pin]
+        set lead [expr {$first - $arrival}]
+        set lead_last [expr {$last - $arrival}]
+        puts "sram_clock_lead: [$driver getName] sized to [lindex $best 0]"
+      }
       set verdict [expr {$lead >= $low && $lead_last <= $high ? "within" : "OUTSIDE"}]
       puts [format "sram_clock_lead: %s leads its %d read registers by %.3f to %.3f ns, %s %.1f to %.1f" \
         $pin_name [llength $readers] $lead $lead_last $verdict $low $high]

@@ -10,10 +10,10 @@ estimate_parasitics -placement
 
 # Clock the descriptor queue SRAM 0.2 to 0.5 ns ahead of its read registers.
 # The lead shrinks 2.1 times from the slow corner to the fast one, so the
-# window holds at both only for 0.42 to 0.5 ns at slow, and the routed lead
-# came out up to 0.035 ns under this estimate. Aim for the middle of that
-# band and leave 0.01 ns under its top.
-sram_clock_lead 0.455 0.2 0.5 0.01
+# window holds at both only for about 0.43 to 0.5 ns at slow, and the routed
+# lead came out up to 0.035 ns under this estimate. Aim high in that band
+# and leave 0.005 ns under its top.
+sram_clock_lead 0.47 0.2 0.5 0.005
 
 repair_timing_helper
 detailed_placement
