@@ -100,8 +100,26 @@ module swc_tb;
   // reset asserts, while the reset crosses into tx_clk
   localparam realtime STALE_WINDOW_NS = 100.0;
 
-  // Frames starting this soon after a reset release may be dropped whole
+  // Fragments cut by a reset may still leave this long after its release,
+  // and frames starting this soon after a transmit reset may be dropped whole
   localparam realtime GRACE_NS = 1000.0;
+
+  // A frame whose Start column is sampled at this rx_clk edge after the
+  // release of pcsN_rx_rst_n or core_rst_n, or at a later one, is received
+  localparam int RX_RELEASE_EDGE = 3;
+  localparam int CORE_RELEASE_EDGE = 5;
+
+  // Release windows on an idle switch: the shortest reset and a long one,
+  // released at drawn phases, each followed by one frame whose Start is
+  // sampled at an edge from the first kept one up to the last swept one
+  localparam realtime RX_RESET_MIN_NS = 100.0;
+  localparam realtime RX_RESET_LONG_NS [2] = '{1000.0, 4000.0};
+  localparam int RX_SWEEP_LAST_EDGE = 8;
+  localparam int CORE_RESET_MIN_CYCLES = 12;
+  localparam int CORE_RESET_LONG_CYCLES [2] = '{12, 20};
+  localparam int CORE_SWEEP_LAST_EDGE = 9;
+  localparam int RELEASE_PHASES = 3;
+  localparam int WINDOW_FRAME_BYTES [2] = '{64, 300};
 
   // Transmit reset in a frame on an idle switch, after its Start and 1 to
   // (length / 4 - 1) more columns, so that the terminate is never sent
@@ -117,6 +135,22 @@ module swc_tb;
   // so with tx_clk held it waits there whole before its Start
   localparam int FLUSH_FRAME_BYTES = 64;
   localparam realtime FLUSH_RESUME_NS = 100.0;
+
+  // Source clock stopped in a long frame that its destination already sends,
+  // so that the encoder runs empty, then a transmit reset soon after the
+  // Error column. The ingress cuts the frame 64 core cycles (545 ns) after
+  // its last word and the stomped tail follows at once, so a reset from
+  // 1200 ns after the Error column comes after the encoder has dropped the
+  // frame's last word.
+  localparam int UNDERRUN_FRAMES = 12;
+  localparam int UNDERRUN_LATE_FRAMES = 3;
+  localparam int UNDERRUN_FRAME_BYTES [2] = '{1000, 1536};
+  localparam int UNDERRUN_STOP_BYTES [2] = '{400, 900};
+  localparam realtime UNDERRUN_STOP_NS = 3000.0;
+  localparam realtime UNDERRUN_DELAY_NS [2] = '{20.0, 240.0};
+  localparam realtime UNDERRUN_LATE_DELAY_NS [2] = '{1200.0, 1800.0};
+  localparam realtime UNDERRUN_HOLD_NS [2] = '{100.0, 800.0};
+  localparam realtime UNDERRUN_ERROR_LIMIT_NS = 2000.0;
 
   localparam logic [47:0] BROADCAST = 48'hFFFF_FFFF_FFFF;
   localparam int MIXED_SIZES [16] = '{64, 65, 127, 1000, 1518, 71, 256, 519, 128, 1023, 66, 300, 1517, 72, 600, 99};
@@ -228,6 +262,7 @@ module swc_tb;
   bit ahb_owned;
   bit tx_idle_check;
   bit core_hold;
+  int window_seed;
 
   // Toggle hclk in the same step as the core_clk rising edge, so that
   // neither domain sees the other's register updates before its own edge
@@ -604,6 +639,49 @@ module swc_tb;
     return count;
   endfunction
 
+  // Uniform draws from the bench's own seeded sequence
+  function automatic int draw(int low, int high);
+    int value;
+    value = $random(window_seed);
+    return low + int'($unsigned(value) % (high - low + 1));
+  endfunction
+
+  function automatic realtime draw_ns(realtime low, realtime high);
+    return draw(int'(low * 1000.0), int'(high * 1000.0)) / 1000.0;
+  endfunction
+
+  task automatic wait_rx_edge(input int port);
+    case (port)
+      0: @(posedge rx_clk0);
+      1: @(posedge rx_clk1);
+      2: @(posedge rx_clk2);
+      default: @(posedge rx_clk3);
+    endcase
+  endtask
+
+  // Let each driver clear rx_lossy at its rx_clk edge start_edge - 1 after a
+  // release, so that a frame whose Start is sampled at edge start_edge or
+  // later must arrive. The drivers count the edges because a fork here stops
+  // the simulator from flattening the bench into its root, and the bench
+  // build then takes about 20 minutes instead of 90 seconds.
+  function automatic void strict_from_edge(int start_edge);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_lossy_edges[p] = start_edge - 1;
+    end
+  endfunction
+
+  // Wait until a frame has left its destinations or no longer can
+  task automatic wait_delivered(input tb_frame f);
+    realtime deadline;
+    while (!f.finished) begin
+      #(10.0);
+    end
+    deadline = f.end_time + LAG_BOUND_NS;
+    while (f.seen_mask() != f.mask && $realtime < deadline) begin
+      #(10.0);
+    end
+  endtask
+
   task automatic wait_sent(input realtime limit);
     realtime deadline;
     deadline = $realtime + limit;
@@ -859,16 +937,110 @@ module swc_tb;
     end
     #(200.0);
     core_rst_n = 1'b1;
+    strict_from_edge(CORE_RELEASE_EDGE);
     board.epoch++;
     model.reset_registers();
     #(GRACE_NS);
     wait_sent(30000.0);
     drain(30000.0);
-    for (int p = 0; p < PORTS; p++) begin
-      rx_lossy[p] = 1'b0;
-    end
     board.allow_fragments = 1'b0;
     wait_filled("after a core reset in a frame");
+  endtask
+
+  // Core reset of an idle switch, released at a given phase of core_clk,
+  // then one frame whose Start column is sampled at rx_clk edge start_edge
+  task automatic core_release_case(input int src, input int dst, input int cycles, input realtime phase, input int start_edge,
+                                   output bit whole);
+    tb_frame f;
+    logic [31:0] zero [4];
+    logic [31:0] rx_value [4];
+    logic [31:0] tx_value [4];
+    realtime released_at;
+    realtime rx_phase;
+    string what;
+    for (int k = 0; k < 4; k++) begin
+      zero[k] = 32'd0;
+    end
+    f = make_frame(src, host_mac(dst), -1, draw(WINDOW_FRAME_BYTES[0], WINDOW_FRAME_BYTES[1]));
+    rx_hold[src] = 1'b1;
+
+    // Assert at the phase after a core_clk edge, release whole cycles later
+    @(posedge core_clk);
+    #(phase);
+    core_rst_n = 1'b0;
+    board.stale_after = $realtime + STALE_WINDOW_NS;
+    #(cycles * core_period);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    board.epoch++;
+    model.reset_registers();
+
+    // Predict with the registers after the reset, and line the Start up
+    send(f);
+    wait_rx_edge(src);
+    rx_phase = clock_period[src] - ($realtime - released_at);
+    repeat (start_edge - 2) begin
+      wait_rx_edge(src);
+    end
+    rx_hold[src] = 1'b0;
+    #(DRIVE_DELAY + 0.5);
+    if (!f.started) begin
+      board.fail($sformatf("bench: port %0d did not send its Start after rx_clk%0d edge %0d", src, src, start_edge - 1));
+    end
+
+    // Read the counters, which start from zero after the core reset
+    wait_delivered(f);
+    read_rx_counters(src, rx_value);
+    read_tx_counters(dst, tx_value);
+    what = $sformatf("%0d-byte frame from port %0d with its Start at rx_clk%0d edge %0d after a core reset of %0d cycles",
+                     f.data.size(), src, src, start_edge, cycles);
+    check_release_frame(f, dst, what, zero, rx_value, zero, tx_value, whole);
+    $display("reset_core: low %0d cycles, released %0.3f ns after a core_clk edge and %0.3f ns after an rx_clk%0d edge, Start at edge %0d: %0d-byte frame from port %0d reached ports %04b, RX_FRAMES %0d, RX_DROPS %0d, TX_FRAMES of port %0d %0d",
+             cycles, phase, rx_phase, src, start_edge, f.data.size(), src, f.seen_whole, rx_value[0], rx_value[2], dst, tx_value[0]);
+    wait_filled("after a core reset of an idle switch");
+  endtask
+
+  // Core resets of an idle switch, swept over the edge of the next Start
+  task automatic core_release_sweep();
+    localparam int SOURCES [2] = '{0, 3};
+    int src;
+    int dst;
+    int cycles;
+    realtime phase;
+    bit whole;
+    int offered [CORE_SWEEP_LAST_EDGE + 1];
+    int kept [CORE_SWEEP_LAST_EDGE + 1];
+    string text;
+    $display("reset_core: core resets of an idle switch, next Start at rx_clk edges %0d to %0d after the release, seed %0d",
+             CORE_RELEASE_EDGE, CORE_SWEEP_LAST_EDGE, window_seed);
+    for (int n = 0; n <= CORE_SWEEP_LAST_EDGE; n++) begin
+      offered[n] = 0;
+      kept[n] = 0;
+    end
+    foreach (SOURCES[i]) begin
+      src = SOURCES[i];
+      dst = (src + 2) % PORTS;
+      for (int long_reset = 0; long_reset < 2; long_reset++) begin
+        for (int k = 0; k < RELEASE_PHASES; k++) begin
+          cycles = long_reset ? draw(CORE_RESET_LONG_CYCLES[0], CORE_RESET_LONG_CYCLES[1]) : CORE_RESET_MIN_CYCLES;
+          phase = draw_ns(0.1, core_period - 0.1);
+          for (int n = CORE_RELEASE_EDGE; n <= CORE_SWEEP_LAST_EDGE; n++) begin
+            core_release_case(src, dst, cycles, phase, n, whole);
+            offered[n]++;
+            if (whole) begin
+              kept[n]++;
+            end
+          end
+        end
+      end
+    end
+
+    // Sum up by edge
+    text = "";
+    for (int n = CORE_RELEASE_EDGE; n <= CORE_SWEEP_LAST_EDGE; n++) begin
+      text = {text, $sformatf(", edge %0d %0d of %0d", n, kept[n], offered[n])};
+    end
+    $display("reset_core: frames whole after a core reset by Start edge%s", text);
   endtask
 
   // Core reset alone in the middle of traffic
@@ -880,6 +1052,7 @@ module swc_tb;
     bit abandoned;
     realtime asserted_at;
     set_hosts();
+    core_release_sweep();
 
     // Step the reset across one segment of port 1's frame, so that one of
     // them lands while a link message of that port is waiting for its answer
@@ -918,6 +1091,7 @@ module swc_tb;
     end
     ahb_acquire();
     core_rst_n = 1'b1;
+    strict_from_edge(CORE_RELEASE_EDGE);
     board.epoch++;
     model.reset_registers();
     ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'd3, 3'd2, unused, write_error, abandoned);
@@ -936,9 +1110,6 @@ module swc_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'd0);
 
     #(GRACE_NS);
-    for (int p = 0; p < PORTS; p++) begin
-      rx_lossy[p] = 1'b0;
-    end
     board.allow_fragments = 1'b0;
     wait_filled("after the core reset");
 
@@ -951,12 +1122,134 @@ module swc_tb;
     finish_run(1'b1);
   endtask
 
+  // A good frame sent after a reset release leaves its destination whole,
+  // and its source and destination count it once
+  task automatic check_release_frame(input tb_frame f, input int dst, input string what,
+                                     input logic [31:0] rx_before [4], input logic [31:0] rx_after [4],
+                                     input logic [31:0] tx_before [4], input logic [31:0] tx_after [4], output bit whole);
+    int length;
+    bit counted;
+    length = f.data.size();
+    if (f.mask != 4'(1 << dst)) begin
+      board.fail($sformatf("bench: the model sends the %s to ports %04b", what, f.mask));
+    end
+    whole = f.seen_whole == f.mask && f.seen_stomped == 4'd0;
+    counted = rx_after[0] - rx_before[0] == 1 && rx_after[1] - rx_before[1] == length && rx_after[2] == rx_before[2]
+              && rx_after[3] == rx_before[3] && tx_after[0] - tx_before[0] == 1 && tx_after[1] - tx_before[1] == length
+              && tx_after[2] == tx_before[2] && tx_after[3] == tx_before[3];
+    if (!whole || !counted) begin
+      board.fail($sformatf("port %0d: %s reached ports %04b whole, %04b stomped and %04b cut, expected %04b good. RX_FRAMES, RX_BYTES, RX_DROPS and RX_ERRORS of port %0d rose by %0d, %0d, %0d and %0d, and TX_FRAMES, TX_BYTES, TX_STOMPS and TX_DISCARDS of port %0d by %0d, %0d, %0d and %0d, expected 1, %0d, 0 and 0 for each",
+                           dst, what, f.seen_whole, f.seen_stomped, f.seen_cut, f.mask, f.src, rx_after[0] - rx_before[0], rx_after[1] - rx_before[1],
+                           rx_after[2] - rx_before[2], rx_after[3] - rx_before[3], dst, tx_after[0] - tx_before[0], tx_after[1] - tx_before[1],
+                           tx_after[2] - tx_before[2], tx_after[3] - tx_before[3], length));
+    end
+
+    // Mark a lost frame so that the end of the run does not report it again
+    if (!whole) begin
+      f.may_lose = 1'b1;
+    end
+  endtask
+
+  // Receive reset of an idle port, released at a given phase of its rx_clk,
+  // then one frame whose Start column is sampled at edge start_edge
+  task automatic rx_release_case(input int src, input int dst, input realtime width, input realtime phase, input int start_edge,
+                                 output bit whole);
+    tb_frame f;
+    logic [31:0] rx_before [4];
+    logic [31:0] rx_after [4];
+    logic [31:0] tx_before [4];
+    logic [31:0] tx_after [4];
+    realtime release_at;
+    realtime rx_phase;
+    int periods;
+    string what;
+    read_rx_counters(src, rx_before);
+    read_tx_counters(dst, tx_before);
+    rx_hold[src] = 1'b1;
+    f = send_new(src, host_mac(dst), -1, draw(WINDOW_FRAME_BYTES[0], WINDOW_FRAME_BYTES[1]));
+
+    // Place the rise at the phase and the fall one width before it
+    periods = $rtoi(width / clock_period[src]) + 2;
+    wait_rx_edge(src);
+    release_at = $realtime + periods * clock_period[src] + phase;
+    #(release_at - width - $realtime);
+    rx_rst_n[src] = 1'b0;
+    #(width);
+    rx_rst_n[src] = 1'b1;
+
+    // Let the driver send the Start after edge start_edge - 1
+    wait_rx_edge(src);
+    rx_phase = clock_period[src] - ($realtime - release_at);
+    repeat (start_edge - 2) begin
+      wait_rx_edge(src);
+    end
+    rx_hold[src] = 1'b0;
+    #(DRIVE_DELAY + 0.5);
+    if (!f.started) begin
+      board.fail($sformatf("bench: port %0d did not send its Start after rx_clk%0d edge %0d", src, src, start_edge - 1));
+    end
+
+    wait_delivered(f);
+    read_rx_counters(src, rx_after);
+    read_tx_counters(dst, tx_after);
+    what = $sformatf("%0d-byte frame from port %0d with its Start at rx_clk%0d edge %0d after a receive reset of %0.1f ns",
+                     f.data.size(), src, src, start_edge, width);
+    check_release_frame(f, dst, what, rx_before, rx_after, tx_before, tx_after, whole);
+    $display("reset_rx: port %0d low %0.1f ns, released %0.3f ns after an rx_clk%0d edge, Start at edge %0d: %0d-byte frame reached ports %04b, RX_FRAMES +%0d, RX_DROPS +%0d, TX_FRAMES of port %0d +%0d",
+             src, width, rx_phase, src, start_edge, f.data.size(), f.seen_whole, rx_after[0] - rx_before[0], rx_after[2] - rx_before[2],
+             dst, tx_after[0] - tx_before[0]);
+  endtask
+
+  // Receive resets of idle ports, swept over the edge of the next Start
+  task automatic rx_release_sweep();
+    localparam int SOURCES [2] = '{1, 2};
+    int src;
+    int dst;
+    realtime width;
+    realtime phase;
+    bit whole;
+    int offered [RX_SWEEP_LAST_EDGE + 1];
+    int kept [RX_SWEEP_LAST_EDGE + 1];
+    string text;
+    $display("reset_rx: receive resets of idle ports, next Start at rx_clk edges %0d to %0d after the release, seed %0d",
+             RX_RELEASE_EDGE, RX_SWEEP_LAST_EDGE, window_seed);
+    for (int n = 0; n <= RX_SWEEP_LAST_EDGE; n++) begin
+      offered[n] = 0;
+      kept[n] = 0;
+    end
+    foreach (SOURCES[i]) begin
+      src = SOURCES[i];
+      dst = (src + 2) % PORTS;
+      for (int long_reset = 0; long_reset < 2; long_reset++) begin
+        for (int k = 0; k < RELEASE_PHASES; k++) begin
+          width = long_reset ? draw_ns(RX_RESET_LONG_NS[0], RX_RESET_LONG_NS[1]) : RX_RESET_MIN_NS;
+          phase = draw_ns(0.1, clock_period[src] - 0.1);
+          for (int n = RX_RELEASE_EDGE; n <= RX_SWEEP_LAST_EDGE; n++) begin
+            rx_release_case(src, dst, width, phase, n, whole);
+            offered[n]++;
+            if (whole) begin
+              kept[n]++;
+            end
+          end
+        end
+      end
+    end
+
+    // Sum up by edge
+    text = "";
+    for (int n = RX_RELEASE_EDGE; n <= RX_SWEEP_LAST_EDGE; n++) begin
+      text = {text, $sformatf(", edge %0d %0d of %0d", n, kept[n], offered[n])};
+    end
+    $display("reset_rx: frames whole after a receive reset by Start edge%s", text);
+  endtask
+
   // Receive reset of one port at a time, in the middle of a frame
   task automatic test_reset_rx();
     tb_frame cut_frame;
     tb_frame first_after;
     logic [31:0] value;
     set_hosts();
+    rx_release_sweep();
     for (int p = 0; p < PORTS; p++) begin
       $display("reset_rx: port %0d", p);
       for (int i = 0; i < 6; i++) begin
@@ -1011,6 +1304,13 @@ module swc_tb;
                p, cut_frame.seen_whole, cut_frame.seen_cut, first_after.seen_whole);
     end
     finish_run(1'b1);
+  endtask
+
+  // RX_FRAMES, RX_BYTES, RX_DROPS and RX_ERRORS of one port
+  task automatic read_rx_counters(input int port, output logic [31:0] value [4]);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(port_reg(port, OFFSET_RX_FRAMES + 4 * k), value[k]);
+    end
   endtask
 
   // TX_FRAMES, TX_BYTES, TX_STOMPS and TX_DISCARDS of one port
@@ -1187,6 +1487,125 @@ module swc_tb;
     board.allow_fragments = 1'b0;
   endtask
 
+  // Stop the source's rx_clk in a long frame that its destination already
+  // sends, so that the encoder runs empty and sends an Error column, then
+  // pulse the transmit reset a given delay after that column
+  task automatic underrun_then_reset(input int src, input int dst, input realtime delay, input realtime hold, input bit late,
+                                     output int discarded);
+    tb_frame f;
+    logic [31:0] rx_before [4];
+    logic [31:0] rx_after [4];
+    logic [31:0] tx_before [4];
+    logic [31:0] tx_after [4];
+    realtime stopped_at;
+    realtime error_before;
+    int stop_bytes;
+    int frames;
+    string what;
+    discarded = -1;
+    stop_bytes = draw(UNDERRUN_STOP_BYTES[0], UNDERRUN_STOP_BYTES[1]);
+    read_rx_counters(src, rx_before);
+    read_tx_counters(dst, tx_before);
+    error_before = tx_error_time[dst];
+    f = send_new(src, host_mac(dst), -1, draw(UNDERRUN_FRAME_BYTES[0], UNDERRUN_FRAME_BYTES[1]));
+    f.uncertain = 1'b1;
+    f.may_error = 1'b1;
+    f.wire_error_ok = 1'b1;
+
+    // Stop the source once the destination sends the frame
+    while (!f.started || f.known_bytes < stop_bytes) begin
+      #(3.0);
+    end
+    if (!tx_in_frame[dst]) begin
+      board.fail($sformatf("bench: port %0d had not started the %0d-byte frame from port %0d when its source stopped",
+                           dst, f.data.size(), src));
+    end
+    clock_hold[src] = 1'b1;
+    stopped_at = $realtime;
+
+    // Find the Error column of the underrun
+    while (tx_error_time[dst] == error_before && $realtime < stopped_at + UNDERRUN_ERROR_LIMIT_NS) begin
+      @(posedge tx_clk);
+      #(CUT_DELAY);
+    end
+    if (tx_error_time[dst] == error_before) begin
+      board.fail($sformatf("port %0d: no Error column within %0.0f ns after the source of a %0d-byte frame stopped",
+                           dst, UNDERRUN_ERROR_LIMIT_NS, f.data.size()));
+    end
+    else begin
+      #(tx_error_time[dst] + delay - $realtime);
+      pulse_tx_reset(hold, 0.0);
+    end
+
+    // Bring the link back with idle columns, the rest of the frame unsent
+    if ($realtime < stopped_at + UNDERRUN_STOP_NS) begin
+      #(stopped_at + UNDERRUN_STOP_NS - $realtime);
+    end
+    rx_abort[src] = 1'b1;
+    clock_hold[src] = 1'b0;
+    while (!f.finished) begin
+      #(20.0);
+    end
+    #(LATENCY_BOUND_NS);
+    read_rx_counters(src, rx_after);
+    read_tx_counters(dst, tx_after);
+
+    // Check for one discard, and for the stomped tail in TX_FRAMES when it reached the FIFO
+    frames = tx_after[0] - tx_before[0];
+    discarded = tx_after[3] - tx_before[3];
+    what = $sformatf("%0d-byte frame from port %0d whose source stopped after %0d bytes, with a transmit reset %0.1f ns after its Error column for %0.1f ns",
+                     f.data.size(), src, f.known_bytes, delay, hold);
+    $display("reset_tx: %0d-byte frame, port %0d to port %0d, source stopped after %0d bytes, reset %0.1f ns after the Error column for %0.1f ns: TX_FRAMES +%0d, TX_DISCARDS +%0d",
+             f.data.size(), src, dst, f.known_bytes, delay, hold, frames, discarded);
+    if (!f.seen_cut[dst] || f.seen_whole[dst]) begin
+      board.fail($sformatf("port %0d: %s did not end with an Error column", dst, what));
+    end
+    if (discarded != 1) begin
+      board.fail($sformatf("port %0d: %s raised TX_DISCARDS by %0d, expected 1", dst, what, discarded));
+    end
+    if (frames < int'(late) || frames > 1) begin
+      board.fail($sformatf("port %0d: %s raised TX_FRAMES by %0d, expected %s", dst, what, frames, pick(late, "1", "0 or 1")));
+    end
+    if (tx_after[2] - tx_before[2] != frames || tx_after[1] - tx_before[1] != frames * (rx_after[1] - rx_before[1])) begin
+      board.fail($sformatf("port %0d: %s raised TX_STOMPS by %0d and TX_BYTES by %0d with TX_FRAMES +%0d, and its source stored %0d bytes",
+                           dst, what, tx_after[2] - tx_before[2], tx_after[1] - tx_before[1], frames, rx_after[1] - rx_before[1]));
+    end
+    if (rx_after[0] - rx_before[0] != 1 || rx_after[2] != rx_before[2] || rx_after[3] - rx_before[3] != 1) begin
+      board.fail($sformatf("port %0d: %s raised RX_FRAMES by %0d, RX_DROPS by %0d and RX_ERRORS by %0d, expected 1, 0 and 1",
+                           src, what, rx_after[0] - rx_before[0], rx_after[2] - rx_before[2], rx_after[3] - rx_before[3]));
+    end
+  endtask
+
+  // Frames that underrun at their destination, then meet a transmit reset
+  task automatic underrun_frames();
+    int src;
+    int dst;
+    bit late;
+    realtime delay;
+    int discarded;
+    int once;
+    $display("reset_tx: %0d frames that run their transmit FIFO empty, then a transmit reset, %0d of them after the frame's last word, seed %0d",
+             UNDERRUN_FRAMES + UNDERRUN_LATE_FRAMES, UNDERRUN_LATE_FRAMES, window_seed);
+    once = 0;
+    for (int i = 0; i < UNDERRUN_FRAMES + UNDERRUN_LATE_FRAMES; i++) begin
+      src = i % PORTS;
+      dst = (src + 1 + (i / PORTS) % 3) % PORTS;
+      late = i >= UNDERRUN_FRAMES;
+      if (late) begin
+        delay = draw_ns(UNDERRUN_LATE_DELAY_NS[0], UNDERRUN_LATE_DELAY_NS[1]);
+      end
+      else begin
+        delay = draw_ns(UNDERRUN_DELAY_NS[0], UNDERRUN_DELAY_NS[1]);
+      end
+      underrun_then_reset(src, dst, delay, draw_ns(UNDERRUN_HOLD_NS[0], UNDERRUN_HOLD_NS[1]), late, discarded);
+      if (discarded == 1) begin
+        once++;
+      end
+    end
+    $display("reset_tx: %0d of %0d frames that underran before a transmit reset counted once in TX_DISCARDS",
+             once, UNDERRUN_FRAMES + UNDERRUN_LATE_FRAMES);
+  endtask
+
   // Transmit reset alone: encoders idle, queued frames discarded
   task automatic test_reset_tx();
     logic [31:0] value;
@@ -1198,6 +1617,7 @@ module swc_tb;
     int whole [PORTS];
     set_hosts();
     cut_frames(flushed);
+    underrun_frames();
     for (int p = 0; p < PORTS; p++) begin
       reg_read(port_reg(p, OFFSET_TX_DISCARDS), discards_before[p]);
     end
@@ -2358,9 +2778,11 @@ module swc_tb;
       rx_abort[p] = 1'b0;
       rx_busy[p] = 1'b0;
       rx_lossy[p] = 1'b0;
+      rx_lossy_edges[p] = 0;
       tx_check[p] = 1'b0;
       tx_in_frame[p] = 1'b0;
       tx_last_activity[p] = 0.0;
+      tx_error_time[p] = 0.0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2369,6 +2791,9 @@ module swc_tb;
     core_period = 8.51;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_period = period_ns;
+    end
+    if (!$value$plusargs("seed=%d", window_seed)) begin
+      window_seed = 1;
     end
 
     // Receive clocks a little off nominal, each with its own phase
@@ -2396,9 +2821,10 @@ module swc_tb;
       "workload": watchdog_ns = 150000.0;
       "exhaust": watchdog_ns = 450000.0;
       "back_to_back": watchdog_ns = 900000.0;
-      "reset_core": watchdog_ns = 250000.0;
+      "reset_core": watchdog_ns = 600000.0;
+      "reset_rx": watchdog_ns = 400000.0;
       "unplug": watchdog_ns = 200000.0;
-      "reset_tx": watchdog_ns = 200000.0;
+      "reset_tx": watchdog_ns = 400000.0;
       default: watchdog_ns = 120000.0;
     endcase
 

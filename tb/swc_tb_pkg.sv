@@ -522,8 +522,10 @@ package swc_tb_pkg;
   bit rx_abort [PORTS];
   bit rx_busy [PORTS];
   bit rx_lossy [PORTS];
+  int rx_lossy_edges [PORTS];
   bit tx_check [PORTS];
   bit tx_in_frame [PORTS];
   realtime tx_last_activity [PORTS];
+  realtime tx_error_time [PORTS];
 
 endpackage

@@ -94,6 +94,16 @@ module swc_tb_rx_driver
     end
   endfunction
 
+  // Count the edges after a release, then hold later frames to the model
+  always @(posedge rx_clk) begin
+    if (rx_lossy_edges[PORT] > 0) begin
+      rx_lossy_edges[PORT]--;
+      if (rx_lossy_edges[PORT] == 0) begin
+        rx_lossy[PORT] = 1'b0;
+      end
+    end
+  end
+
   // Drive one column per clock, shortly after the edge
   always @(posedge rx_clk) begin
     logic [31:0] column_d;

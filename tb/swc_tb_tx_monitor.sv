@@ -139,6 +139,7 @@ module swc_tb_tx_monitor
               if (!current.wire_error) begin
                 current.wire_error = 1'b1;
                 current.error_at = current.data.size();
+                tx_error_time[PORT] = edge_time;
               end
             end
             else begin
