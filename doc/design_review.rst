@@ -274,15 +274,18 @@ models.
        reset by its own input keeps its pointers until the other side has
        cleared its own on its own clock edge, so each side's flags change
        only on its own clock edges or under its own reset (Receive FIFO in
-       the specification). The transmit frame count is reset with the
-       pointer clears.
+       the specification). The handshake runs during the reset, so that
+       the receive decoder leaves a reset as early as before it. The
+       transmit frame count is reset with the pointer clears.
      - `make unit` (600 resets of either side at random phases, every
        output change timed against its clock's edges, reads checked for
        order and stale words), which failed with 1,023 errors on the
-       earlier FIFO; the reset-state runs
-     - Unit test and bench pass; both levels of run F2 carry the fix and
-       are signed off (SIGNOFF PASS on the partition and on the top's
-       round `eco17`)
+       earlier FIFO; the reset-state runs; `+test=reset_rx` and
+       `+test=reset_core` sweep frames from the third and fifth `rx_clk`
+       edge after the release, which the first handshake failed
+     - Unit test and bench pass; run F2 signed off the first handshake at
+       both levels; run F3's partition carries the handshake inside the
+       reset and is signed off, and its top is not yet
    * - V5
      - `TX_DISCARDS` missed a frame that a transmit reset removed after its
        last word had entered the transmit FIFO, from the FIFO or on the
@@ -291,11 +294,14 @@ models.
      - The encoder reports each finished frame; the core side counts the
        frames whose last word the FIFO took and that the encoder has not
        finished, and adds them to `TX_DISCARDS` when the transmit reset
-       reaches the write side (Behaviour at the edges in the
-       specification).
+       reaches the write side, leaving out a frame that underran and was
+       counted then (Behaviour at the edges in the specification).
      - `+test=reset_tx`: 20 frames cut on the wire and two flushed from
        the FIFO on an idle switch, each checked for one discard, then the
        counters of every port against the frames seen whole at the pins;
-       it failed with 19 errors on the earlier RTL
-     - Bench passes; both levels of run F2 carry the fix and are signed
-       off (SIGNOFF PASS on the partition and on the top's round `eco17`)
+       it failed with 19 errors on the earlier RTL; 15 frames that
+       underrun and then meet a transmit reset, each checked for one
+       discard, which failed 12 times on the RTL of run F2
+     - Bench passes; run F2 signed off the first count at both levels;
+       run F3's partition counts a frame that underran once and is signed
+       off, and its top is not yet

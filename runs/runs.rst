@@ -321,18 +321,30 @@ the tree. Area is the standard-cell area as placed or routed.
      - 0 at both levels (sign-off; the partition with the extra rules); LVS clean
      - partition 561,092, top 606,051 (sign-off's cell area)
      - `F2-reset-handshake.rst`
+   * - F3
+     - both
+     - RTL with the handshake inside the reset and one discard count: partition to GDS twice (the second with the SRAM lead aimed at both corners) and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, ECO rounds running
+     - partition +0.097 (sign-off, slow, extracted); top base -1.67 (flow's final report)
+     - top base -21.77
+     - partition +0.034 (sign-off, fast, both modes)
+     - 0
+     - partition 0 with the extra rules, LVS clean; top base 0 after detailed routing
+     - partition 567,310 (sign-off's cell area)
+     - `F3-reset-windows.rst`
 
 Verification runs
 -----------------
 
 The testbench's twelve runs pass in `signoff run signoff/swc_core.toml
---only lock,design,bench,coverage,mutants` at commit a32c9d1 (the RTL with
-the FIFO reset handshake), with the figure `bench_line_rate_pct` = 100, in
-118 s for the bench with its build and 322 s for the mutants. The mutant
-bars pass: 27 of 30 caught over all modules (90%, bar 85%) and 19 of 20 in
-control logic (95%, bar 70%). The survivors are mutants 7, 10, 14 and 107
-(table below). On the RTL before the handshake, 28 of 30 and 20 of 20 were
-caught, with mutants 7 and 10 surviving.
+--only lock,design,bench,coverage,mutants` (`make bench`) at commit
+0927e3e (the RTL with the handshake inside the reset, and the bench with
+the release windows), with the figure `bench_line_rate_pct` = 100, in 108 s
+for the bench with its build and 278 s for the mutants. The mutant bars
+pass: 28 of 30 caught over all modules (93.3%, bar 85%) and 19 of 20 in
+control logic (95%, bar 70%, one more proved equivalent). The survivors
+are mutants 7, 10 and 108 (table below). At commit a32c9d1 (the RTL with
+the first handshake) 27 of 30 and 19 of 20 were caught, and a FIFO side
+that dropped its reset request early survived there.
 
 Mutants 7 and 10 take the asynchronous reset off a register whose input is itself held
 in reset, so the register is right again from the first clock edge of the
@@ -362,9 +374,6 @@ edge, and compares the group with its reset value.
    * - `swc_reset_sync`
      - `stage1`, `stage2`
      - `rst_n`
-   * - `swc_fifo_reset`
-     - `request`, `busy`, `clear`
-     - `rst_n`
    * - `swc_async_fifo`
      - `wbin`, `wgray`
      - `wside_rst_n`
@@ -377,12 +386,14 @@ edge, and compares the group with its reset value.
      - `core_rst_n`
    * - `swc_tx_path`
      - `seg_next_valid_q`, `fsi_done_q`, `underrun_toggle_seen`,
-       `done_toggle_seen`, `frames_unsent`, `wreset_q`, `wreset_qq`,
-       `discard_backlog`, `tx_discard_event`
+       `done_toggle_seen`, `frames_unsent`, `cut_stored`, `cut_coming`,
+       `wreset_q`, `wreset_qq`, `discard_backlog`, `tx_discard_event`
      - `core_rst_n`
 
-On the RTL all 24 runs pass, with 10,364 checks in all, in about three
-minutes with the build (CI at commit 3d3f4fe). The self-test (`--self-test`) takes the reset off
+The registers of `swc_fifo_reset` have no reset since commit addaa74 and
+follow the reset level on each edge, so they are not in the table. On the
+RTL all 24 runs pass, in about three minutes with the build (commit
+addaa74). The self-test (`--self-test`) takes the reset off
 the register instance of each survivor in a copy of the RTL, keeping its
 clock, and requires the check to fail there. Both fail in the first run
 from a start of ones, and the self-test takes about three minutes.
@@ -411,20 +422,7 @@ from a start of ones, and the self-test takes about three minutes.
      - The reset-state runs: in `workload` from ones, `u_port0.u_rx_path` reads 10100 against
        10000 at 21.8 ns, when the partition's reset asserts on the third
        `core_clk` edge.
-   * - 14
-     - `swc_fifo_reset.sv` line 40: `request_next` stuck at 0 on the write
-       side of port 2's receive FIFO
-     - After a receive reset the write side drops its request without the
-       core side's answer and never clears its pointers, so the core side
-       reads up to seven stale words again. The ingress drops words until
-       a frame start, and the bench accepts losses on a port around its
-       receive reset; why no pin shows the stale words was not traced
-       further.
-     - Not by these runs. The FIFO unit test (`make unit`) catches it: the
-       same change in `swc_fifo_reset` fails it with 771 errors, the first
-       a word read after a reset that is older than the write side's first
-       word, and `make self-test` repeats that.
-   * - 107
+   * - 108
      - `swc_ingress.sv` line 408: `spare_id` loaded from `frame_head` in
        every cycle, not only when a frame is dropped
      - Equivalent by reasoning, not proved: `spare_id` is read only while
@@ -444,8 +442,8 @@ the receive FIFO before a Start, and mutant 96 loses the next frame. In
 edge after the clock resumes, and mutant 99 sends it 42 to 55 ns late
 instead of at 29.2 ns.
 
-With these runs the bench covers 98.3% of the RTL's lines and 96.9% of its
-branches (the command's coverage check at commit a32c9d1, bar 90%), with
+With these runs the bench covers 98.3% of the RTL's lines and 97.2% of its
+branches (the command's coverage check at commit 0927e3e, bar 90%), with
 no exclusion.
 
 `make model` passes both Murphi models in about three minutes, and its six

@@ -14,16 +14,16 @@ swc_core,synth_cells,22596
 swc_core,timed_endpoints,21982
 swc_core,wire_length_um,7.31071e+06
 swc_port,bench_line_rate_pct,100
-swc_port,cell_area_um2,561092
+swc_port,cell_area_um2,567307
 swc_port,core_area_um2,1.1083e+06
 swc_port,die_area_um2,1.13387e+06
-swc_port,excepted_endpoints,4479
+swc_port,excepted_endpoints,4480
 swc_port,exceptions,17
-swc_port,hold_slack_ns,0.012597
+swc_port,hold_slack_ns,0.033628
 swc_port,max_delays_ns,21.308
 swc_port,period_ns,8.51
-swc_port,power_mw,44.8482
-swc_port,setup_slack_ns,0.138396
-swc_port,synth_cells,24530
-swc_port,timed_endpoints,20236
-swc_port,wire_length_um,1.6047e+06
+swc_port,power_mw,45.3413
+swc_port,setup_slack_ns,0.097289
+swc_port,synth_cells,25183
+swc_port,timed_endpoints,20195
+swc_port,wire_length_um,1.63909e+06

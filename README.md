@@ -17,81 +17,84 @@ along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
 lookup green, segment manager blue, registers and AHB purple). The routed
-partition is in `doc/figures/port_final.png`, and the routed base of the
-top before its ECO rounds (run T16) in `doc/figures/top_base_t16.png`.
+partition of run F3 is in `doc/figures/port_final.png`, the routed base of
+run F3's top before its ECO rounds in `doc/figures/top_base_f3.png`, and
+that of run T16 in `doc/figures/top_base_t16.png`.
 
 ## Status
 
-The block is signed off at the RTL with the FIFO reset handshake (review
-cases V4 and V5), by run F2. Both levels were laid out again on that RTL:
+The block is not signed off. The design is signed off when one run gives
+SIGNOFF PASS at both levels and the project's own checks pass, and no run
+has done both on the current RTL.
 
-* The partition: `signoff run signoff/swc_port.toml --record` gives SIGNOFF
-  PASS with 28 checks, DRC with the kit's extra rules, LVS, antennas,
-  equivalence, the gate-level runs and timing in both modes at every
-  corner among them, with setup +0.138 ns and hold +0.013 ns. Its clock
-  report passes at every corner.
-* The top: placed at a density of 0.32, routed, and repaired by 17 ECO
-  rounds on its routed database (`make final-top`), each on sign-off's
-  extraction of the round before. `signoff run signoff/swc_core.toml
-  --record` on round `eco17` gives SIGNOFF PASS with 30 checks: setup
-  +0.261 ns and hold +0.047 ns over both modes and every corner, no slew,
-  capacitance or fanout miss, the clock checks (port skew among them), DRC
-  with the kit's main rules and LVS clean, IR drop 0.76% (9.07 mV on VDD), power 256.1 mW.
-* The project's own checks on round `eco17`: flat timing of both levels
-  joined passes (setup +0.138 ns, hold +0.011 ns), as do the flat hold
-  report, the scan shift of all 24 chains, the four-state run, the NWell
-  check and the reset-state runs. Three targets miss and stand in
-  `signoff/pending`: the top SRAMs' clock lead, the flat clock report and
-  utilization (see Open).
-* `make handoff` wrote the block's twelve hand-off files from round
-  `eco17` and sign-off's extraction. Its check fails on one item: the
-  Liberty models give `rx_clk0` to `rx_clk3` no insertion delay (see
-  Open); every other item of the check passes.
+* The current RTL (commit addaa74) runs each FIFO side's reset handshake
+  during the reset, so the receive decoder takes a frame from the third
+  `rx_clk` edge after `pcsN_rx_rst_n` rises and from the fifth after
+  `core_rst_n` rises (for resets of at least 100 ns and 12 core cycles),
+  and counts a frame that underran once in `TX_DISCARDS`. The bench's
+  twelve runs, with cases for both windows and the count that fail on the
+  RTL before it, pass.
+* Run F3 lays both levels out on that RTL. The partition gives SIGNOFF
+  PASS with 28 checks (setup +0.097 ns, hold +0.034 ns) and its clock
+  report passes at every corner. The top's base is routed and its ECO
+  rounds were running when these figures were taken; the top is not yet
+  signed off on this RTL (run F3's record).
+* Run F2 laid out the RTL before it (commit 14b4783): SIGNOFF PASS at both
+  levels (top on round `eco17`: setup +0.261 ns, hold +0.047 ns, 30
+  checks), with flat timing, the flat hold report, the scan shift, the
+  four-state run, the NWell check and the reset-state runs passing. Its
+  top missed three of the project's own targets, which stand in
+  `signoff/pending`: the top SRAMs' clock lead, the flat clock report
+  (`core_clk` skew and the `hclk` crossing) and utilization (see Open).
+  The top figures in the table below are run F2's, on that older RTL.
 
-Rounds `eco16` and `eco17` are new with run F2: the new layout left one
-net over the slew limit that the earlier rounds' repair of long nets could
-not mend, and two read registers of `u_bank5` that end and begin a top
-scan chain 0.54 ns after the block's mean `core_clk` arrival, against
-sign-off's port skew limit of 0.5 ns. Every round in `ECO_ROUNDS` runs on
-the current layout; rounds `eco6` and `eco11`, written for run T17's
-layout, changed no cell and one cell (run F2's record).
+Rounds `eco18` and `eco19` are new with run F3. They fit each top SRAM's
+lead at the slow and the fast corner together and centre `hclk` on its
+crossing with `core_clk`, the two targets that run F2's layout lost. On a
+copy of run F2's last round, timed on its extraction and not routed, they
+brought all 11 read ports into the window at every corner and the crossing
+to 0.205 ns. They have not yet run on a layout of their own.
 
 RTL freeze is declared at commit 4602f1a. Every RTL change after it needs a
 reason from a report, a review or a failing test; the FIFO reset handshake
 and the discard count (commits cb485df and bbb3c45) follow review cases V4
-and V5 and their failing tests.
+and V5 and their failing tests, and the handshake inside the reset and the
+single discard count (commit addaa74) follow the bench cases that the RTL
+before it fails.
 
-The figures below come from the runs named in the table: run F2 (the
+The figures below come from the runs named in the table: run F3 (the
+partition built and signed off at commit a445aaf), run F2 (the
 partition built at commit bbb3c45 and signed off at commit a32c9d1; the
 top's base built at commit bbb3c45, its rounds to `eco17` at commit
 14ea615, with sign-off's full run and the project's own checks on it), run
 T8 (top floorplan at commit cd68f50), run T2 (the top's synthesis) and the
-bench at commit a32c9d1.
+bench at commit 0927e3e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.138 ns setup (sign-off, extracted, slow corner); top +0.261 ns at the slow corner (sign-off, extracted); flat +0.138 ns (slow) | F2 |
-| Hold, every mode and corner | met | partition +0.013 ns, both modes, all three corners; top +0.047 ns (sign-off, both modes, fast); flat +0.011 ns (both modes, fast) | F2 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.097 ns setup (sign-off, extracted, slow corner, F3); top +0.261 ns at the slow corner (sign-off, extracted); flat +0.138 ns (slow) | F3, F2 |
+| Hold, every mode and corner | met | partition +0.034 ns, both modes, all three corners (F3); top +0.047 ns (sign-off, both modes, fast); flat +0.011 ns (both modes, fast) | F3, F2 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | 410 ns from the first data column at the receive pins to the Start column at the transmit pins, against the bound of 588 ns derived from it | bench `test=back_to_back` |
-| Coverage | 90% of lines and branches | 98.3% of lines, 96.9% of branches | bench |
-| Partition cells | about 16,000 | 24,530 after synthesis | F2 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | bench |
+| Partition cells | about 16,000 | 25,183 after synthesis | F3 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
-| Partition utilization | 54% | 59.3% routed | F2 |
+| Partition utilization | 54% | 59.9% routed | F3 |
 | Top utilization | 52% | 45.1% routed | F2 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
-| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 1.89 ns mean, 0.19 ns at the slow corner, extracted | F2 |
+| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 2.05 ns mean, 0.17 ns at the slow corner, extracted | F3 |
 | Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.62 ns at most (mean 4.17 ns), 0.716 ns over registers and partitions at the slow corner (0.486 typical, 0.355 fast); across every sink with the SRAM clock pins (flat) 1.063 ns at slow, 0.675 ns at typical, 0.475 ns at fast | F2 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.425 to 0.452 ns at slow, 0.207 to 0.222 ns at fast; top 0.150 to 0.545 ns at slow (9 of 11 read ports outside), 0.136 to 0.388 ns at typical (2 under 0.2), 0.125 to 0.299 ns at fast (5 under 0.2) | F2 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.454 to 0.473 ns at slow, 0.212 to 0.226 ns at fast (F3); top 0.150 to 0.545 ns at slow (9 of 11 read ports outside), 0.136 to 0.388 ns at typical (2 under 0.2), 0.125 to 0.299 ns at fast (5 under 0.2) | F3, F2 |
 | Hold buffers | under 8% (partition), 10% (top) | 0.29% and 0.91% of each level's cell area (flat hold report) | F2 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.07% (0.80 mV); top 0.76% (9.07 mV on VDD) | F2 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.67 mV, F3); top 0.76% (9.07 mV on VDD) | F3, F2 |
 | DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2 |
 
 Closed:
 
 * Specification, interface and design review table (`doc/`).
 * RTL of both levels at full size, with all 15 SRAMs behind wrappers, frozen
-  at commit 4602f1a and changed since only for review cases V4 and V5.
+  at commit 4602f1a and changed since only for review cases V4 and V5 and
+  for the reset release windows and the discard count that followed them.
 * Self-checking testbench with twelve runs, all passing, and the reference
   model. The mutant bars and the coverage bar are met, and CI runs both.
   The FIFO unit test (`make unit`, in CI) resets either side of the
@@ -99,11 +102,11 @@ Closed:
   only on its own clock edges and reads no stale word.
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
-* The partition, from RTL to GDS, with scan and its clock tree: SIGNOFF
-  PASS (run F2). Its clock report passes at every corner, and it misses
-  only utilization.
-* The top from RTL to GDS with 17 ECO rounds on its routed database,
-  SIGNOFF PASS on round `eco17` (run F2); flat timing of both levels
+* The partition on the current RTL, from RTL to GDS, with scan and its
+  clock tree: SIGNOFF PASS (run F3). Its clock report passes at every
+  corner, and it misses only utilization.
+* On the RTL before it, the top from RTL to GDS with 17 ECO rounds on its
+  routed database, SIGNOFF PASS on round `eco17` (run F2); flat timing of both levels
   joined and the flat hold report in both modes at every corner; the
   top's 24 scan chains (21,447 flip-flops) and the four-state run.
 * `make handoff` writes the block's hand-off views from the signed-off
@@ -121,11 +124,12 @@ Closed:
 Open:
 
 * The ECO rounds are written for the layouts they met. Rounds `eco1` to
-  `eco15` were written on runs T8 to F1, and rounds `eco16` and `eco17` on
-  run F2; each finds its cells by rule or by name and stops on a guard
-  where it finds more than it was written for. All 17 run on the current
-  layout, none was taken out, and a rebuild that parts from run F2's
-  layout can need a new round (see the note on the detailed route below).
+  `eco15` were written on runs T8 to F1, rounds `eco16` and `eco17` on
+  run F2, and rounds `eco18` and `eco19` on a copy of run F2's last round;
+  each finds its cells by rule or by name and stops on a guard where it
+  finds more than it was written for (round `eco17` goes on when there is
+  nothing to tune). Run F3's top is the first layout that all 19 meet, and
+  a round can still need mending on it.
 * The block's Liberty models (`make handoff`, run F2) carry no
   clock-tree path, and so no insertion delay, for `rx_clk0` to `rx_clk3`:
   each of these pins reaches only one partition's clock pin, with no cell
@@ -141,11 +145,9 @@ Open:
   extractions their slow clock-to-output is 21 to 148 ps early and their
   fast one 9 to 61 ps late (run H1). Sign-off and flat timing of the top
   use sign-off's extractions, so this affects only the top's flow.
-* Mutant 14 (a FIFO side that drops its reset request early) survives
-  sign-off's bench and is caught only by the FIFO unit test, and mutant
-  107 is equivalent by reasoning but not proved (Runs, under Verification
-  runs). A frame that has underrun and then meets a transmit reset counts
-  twice in `TX_DISCARDS` (Behaviour at the edges in the specification).
+* Mutant 108 is equivalent by reasoning but not proved, and mutants 7 and
+  10 are caught only by the reset-state runs (Runs, under Verification
+  runs).
 
 * The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 9 of
   11 read ports at the slow corner (seven over 0.5 ns by at most 0.045
@@ -158,9 +160,11 @@ Open:
   F2's layout the latest read groups of `u_bank4` and `u_bank5` arrive
   late on the tree's own wires, so rounds `eco12` and `eco13` raise and
   trim their other groups around them, and round `eco16` takes two of
-  `u_bank5`'s read registers earlier for the scan ports' skew. A clock
-  branch that serves each SRAM and its read registers together would
-  shrink both. Sign-off's timing passes on these paths.
+  `u_bank5`'s read registers earlier for the scan ports' skew. Each read
+  group's lead shrinks 1.7 to 2.6 times from slow to fast with its share
+  of wire and cells, and every round up to `eco17` aimed at the slow
+  corner alone; rounds `eco18` and `eco19` fit both corners (run F3's
+  record). Sign-off's timing passes on these paths.
 * Flat clock timing reads the block's `core_clk` sinks within 1.063 ns at
   the slow corner (limit 0.8); typical (0.675 ns) and fast (0.475 ns)
   pass (round `eco17`, run F2). The flat clock report names the earliest
@@ -170,14 +174,16 @@ Open:
   cross between `hclk` and `core_clk` within -0.544 to 0.406 ns at slow
   (limit 0.5; `u_ahb.cmd_toggle` to `u_regs.op_wdata[0]`), where run F1
   passed; typical and fast pass. Sign-off's timing of that crossing
-  passes. The partition's tree leaves that write-only
+  passes. `hclk` is balanced once, at the clock-tree stage on placement
+  parasitics, where the deep `core_clk` tree reads 0.24 ns later than
+  routed; rounds `eco18` and `eco19` centre it on the routed crossing. The partition's tree leaves that write-only
   port about 0.9 ns after the partition's clock pin, where its registers
   are at about 1.8 ns, and the partition's own clock report does not
   count SRAM pins in its skew. Delaying those pins, as round `eco13` did
   for the top's 2P RAMs, is a change to the partition and so a rebuild of
   both levels.
-* Utilization is above plan in the partition (59.3%, the fanout limit's
-  buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
+* Utilization is above plan in the partition (59.9% in run F3, the fanout
+  limit's buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
   checked on the top. Its configuration sets `[decks] extra_rules = false`,
   as sign-off does for a release run on a block of over 10,000 cells; the
