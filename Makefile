@@ -328,6 +328,16 @@ self-test:
 	  rtl/swc_async_fifo.sv > $(UNIT_DIR)/early_release/build.log
 	$(UNIT_DIR)/early_release/obj/Vswc_async_fifo_tb | tee $(UNIT_DIR)/early_release/run.log
 	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/early_release/run.log
+	# And when a side takes the other side's answer as given
+	rm -rf $(UNIT_DIR)/answered && mkdir -p $(UNIT_DIR)/answered
+	sed -e 's/    .q(far_clear_seen)/    .q()/' -e 's/  logic far_clear_seen;/  logic far_clear_seen = 1'"'"'b1;/' \
+	  rtl/swc_fifo_reset.sv > $(UNIT_DIR)/answered/swc_fifo_reset.sv
+	! cmp -s rtl/swc_fifo_reset.sv $(UNIT_DIR)/answered/swc_fifo_reset.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module swc_async_fifo_tb -Mdir $(UNIT_DIR)/answered/obj \
+	  tb/unit/swc_async_fifo_tb.sv $(UNIT_DIR)/answered/swc_fifo_reset.sv rtl/swc_sync.sv rtl/swc_reset_sync.sv \
+	  rtl/swc_async_fifo.sv > $(UNIT_DIR)/answered/build.log
+	$(UNIT_DIR)/answered/obj/Vswc_async_fifo_tb | tee $(UNIT_DIR)/answered/run.log
+	grep -q "swc_async_fifo_tb: FAIL" $(UNIT_DIR)/answered/run.log
 	# Flat timing on the top's wires alone must stop on the unjoined partition pins
 	set -o pipefail; if FLAT_SPEF=$(SIGNOFF_OUT)/swc_core/parasitics/slow_1p08V_125C.spef MODES=func CORNERS=slow \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee build/flat_self_test.log; then exit 1; fi

@@ -94,7 +94,10 @@ placement) estimated 0.459 to 0.491 ns at the clock-tree stage.
 `signoff run signoff/swc_port.toml -j 4 --record` on F3c gives SIGNOFF
 PASS with 28 checks in 33 minutes, and its clock report passes at every
 corner. That run's bench, gate-level runs and mutants were those of commit
-a445aaf, before the testbench's new cases. The 653 cells more than run F2 after synthesis are more than the
+a445aaf, before the testbench's new cases. `signoff run
+signoff/swc_port.toml --only bench,gatesim,coverage,mutants` with the
+testbench of commit 0927e3e then passed all four on the same layout (an
+`--out` of its own, 12 minutes). The 653 cells more than run F2 after synthesis are more than the
 mended logic needs (about 30 registers and their gates); the netlists were
 not compared to find where ABC's mapping changed.
 

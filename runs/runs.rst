@@ -442,6 +442,23 @@ the receive FIFO before a Start, and mutant 96 loses the next frame. In
 edge after the clock resumes, and mutant 99 sends it 42 to 55 ns late
 instead of at 29.2 ns.
 
+The partition's own sign-off draws its mutants from the partition alone.
+`signoff run signoff/swc_port.toml --only bench,gatesim,coverage,mutants`
+on run F3's partition with the bench of commit 0927e3e catches 28 of 30
+(93.3%) and 18 of 20 in control logic (90%). Its survivors are mutants 0
+(`swc_ingress.sv` line 328, `!frame_drop` stuck at 1 in the verdict's
+capture), 14 (`swc_sync.sv` line 14, the core side of the receive FIFO
+taking the write side's answer as given), 94 (`swc_rx_decoder.sv` line
+180, a condition of the idle and fault handling stuck at 0) and 104
+(`swc_rx_path.sv` line 133, `seg_free_empty_q` inverted). Mutant 14 moves
+no pin in the bench's runs, since both sides' synchronizers take about as
+long as the answer. The FIFO unit test now stops the other side's clock
+around a reset and requires the side to stay in reset until that clock
+runs. The same change in `swc_fifo_reset` fails it (every side leaves its
+reset with the other clock stopped), and `make self-test` repeats that.
+Mutants 0, 94 and 104 have not been examined yet and have no test of
+their own.
+
 With these runs the bench covers 98.3% of the RTL's lines and 97.2% of its
 branches (the command's coverage check at commit 0927e3e, bar 90%), with
 no exclusion.

@@ -9,8 +9,12 @@ module swc_async_fifo_tb;
   localparam int READ_PERIOD = 12798;
   localparam int READ_OFFSET = 3217;
 
-  logic              wclk = 1'b0;
-  logic              rclk = 1'b0;
+  logic              wclk_free = 1'b0;
+  logic              rclk_free = 1'b0;
+  logic              wclk_run = 1'b1;
+  logic              rclk_run = 1'b1;
+  logic              wclk;
+  logic              rclk;
   logic              wpin_n = 1'b0;
   logic              rpin_n = 1'b0;
   logic              wrst_n;
@@ -41,11 +45,15 @@ module swc_async_fifo_tb;
   longint            wpin_fall = -1;
   longint            rpin_fall = -1;
 
-  always #(WRITE_PERIOD / 2) wclk = !wclk;
+  always #(WRITE_PERIOD / 2) wclk_free = !wclk_free;
+
+  // Gate each clock while it is low, so that it stops and resumes in phase
+  assign wclk = wclk_free && wclk_run;
+  assign rclk = rclk_free && rclk_run;
 
   initial begin
     #(READ_OFFSET);
-    forever #(READ_PERIOD / 2) rclk = !rclk;
+    forever #(READ_PERIOD / 2) rclk_free = !rclk_free;
   end
 
   // Own resets as the design has them: asserted at any time, released by a
@@ -221,6 +229,34 @@ module swc_async_fifo_tb;
       join
       #(100000 + ($urandom(seed) % 500000));
     end
+
+    // A side whose reset ends before the other side has answered stays in
+    // reset until the other side's clock runs again
+    for (int i = 0; i < 20; i++) begin
+      bit write_side;
+      write_side = ($urandom(seed) % 2) == 1;
+      if (write_side) begin
+        @(negedge rclk_free) rclk_run = 1'b0;
+      end else begin
+        @(negedge wclk_free) wclk_run = 1'b0;
+      end
+      #(50000);
+      pulse(write_side, 20000 + ($urandom(seed) % 200000));
+      #(300000);
+      if (write_side ? !wreset : !rreset) begin
+        fail($sformatf("%s side left its reset with the other side's clock stopped", write_side ? "write" : "read"));
+      end
+      if (write_side) begin
+        @(negedge rclk_free) rclk_run = 1'b1;
+      end else begin
+        @(negedge wclk_free) wclk_run = 1'b1;
+      end
+      #(500000);
+      if (wreset || rreset) begin
+        fail($sformatf("a side stays in reset after the other side's clock resumed (write %0b, read %0b)", wreset, rreset));
+      end
+    end
+    $display("swc_async_fifo_tb: 20 resets with the other side's clock stopped, %0d errors", errors);
 
     // Traffic must still flow after the last reset
     words_before = words_read;
