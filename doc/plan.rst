@@ -505,9 +505,24 @@ extracted parasitics as they are:
      - Swaps each clock cell of eco16 along the ladder, on eco16's
        extraction, to bring its register to 0.35 ns after the mean: the
        new branch of the upper tree net had no wire in eco16's timing, and
-       the registers came out 0.70 ns after the mean. No repair_design.
+       the registers came out 0.70 ns after the mean. It does nothing
+       where eco16 made no clock cell. No repair_design.
+   * - eco18
+     - Times the slow and the fast corner in one session. Swaps `hclk`'s
+       root chain to narrow the widest pair of registers that cross
+       between `hclk` and `core_clk`, then, for each SRAM read port short
+       of 15 ps of room in the 0.2 to 0.5 ns lead window at either
+       corner, swaps each read group's own clock cell and the cells of the
+       SRAM pin's chain to the choice with the most room, within a clock
+       slew of 0.17 ns, no register later than the latest today and the
+       scan-port registers within 0.40 ns of the mean. A port left with
+       under 10 ps of room gets each long delay cell of its chain split
+       into three short ones. No repair_design.
+   * - eco19
+     - Fits the same again on eco18's extraction, by swaps alone, leaving
+       ports with 5 ps of room as they are. No repair_design.
 
-Rounds eco2 to eco17 also let setup repair change a cell's footprint.
+Rounds eco2 to eco19 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells
