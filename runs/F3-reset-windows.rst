@@ -125,7 +125,11 @@ Its layout is in `doc/figures/top_base_f3.png`.
      - 39,842
      - 27,928
 
-Round `eco1` began on the base's extraction at 08:30.
+Round `eco1` starts on the base's extraction from -2.414 ns worst setup
+slack (TNS -63.2 ns) and ends its repair at -1.260 ns (TNS -8.1 ns), with
+hold at +0.053 ns (run F2: from -3.00 ns to -2.39 ns, TNS -16.8 ns). Its
+detailed route of the whole top was running when this record was last
+written, and the later rounds had not started.
 
 Rounds eco18 and eco19
 ----------------------
