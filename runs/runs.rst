@@ -456,8 +456,16 @@ long as the answer. The FIFO unit test now stops the other side's clock
 around a reset and requires the side to stay in reset until that clock
 runs. The same change in `swc_fifo_reset` fails it (every side leaves its
 reset with the other clock stopped), and `make self-test` repeats that.
-Mutants 0, 94 and 104 have not been examined yet and have no test of
-their own.
+Mutant 94 keeps the decoder from ending a frame at an idle or fault
+column, so the frame runs on to the length limit. `unplug` now first
+stops a unicast frame to an idle port with idle columns and with fault
+columns, and requires its end at the output within `LATENCY_BOUND_NS`
+(588 ns) of the source's last byte: the design ends it after 450 and 439
+ns. With the mutant put into a copy of the RTL by hand, `unplug` fails
+(1,525 ns). Sign-off's mutant run of the partition still lists mutant 94
+as a survivor, since it ran that mutant on `back_to_back` alone (its log
+in the run's `mutants/runs`). Mutants 0 and 104 have not been examined
+yet and have no test of their own.
 
 With these runs the bench covers 98.3% of the RTL's lines and 97.2% of its
 branches (the command's coverage check at commit 0927e3e, bar 90%), with

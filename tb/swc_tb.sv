@@ -63,6 +63,11 @@ module swc_tb;
   localparam int UNPLUG_STOP_AT = 1200;
   localparam realtime UNPLUG_BOUND_NS = 1075.0 + LATENCY_BOUND_NS + 480.0;
 
+  // An idle or fault column ends the frame at the decoder, so its last
+  // bytes follow within LATENCY_BOUND_NS, behind at most one 128-byte frame
+  // where the output is busy
+  localparam realtime UNPLUG_LINK_BOUND_NS = LATENCY_BOUND_NS + 480.0;
+
   // Core clock hold with the receive FIFO full: the filler takes the eight
   // entries and is cut, and the clock resumes in steps around the second
   // Start, two columns after the first
@@ -2672,12 +2677,14 @@ module swc_tb;
   endtask
 
   // A source that stops in the middle of a broadcast frame, then returns
-  task automatic unplug_case(input int kind);
+  task automatic unplug_case(input int kind, input bit quiet = 1'b0);
     tb_frame f;
     realtime stopped_at;
     realtime ended;
-    $display("unplug: port 0 stops in a broadcast frame, %s", pick(kind == 0, "idle columns", pick(kind == 1, "fault columns", "rx_clk0 stopped")));
-    f = make_frame(0, BROADCAST, -1, 1400);
+    realtime bound;
+    $display("unplug: port 0 stops in a %s frame, %s", pick(quiet, "unicast", "broadcast"),
+             pick(kind == 0, "idle columns", pick(kind == 1, "fault columns", "rx_clk0 stopped")));
+    f = make_frame(0, quiet ? host_mac(1) : BROADCAST, -1, 1400);
     if (kind < 2) begin
       f.stop_at = UNPLUG_STOP_AT;
       f.silence_columns = 250;
@@ -2706,15 +2713,17 @@ module swc_tb;
     void'(send_new(0, BROADCAST, -1, 200));
     wait_sent(30000.0);
     drain(30000.0);
-    if (f.seen_mask() != 4'b1110) begin
+    if (f.seen_mask() != (quiet ? 4'b0010 : 4'b1110)) begin
       board.fail($sformatf("frame cut at the source reached ports %04b only", f.seen_mask()));
     end
+    bound = (kind < 2) ? (quiet ? LATENCY_BOUND_NS : UNPLUG_LINK_BOUND_NS) : UNPLUG_BOUND_NS;
     for (int d = 1; d < PORTS; d++) begin
+      if (quiet && d != 1) continue;
       ended = f.tx_end_time[d] - stopped_at;
       $display("unplug: port %0d ended the frame %0.1f ns after the source stopped, %s", d, ended,
                pick(f.seen_cut[d], "with an error column", pick(f.seen_stomped[d], "stomped", "not seen")));
-      if (f.seen_mask()[d] && ended > UNPLUG_BOUND_NS) begin
-        board.fail($sformatf("port %0d ended the frame %0.1f ns after the source stopped, bound %0.1f ns", d, ended, UNPLUG_BOUND_NS));
+      if (f.seen_mask()[d] && ended > bound) begin
+        board.fail($sformatf("port %0d ended the frame %0.1f ns after the source stopped, bound %0.1f ns", d, ended, bound));
       end
     end
   endtask
@@ -2723,6 +2732,10 @@ module swc_tb;
   task automatic test_unplug();
     int frames;
     set_hosts();
+
+    // Link lost on an idle switch
+    unplug_case(0, 1'b1);
+    unplug_case(1, 1'b1);
 
     // Background traffic among ports 1 to 3
     for (int i = 0; i < 40; i++) begin

@@ -147,10 +147,11 @@ Open:
   use sign-off's extractions, so this affects only the top's flow.
 * Mutant 108 is equivalent by reasoning but not proved, and mutants 7 and
   10 are caught only by the reset-state runs (Runs, under Verification
-  runs). The partition's own sign-off leaves mutants 0, 94 and 104
-  (ingress verdict, receive decoder, a partition input register), which
-  have not been examined and have no test of their own, and mutant 14,
-  which only the FIFO unit test catches.
+  runs). The partition's own sign-off leaves mutants 0 and 104 (ingress
+  verdict, a partition input register), which have not been examined and
+  have no test of their own, mutant 14, which only the FIFO unit test
+  catches, and mutant 94, which `unplug` catches when it is put into the
+  RTL by hand but sign-off ran on another run alone.
 
 * The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 9 of
   11 read ports at the slow corner (seven over 0.5 ns by at most 0.045
