@@ -456,16 +456,44 @@ long as the answer. The FIFO unit test now stops the other side's clock
 around a reset and requires the side to stay in reset until that clock
 runs. The same change in `swc_fifo_reset` fails it (every side leaves its
 reset with the other clock stopped), and `make self-test` repeats that.
-Mutant 94 keeps the decoder from ending a frame at an idle or fault
-column, so the frame runs on to the length limit. `unplug` now first
-stops a unicast frame to an idle port with idle columns and with fault
-columns, and requires its end at the output within `LATENCY_BOUND_NS`
-(588 ns) of the source's last byte: the design ends it after 450 and 439
-ns. With the mutant put into a copy of the RTL by hand, `unplug` fails
-(1,525 ns). Sign-off's mutant run of the partition still lists mutant 94
-as a survivor, since it ran that mutant on `back_to_back` alone (its log
-in the run's `mutants/runs`). Mutants 0 and 104 have not been examined
-yet and have no test of their own.
+
+Mutant 94 sticks the decoder's idle-or-fault condition at 0 in the logic
+of `buffer_next` alone, so the frame still ends at the idle or fault
+column and only a half of the buffer takes that column. The next frame
+writes both halves before it releases a word from them, so the mutant is
+equivalent by reasoning, and the command's proof does not decide it within
+its minute. `unplug` run with it prints the same frame ends as without it.
+`unplug` now also stops a unicast frame to an idle port with idle columns
+and with fault columns, and requires its end at the output within
+`LATENCY_BOUND_NS` (588 ns) of the source's last byte: the design ends it
+after 450 and 439 ns. That case catches the whole condition stuck at 0,
+put into a copy of the RTL by hand (1,525 ns), which is a different mutant.
+
+Mutant 104 makes the ingress wait where the free list is empty, instead of
+cutting a frame that needs its next segment or dropping one that starts
+with none in hand. Only the first phase of `exhaust` met those cases on
+port 0, and it took every frame there as lossy. `exhaust` now first holds
+the transmit clock, fills the buffer from ports 1 to 3 until `STATUS`
+reads no free segment, and sends two 64-byte frames from port 0. The
+first must leave port 1 stomped and count in `RX_FRAMES` and `RX_ERRORS`,
+the second must count in `RX_DROPS` and never leave. With the mutant put
+into a copy of the RTL by hand the run fails on both counts:
+
+.. code-block:: text
+
+   exhaust: port 0 on the empty free list, RX_FRAMES +0, RX_DROPS +0, RX_ERRORS +0
+   BENCH FAIL at 33637.3 ns: frame from port 0 that ran out of segments: RX_FRAMES +0 and RX_ERRORS +0, expected one errored frame
+   BENCH FAIL at 33637.3 ns: frame from port 0 with no segment in hand: RX_DROPS +0, expected 1
+
+The partition's mutant run with it (`--only mutants`, own `--out`)
+catches mutant 104 in `exhaust` and leaves 0, 14 and 94. Mutant 0
+(`!frame_drop` stuck at 1 in `verdict_capture`) differs only in the cycle
+after a close that meets a zero-mask lookup answer. It then reloads
+`close_fcs` and `close_bad`, which are read only when an end record is
+published, and no record can be published before the next close loads
+them again. A probe run of runts to an entry with no destination met the
+case seven times and printed the same output with and without the mutant.
+It is equivalent by reasoning, not proved.
 
 With these runs the bench covers 98.3% of the RTL's lines and 97.2% of its
 branches (the command's coverage check at commit 0927e3e, bar 90%), with

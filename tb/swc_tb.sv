@@ -2207,6 +2207,73 @@ module swc_tb;
     end
   endtask
 
+  // Hold the transmit clock and fill the buffer from ports 1 to 3, one
+  // output each, until the free list is empty. Port 0 still has its segment
+  // in hand, so its next frame starts and must be cut short where it needs
+  // its second segment. The frame after that finds no segment in hand and
+  // must be dropped. Both happen before any segment returns.
+  task automatic cut_and_drop_on_empty_list();
+    localparam int EMPTY_FILL_FRAMES = 96;
+    tb_frame cut_frame;
+    tb_frame dropped;
+    logic [31:0] status;
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
+    clock_hold[PORTS] = 1'b1;
+
+    // Fill the buffer with the outputs stopped
+    $display("exhaust: transmit clock held, %0d 64-byte frames from each of ports 1 to 3", EMPTY_FILL_FRAMES);
+    for (int i = 0; i < EMPTY_FILL_FRAMES; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        submit_lossy(make_frame(p, host_mac(p % 3 + 1), -1, 64), 4'b1110);
+      end
+    end
+    wait_sent(60000.0);
+    reg_read(ADDR_STATUS, status);
+    $display("exhaust: %0d segments free with the transmit clock held", status[9:0]);
+    if (status[9:0] != 10'd0) begin
+      board.fail($sformatf("bench: %0d segments still free with the outputs stopped", status[9:0]));
+    end
+
+    // Offer port 0 two frames while nothing can return
+    read_rx_counters(0, counts_before);
+    cut_frame = make_frame(0, host_mac(1), -1, 64);
+    predict(cut_frame);
+    cut_frame.may_error = 1'b1;
+    cut_frame.uncertain = 1'b1;
+    submit(cut_frame);
+    dropped = make_frame(0, host_mac(1), -1, 64);
+    predict(dropped);
+    dropped.may_lose = 1'b1;
+    dropped.uncertain = 1'b1;
+    submit(dropped);
+    wait_sent(5000.0);
+    #(QUIET_NS);
+    read_rx_counters(0, counts_after);
+    $display("exhaust: port 0 on the empty free list, RX_FRAMES +%0d, RX_DROPS +%0d, RX_ERRORS +%0d",
+             counts_after[0] - counts_before[0], counts_after[2] - counts_before[2], counts_after[3] - counts_before[3]);
+    if (counts_after[0] - counts_before[0] != 32'd1 || counts_after[3] - counts_before[3] != 32'd1) begin
+      board.fail($sformatf("frame from port 0 that ran out of segments: RX_FRAMES +%0d and RX_ERRORS +%0d, expected one errored frame",
+                           counts_after[0] - counts_before[0], counts_after[3] - counts_before[3]));
+    end
+    if (counts_after[2] - counts_before[2] != 32'd1) begin
+      board.fail($sformatf("frame from port 0 with no segment in hand: RX_DROPS +%0d, expected 1", counts_after[2] - counts_before[2]));
+    end
+
+    // Release the outputs and check both frames
+    clock_hold[PORTS] = 1'b0;
+    drain(60000.0);
+    $display("exhaust: cut frame reached ports %04b%s, dropped frame reached ports %04b", cut_frame.seen_mask(),
+             pick(cut_frame.seen_stomped != 4'd0, " stomped", ""), dropped.seen_mask());
+    if (cut_frame.seen_mask() != 4'b0010 || cut_frame.seen_stomped != 4'b0010) begin
+      board.fail($sformatf("frame cut for want of a segment reached ports %04b, stomped at %04b, expected 0010 stomped",
+                           cut_frame.seen_mask(), cut_frame.seen_stomped));
+    end
+    if (dropped.seen_mask() != 4'd0) begin
+      board.fail($sformatf("frame dropped for want of a segment reached ports %04b", dropped.seen_mask()));
+    end
+  endtask
+
   // Free list exhaustion, then the buffer share of one congested port
   task automatic test_exhaust();
     localparam int FILL_FRAMES = 340;
@@ -2224,6 +2291,9 @@ module swc_tb;
     int refused;
     int unicast_lost [PORTS];
     set_hosts();
+
+    // Port 0 on an empty free list
+    cut_and_drop_on_empty_list();
 
     // Four sources into ports 0 to 2, a third more than they can send
     $display("exhaust: %0d 64-byte frames per port to ports 0, 1 and 2", FILL_FRAMES);

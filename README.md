@@ -145,13 +145,25 @@ Open:
   extractions their slow clock-to-output is 21 to 148 ps early and their
   fast one 9 to 61 ps late (run H1). Sign-off and flat timing of the top
   use sign-off's extractions, so this affects only the top's flow.
-* Mutant 108 is equivalent by reasoning but not proved, and mutants 7 and
-  10 are caught only by the reset-state runs (Runs, under Verification
-  runs). The partition's own sign-off leaves mutants 0 and 104 (ingress
-  verdict, a partition input register), which have not been examined and
-  have no test of their own, mutant 14, which only the FIFO unit test
-  catches, and mutant 94, which `unplug` catches when it is put into the
-  RTL by hand but sign-off ran on another run alone.
+* Mutants 7 and 10 are caught only by the reset-state runs (Runs, under
+  Verification runs), and the partition's mutant 14 only by the FIFO unit
+  test. Three survivors are equivalent by reasoning but not proved, since
+  sign-off's proof does not decide them within its minute: the top's
+  mutant 108 and the partition's mutants 0 and 94. Mutant 0 (`!frame_drop`
+  stuck at 1 in the ingress's `verdict_capture`) only reloads `close_fcs`
+  and `close_bad` in a cycle after which no end record can be published
+  before they are loaded again, and a probe run that met the case seven
+  times gave the same output with and without it. Mutant 94 (the
+  decoder's idle-or-fault branch stuck off in the logic of `buffer_next`
+  alone) only writes halves of the buffer that the next frame overwrites
+  before any word is released from them. The `unplug` case of a link lost
+  on an idle switch catches the whole condition stuck off, put into the
+  RTL by hand, which is a different mutant.
+* The specification drops a frame that finds no head segment in hand at
+  its start (Early drop, Ingress). The ingress drops it only when the free
+  list is empty as well, and otherwise waits for the segment already
+  granted. The testbench checks the empty-list case (`exhaust`) but not
+  the wait.
 
 * The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 9 of
   11 read ports at the slow corner (seven over 0.5 ns by at most 0.045
