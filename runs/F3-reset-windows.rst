@@ -97,9 +97,21 @@ corner. That run's bench, gate-level runs and mutants were those of commit
 a445aaf, before the testbench's new cases. `signoff run
 signoff/swc_port.toml --only bench,gatesim,coverage,mutants` with the
 testbench of commit 0927e3e then passed all four on the same layout (an
-`--out` of its own, 12 minutes). The 653 cells more than run F2 after synthesis are more than the
-mended logic needs (about 30 registers and their gates); the netlists were
-not compared to find where ABC's mapping changed.
+`--out` of its own, 12 minutes).
+
+The partition has 653 cells more than run F2 after synthesis, of which the
+mended logic is a small part. Synthesis with the hierarchy kept gives the
+changed modules 74 cells more (40 in the four `swc_fifo_reset`, 32 in the
+transmit path) and the whole partition 257 fewer, with the unchanged CRC
+and stomp logic 170 and 90 cells smaller. The flat netlist moves with
+Yosys's name order alone: 31 netlists of the RTL of run F2 that differ
+only in that order have 24,065 to 25,227 cells (mean 24,637), and 21 of
+this RTL 24,497 to 25,183 (mean 24,906). So about 270 cells are a shift
+of ABC's mapping over the whole flat design, most of it in the CRC, and
+the flow's netlist of this RTL is the largest of its 21. The flow's ABC
+script takes no delay target, so ABC maps against its own minimum delay,
+which grew from 1,499 to 1,536 ps. No equivalence check of the unchanged
+logic was run.
 
 Top
 ---
