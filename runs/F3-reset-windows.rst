@@ -137,11 +137,190 @@ Its layout is in `doc/figures/top_base_f3.png`.
      - 39,842
      - 27,928
 
-Round `eco1` starts on the base's extraction from -2.414 ns worst setup
-slack (TNS -63.2 ns) and ends its repair at -1.260 ns (TNS -8.1 ns), with
-hold at +0.053 ns (run F2: from -3.00 ns to -2.39 ns, TNS -16.8 ns). Its
-detailed route of the whole top was running when this record was last
-written, and the later rounds had not started.
+`make final-top` took round `eco1` up from its routed database and went
+on with the later rounds at eight threads, from `eco2` on 10 to 40
+minutes a round. Each round starts from sign-off's extraction of
+the round before; its repair figures below are on that extraction, with
+hold at the fast corner, and the final report's on the flow's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, hold at the start (ns)
+     - Setup, hold after repair (ns)
+     - Cells new, resized or moved
+     - Setup, hold in the flow's final report (ns)
+   * - `eco1`
+     - -2.414, -0.333
+     - -1.260, +0.053
+     - 776
+     - -0.526, +0.051
+   * - `eco2`
+     - -1.163, +0.055
+     - -0.542, +0.054
+     - 180
+     - -0.285, +0.020
+   * - `eco3`
+     - -0.905, +0.026
+     - -0.259, +0.050
+     - 53
+     - +0.372, +0.043
+   * - `eco4`
+     - +0.011, +0.051
+     - +0.011, +0.051
+     - 95
+     - +0.374, +0.038
+   * - `eco5`
+     - -0.010, +0.051
+     - +0.037, +0.051
+     - 63
+     - +0.564, -0.008
+   * - `eco6`
+     - +0.131, +0.003
+     - +0.131, +0.051
+     - 1
+     - +0.564, +0.038
+   * - `eco7`
+     - +0.131, +0.051
+     - +0.131, +0.054
+     - 277
+     - +0.318, -0.047
+   * - `eco8`
+     - +0.091, -0.042
+     - +0.131, +0.051
+     - 121
+     - +0.426, -0.016
+   * - `eco9`
+     - +0.131, -0.000
+     - +0.131, +0.054
+     - 7
+     - +0.383, +0.031
+   * - `eco10`
+     - +0.128, +0.049
+     - +0.128, +0.056
+     - 30
+     - +0.383, +0.038
+   * - `eco11`
+     - +0.131, +0.056
+     - +0.131, +0.056
+     - 7
+     - +0.382, +0.012
+   * - `eco12`
+     - +0.131, +0.017
+     - +0.131, +0.056
+     - 57
+     - +0.382, +0.038
+   * - `eco13`
+     - +0.131, +0.056
+     - +0.131, +0.056
+     - 60
+     - +0.382, +0.028
+   * - `eco14`
+     - +0.127, +0.049
+     - +0.127, +0.056
+     - 1
+     - +0.382, +0.038
+   * - `eco15`
+     - +0.129, +0.056
+     - +0.129, +0.056
+     - 18
+     - +0.384, +0.038
+   * - `eco16`
+     - +0.130, +0.056
+     - +0.130, +0.056
+     - 2
+     - +0.384, +0.038
+   * - `eco17`
+     - +0.130, +0.056
+     - +0.130, +0.056
+     - 0
+     - +0.384, +0.038
+   * - `eco18`
+     - +0.130, +0.056
+     - +0.130, +0.057
+     - 263
+     - +0.384, +0.011
+   * - `eco19`
+     - +0.130, +0.033
+     - +0.130, +0.057
+     - 55
+     - +0.384, +0.036
+
+Setup is met on sign-off's extraction from round `eco4`. A hold miss in
+the flow's own report (rounds `eco5`, `eco7` and `eco8`) is repaired by the
+next round on sign-off's extraction, as the rounds are written to do.
+
+Sign-off's timing, clock and electrical checks were run on two rounds on
+the way, each in a folder of its own (excerpts). On round `eco4` one path
+missed setup by 0.010 ns, three pins missed the slew limit by at most
+0.009 ns and one the capacitance limit (301.8 fF), one clock pin missed
+the slew limit at typical (156.6 ps), and the `core_clk` port skew read
+0.628 ns at slow against 0.5 (`u_xbar.bank_q[368]`). On round `eco15`
+only the port skew is left (0.590 ns at slow, the same two registers).
+That is the miss that rounds `eco16` and `eco17` were written for on run
+F2's layout, and round `eco16` moved both registers behind a delay cell
+two levels up (4.643 to 4.355 ns on its estimate). Round `eco17` found
+nothing to tune. All 19 rounds ended at 16:07 UTC, and `make final-top`
+linked round `eco19` as the top's final database. Its layout is in
+`doc/figures/top_final.png`.
+
+The same three checks on round `eco19`, with sign-off's extraction
+written to the top's sign-off folder (`--only
+parasitics,slack,clocks,electrical`), pass: setup +0.130 ns, hold
++0.032 ns, every clock and electrical item.
+
+Round `eco18` centred `hclk` with two swaps on its root chain (91
+register pairs within 0.188 ns on its estimate, 0.537 before) and fitted
+the SRAM leads at both corners with 222 swaps, splitting the long delay
+cells of eight ports. Round `eco19` fitted again by swaps (65). The
+project's clock reports on round `eco19`, on that extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run F1 (`eco15`)
+     - Run F2 (`eco17`)
+     - Run F3 (`eco19`)
+   * - `hclk` to `core_clk` crossing at slow (limit 0.5 ns)
+     - passed
+     - -0.544 to 0.406 ns
+     - -0.181 to 0.196 ns (typical -0.126 to 0.130, fast -0.094 to 0.089)
+   * - Top SRAM read ports outside 0.2 to 0.5 ns, slow
+     - 3, by at most 0.008 ns
+     - 9, by at most 0.050 ns
+     - 2, by 0.006 (`u_addr_table`) and 0.026 ns (`u_bank5`)
+   * - The same at typical
+     - 0
+     - 2
+     - 0
+   * - The same at fast
+     - 4, by at most 0.019 ns
+     - 5, by at most 0.075 ns
+     - 1, by 0.011 ns (`u_bank5`)
+   * - Top `core_clk` skew over registers and partitions at slow (limit 0.8 ns)
+     - 0.752 ns
+     - 0.716 ns
+     - 0.916 ns (4.004 to 4.920 ns)
+   * - Flat `core_clk` skew over every sink at slow (limit 0.8 ns)
+     - 1.101 ns
+     - 1.063 ns
+     - 2.055 ns
+
+The crossing is met again, and the SRAM leads miss on three port-corners
+against seven in run F1, but `u_bank5` misses at slow by more than run
+F1's worst. Its 64 read registers span 0.214 ns at slow on their own, so
+the window holds at both corners only for a narrow band that the round's
+swaps did not reach. The top's `core_clk` skew over registers and
+partitions is a new miss: the clock report on round `eco17`'s extraction
+reads 0.927 ns (4.004 to 4.932 ns), so it stands before rounds `eco18`
+and `eco19`. The partitions' registers sit at 4.44 to 4.55 ns and the
+latest top registers are read registers of the banks (`u_xbar.bank_q[275]`
+at 4.920 ns). The flat skew doubles because the partition of run F3
+clocks its descriptor queue's write port `A_CLK` 0.35 ns after its clock
+pin (2.865 ns at slow for `u_port0`), where run F2's partition did so
+0.9 ns after it. Neither miss has a round yet.
 
 Rounds eco18 and eco19
 ----------------------
@@ -178,5 +357,9 @@ round `eco17` on this layout.
 Not run
 -------
 
-The ECO rounds of this run, its top sign-off, the project's own checks on
-the top and `make handoff` had not run when this record was written.
+Sign-off's full run on round `eco19` (`signoff run signoff/swc_core.toml
+--record`), flat timing, the flat hold report, the scan shift, the
+four-state run, the NWell check and `make handoff` have not run on run
+F3's top. `make reset-state` passed on the RTL with the bench of commit
+c09950e, and `make utilization` reads 59.9% for the partition and 45.1%
+for the top.

@@ -323,12 +323,12 @@ the tree. Area is the standard-cell area as placed or routed.
      - `F2-reset-handshake.rst`
    * - F3
      - both
-     - RTL with the handshake inside the reset and one discard count: partition to GDS twice (the second with the SRAM lead aimed at both corners) and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS, ECO rounds running
-     - partition +0.097 (sign-off, slow, extracted); top base -1.67 (flow's final report)
-     - top base -21.77
-     - partition +0.034 (sign-off, fast, both modes)
+     - RTL with the handshake inside the reset and one discard count: partition to GDS twice (the second with the SRAM lead aimed at both corners) and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS and 19 ECO rounds (new rounds `eco18` and `eco19` for the SRAM leads at both corners and the `hclk` crossing); sign-off's timing, clock and electrical checks on round `eco19` pass; its full sign-off not yet run
+     - partition +0.097, top +0.130 (sign-off, slow, extracted)
      - 0
-     - partition 0 with the extra rules, LVS clean; top base 0 after detailed routing
+     - partition +0.034, top +0.032 (sign-off, fast, both modes)
+     - 0
+     - partition 0 with the extra rules, LVS clean; top not yet checked
      - partition 567,310 (sign-off's cell area)
      - `F3-reset-windows.rst`
 

@@ -12,7 +12,7 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco17` of run F2): the four partitions
+after its last ECO round (round `eco19` of run F3): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
@@ -36,9 +36,14 @@ has done both on the current RTL.
   RTL before it, pass.
 * Run F3 lays both levels out on that RTL. The partition gives SIGNOFF
   PASS with 28 checks (setup +0.097 ns, hold +0.034 ns) and its clock
-  report passes at every corner. The top's base is routed and its ECO
-  rounds were running when these figures were taken; the top is not yet
-  signed off on this RTL (run F3's record).
+  report passes at every corner. The top has run all 19 ECO rounds, and
+  sign-off's timing, clock and electrical checks pass on round `eco19`
+  (setup +0.130 ns, hold +0.032 ns). Sign-off's full run, flat timing,
+  the scan shift and the hand-off have not run on it yet, so the top is
+  not signed off on this RTL. The `hclk` crossing is met again, and the
+  project's clock reports still miss the SRAM leads (2 read ports at slow,
+  1 at fast), the top's `core_clk` skew (0.916 ns at slow) and the flat
+  `core_clk` skew (2.055 ns at slow), see Open and run F3's record.
 * Run F2 laid out the RTL before it (commit 14b4783): SIGNOFF PASS at both
   levels (top on round `eco17`: setup +0.261 ns, hold +0.047 ns, 30
   checks), with flat timing, the flat hold report, the scan shift, the
@@ -50,10 +55,10 @@ has done both on the current RTL.
 
 Rounds `eco18` and `eco19` are new with run F3. They fit each top SRAM's
 lead at the slow and the fast corner together and centre `hclk` on its
-crossing with `core_clk`, the two targets that run F2's layout lost. On a
-copy of run F2's last round, timed on its extraction and not routed, they
-brought all 11 read ports into the window at every corner and the crossing
-to 0.205 ns. They have not yet run on a layout of their own.
+crossing with `core_clk`, the two targets that run F2's layout lost. On
+run F3's top they brought the crossing to -0.181 to 0.196 ns at slow and
+the read ports outside the window from 3 at slow on round `eco17` to 2
+at slow and 1 at fast.
 
 RTL freeze is declared at commit 4602f1a. Every RTL change after it needs a
 reason from a report, a review or a failing test; the FIFO reset handshake
@@ -63,12 +68,15 @@ single discard count (commit addaa74) follow the bench cases that the RTL
 before it fails.
 
 The figures below come from the runs named in the table: run F3 (the
-partition built and signed off at commit a445aaf), run F2 (the
+partition built and signed off at commit a445aaf; the top's base built
+at commit a445aaf, its rounds to `eco19` at commit 582538a, with
+sign-off's timing, clock and electrical checks and the project's clock
+reports and utilization on it), run F2 (the
 partition built at commit bbb3c45 and signed off at commit a32c9d1; the
 top's base built at commit bbb3c45, its rounds to `eco17` at commit
 14ea615, with sign-off's full run and the project's own checks on it), run
 T8 (top floorplan at commit cd68f50), run T2 (the top's synthesis) and the
-bench at commit 0927e3e.
+bench at commit c09950e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,11 +88,11 @@ bench at commit 0927e3e.
 | Partition cells | about 16,000 | 25,183 after synthesis | F3 |
 | Top's own cells | about 15,000 | 20,119 after synthesis, less synthesis buffers | T2 |
 | Partition utilization | 54% | 59.9% routed | F3 |
-| Top utilization | 52% | 45.1% routed | F2 |
+| Top utilization | 52% | 45.1% routed | F3 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
 | Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 2.05 ns mean, 0.17 ns at the slow corner, extracted | F3 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.62 ns at most (mean 4.17 ns), 0.716 ns over registers and partitions at the slow corner (0.486 typical, 0.355 fast); across every sink with the SRAM clock pins (flat) 1.063 ns at slow, 0.675 ns at typical, 0.475 ns at fast | F2 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.454 to 0.473 ns at slow, 0.212 to 0.226 ns at fast (F3); top 0.150 to 0.545 ns at slow (9 of 11 read ports outside), 0.136 to 0.388 ns at typical (2 under 0.2), 0.125 to 0.299 ns at fast (5 under 0.2) | F3, F2 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.92 ns at most (mean 4.28 ns), 0.916 ns over registers and partitions at the slow corner (0.670 typical, 0.525 fast); across every sink with the SRAM clock pins (flat) 2.055 ns at slow, 1.312 ns at typical, 0.946 ns at fast | F3 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.454 to 0.473 ns at slow, 0.212 to 0.226 ns at fast; top 0.280 to 0.526 ns at slow (2 of 11 read ports outside), typical inside, 0.189 to 0.422 ns at fast for `u_bank5` (1 under 0.2) | F3 |
 | Hold buffers | under 8% (partition), 10% (top) | 0.29% and 0.91% of each level's cell area (flat hold report) | F2 |
 | Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.67 mV, F3); top 0.76% (9.07 mV on VDD) | F3, F2 |
 | DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2 |
@@ -165,39 +173,32 @@ Open:
   granted. The testbench checks the empty-list case (`exhaust`) but not
   the wait.
 
-* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 9 of
-  11 read ports at the slow corner (seven over 0.5 ns by at most 0.045
-  ns, `u_bank4` and `u_bank5` under 0.2 ns by at most 0.050 ns), on 2 at
-  typical and on 5 at fast, by at most 0.075 ns (round `eco17`, run F2;
-  run F1's round `eco15` missed 3 at slow and 4 at fast). The lead
-  shrinks 2.2 to 2.6 times from slow to fast, so the window holds at both
-  only for a lead of about 0.48 to 0.50 ns at slow, narrower than the
-  spread of each SRAM's read registers after the ECO rounds' trim. On run
-  F2's layout the latest read groups of `u_bank4` and `u_bank5` arrive
-  late on the tree's own wires, so rounds `eco12` and `eco13` raise and
-  trim their other groups around them, and round `eco16` takes two of
-  `u_bank5`'s read registers earlier for the scan ports' skew. Each read
-  group's lead shrinks 1.7 to 2.6 times from slow to fast with its share
-  of wire and cells, and every round up to `eco17` aimed at the slow
-  corner alone; rounds `eco18` and `eco19` fit both corners (run F3's
-  record). Sign-off's timing passes on these paths.
-* Flat clock timing reads the block's `core_clk` sinks within 1.063 ns at
-  the slow corner (limit 0.8); typical (0.675 ns) and fast (0.475 ns)
-  pass (round `eco17`, run F2). The flat clock report names the earliest
-  sink: the write clock pin `A_CLK` of a partition's descriptor-queue SRAM
-  (`u_port2/u_desc_queue.u_macro/A_CLK`, 3.560 ns at slow), against the
-  latest register at 4.623 ns. It also reads the pairs of registers that
-  cross between `hclk` and `core_clk` within -0.544 to 0.406 ns at slow
-  (limit 0.5; `u_ahb.cmd_toggle` to `u_regs.op_wdata[0]`), where run F1
-  passed; typical and fast pass. Sign-off's timing of that crossing
-  passes. `hclk` is balanced once, at the clock-tree stage on placement
-  parasitics, where the deep `core_clk` tree reads 0.24 ns later than
-  routed; rounds `eco18` and `eco19` centre it on the routed crossing. The partition's tree leaves that write-only
-  port about 0.9 ns after the partition's clock pin, where its registers
-  are at about 1.8 ns, and the partition's own clock report does not
-  count SRAM pins in its skew. Delaying those pins, as round `eco13` did
-  for the top's 2P RAMs, is a change to the partition and so a rebuild of
-  both levels.
+* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 2 of
+  11 read ports at the slow corner (`u_addr_table` 0.395 to 0.506 ns,
+  `u_bank5` 0.312 to 0.526 ns) and on `u_bank5` at fast (0.189 to 0.422
+  ns), round `eco19` of run F3. Each read group's lead shrinks 1.7 to 2.6
+  times from slow to fast with its share of wire and cells, so the window
+  holds at both corners only for a narrow band of slow leads, and the 64
+  read registers of `u_bank5` span 0.214 ns at slow on their own. Rounds
+  `eco18` and `eco19` fit both corners by swaps and split delay cells,
+  and stop short of this band on `u_bank5`. Sign-off's timing passes on
+  these paths.
+* The top's `core_clk` skew over registers and partitions reads 0.916 ns
+  at the slow corner (limit 0.8; typical 0.670 and fast 0.525 pass) on
+  round `eco19` of run F3, and already 0.927 ns on round `eco17`. The
+  partitions' registers sit at 4.44 to 4.55 ns and the top's span 4.004
+  to 4.920 ns, the latest being read registers of the banks
+  (`u_xbar.bank_q[275]`). Run F2 read 0.716 ns. No round aims at it yet.
+* Flat clock timing reads the block's `core_clk` sinks within 2.055 ns at
+  the slow corner (limit 0.8; 1.312 typical, 0.946 fast). The earliest
+  sink is the write clock pin `A_CLK` of a partition's descriptor-queue
+  SRAM (`u_port0/u_desc_queue.u_macro/A_CLK`, 2.865 ns at slow), which
+  run F3's partition clocks 0.35 ns after its clock pin, where run F2's
+  did so 0.9 ns after it, against the latest register at 4.920 ns. The
+  partition's own clock report does not count SRAM pins in its skew.
+  Delaying that pin is a change to the partition and so a rebuild of both
+  levels. The `hclk` and `core_clk` register pairs that cross meet at
+  every corner (-0.181 to 0.196 ns at slow, limit 0.5).
 * Utilization is above plan in the partition (59.9% in run F3, the fanout
   limit's buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
