@@ -10,6 +10,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME)
 PORT_WORK = $(ROOT)/build/flow/swc_port
 TOP_WORK = $(ROOT)/build/flow/swc_core
 PORT_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/swc_port/base
+# The partition's final database: its last ECO round (make final-port)
+PORT_ROUNDS = eco1
+PORT_VARIANT = $(lastword $(PORT_ROUNDS))
+PORT_FINAL = $(PORT_WORK)/results/ihp-sg13g2/swc_port/final
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/swc_core/base
 
 # The top reads the partition's views, written from the routed partition,
@@ -22,7 +26,7 @@ PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_port/config.mk WORK_HOME=$(PO
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/swc_core/config.mk WORK_HOME=$(TOP_WORK) PORT_VIEWS=$(PORT_VIEWS)
 
 .PHONY: all synth place route gds signoff model ci bench clean views cts-port \
-	synth-port place-port route-port gds-port \
+	synth-port place-port route-port gds-port final-port \
 	synth-top place-top route-top gds-top final-link eco-top eco-round eco-route-top eco-finish-top final-top report-top congestion-top grt-timing-top power-sources \
 	signoff-port signoff-top early-port early-top floorplan-check clock-report-port handoff \
 	clock-report utilization flat-timing hold-report clock-flat scan-shift xprop nwell-check reset-state unit self-test restamp
@@ -50,22 +54,67 @@ gds-port:
 cts-port:
 	$(PORT_FLOW) cts
 
-# Write each corner's view in a session of its own
-views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,gds-port)
+# Write each corner's view in a session of its own, from the partition's
+# final database after routing and from the flow's own after its tree. A
+# view whose content has not changed keeps its file and date, so that a new
+# round on the partition that leaves its pins and timing arcs as they were
+# does not start the top again from synthesis.
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),$(PORT_VARIANT),base)
+views: $(if $(filter 4_cts,$(VIEW_STAGE)),cts-port,final-port)
+	rm -rf $(PORT_WORK)/views.new
 	for corner in $(VIEW_CORNERS); do \
-	  $(PORT_FLOW) run RUN_SCRIPT=$(ROOT)/flow/swc_port/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  $(PORT_FLOW) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/swc_port/views.tcl VIEW_CORNER=$$corner \
+	    VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=views.new RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	if [ $(VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/swc_port.gds; fi
+	if [ $(VIEW_STAGE) = 6_final ]; then cp $(PORT_FINAL)/6_final.gds $(PORT_WORK)/views.new/swc_port.gds; fi
+	mkdir -p $(PORT_VIEWS)
+	for file in $(PORT_WORK)/views.new/*; do \
+	  if cmp -s $$file $(PORT_VIEWS)/$$(basename $$file); then echo "views: $$(basename $$file) unchanged"; \
+	  else cp $$file $(PORT_VIEWS)/ && echo "views: $$(basename $$file) written"; fi; \
+	done
+	rm -rf $(PORT_WORK)/views.new
+	touch $(PORT_VIEWS)/views.stamp
 
-# Written anew when the partition's database is newer than them. The LEF is
-# written last, by the slow corner, so it dates the whole set. Sign-off asks
-# for this file rather than the views target, which would always write them
-# and, through the libraries, start the top again from synthesis.
-$(PORT_VIEWS)/swc_port.lef: $(wildcard $(PORT_RESULTS)/$(VIEW_STAGE).odb)
+# Written anew when the partition's database is newer than the last writing
+# (the stamp, since a view that has not changed keeps its date). Sign-off
+# asks for the stamp rather than the views target, which would always
+# write them.
+$(PORT_VIEWS)/views.stamp: $(wildcard $(if $(filter 6_final,$(VIEW_STAGE)),$(PORT_FINAL),$(PORT_RESULTS))/$(VIEW_STAGE).odb)
 	$(MAKE) views
 
-synth-top: $(PORT_VIEWS)/swc_port.lef
+# ECO rounds on the routed partition (flow/swc_port/eco.tcl), each a variant
+# of its own from the flow's result or the round before, with sign-off's
+# extraction of it. Detailed route, antenna loop, filler, final report and
+# GDS as in a round on the top. A round whose GDS is newer than its inputs
+# is not run again.
+PORT_ROUND_INPUTS = flow/swc_port/config.mk flow/swc_port/eco.tcl flow/common/sram_clock.tcl \
+	flow/swc_core/eco_route.tcl flow/swc_core/eco_finish.tcl flow/swc_core/eco_resume.tcl signoff/swc_port.toml
+PORT_ECO_ROUTE = ECO_ROUTE_ITERATIONS=64 ECO_ROUTE_CHUNKS=3
+
+final-port: gds-port
+	from=base; \
+	for round in $(PORT_ROUNDS); do \
+	  gds=$(PORT_WORK)/results/ihp-sg13g2/swc_port/$$round/6_final.gds; \
+	  if [ -s $$gds ] && [ -z "$$(find $(PORT_ROUND_INPUTS) $(PORT_WORK)/results/ihp-sg13g2/swc_port/$$from/6_final.odb -newer $$gds)" ]; then \
+	    echo "final-port: round $$round is newer than its inputs, not run again"; \
+	  else \
+	    signoff run signoff/swc_port.toml --only parasitics -D flow=$(PORT_WORK)/results/ihp-sg13g2/swc_port/$$from \
+	      --out build/signoff/port_$$from > build/signoff_port_$$from.log || true; \
+	    test -s build/signoff/port_$$from/parasitics/slow_1p08V_125C.spef || exit 1; \
+	    ECO_FROM=$$from ECO_SPEF_DIR=$(ROOT)/build/signoff/port_$$from/parasitics \
+	      $(PORT_FLOW) FLOW_VARIANT=$$round run RUN_SCRIPT=$(ROOT)/flow/swc_port/eco.tcl RUN_LOG_NAME_STEM=6_0_eco || exit 1; \
+	    $(PORT_FLOW) FLOW_VARIANT=$$round $(PORT_ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_route || exit 1; \
+	    $(PORT_FLOW) FLOW_VARIANT=$$round run RUN_SCRIPT=$(ROOT)/flow/swc_core/eco_finish.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_finish || exit 1; \
+	    $(PORT_FLOW) FLOW_VARIANT=$$round do-6_report do-gds || exit 1; \
+	  fi; \
+	  from=$$round; \
+	done
+	test -s $(PORT_WORK)/results/ihp-sg13g2/swc_port/$(PORT_VARIANT)/6_final.gds
+	ln -sfn $(PORT_VARIANT) $(PORT_FINAL)
+
+synth-top: $(PORT_VIEWS)/views.stamp
 	$(TOP_FLOW) synth
 
 place-top: synth-top
@@ -81,7 +130,7 @@ gds-top: route-top
 # variant of its own that starts from the round before, or from the flow's
 # own result, with sign-off's extraction of it, and ends with the flow's
 # final report and GDS. The last round is the top's final database.
-ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco17 eco18 eco19
+ECO_ROUNDS = eco1 eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco17 eco18 eco19 eco20 eco21 eco22 eco23 eco24 eco25
 TOP_VARIANT = $(lastword $(ECO_ROUNDS))
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/swc_core/$(TOP_VARIANT)
 TOP_VARIANTS = build/flow/swc_core/results/ihp-sg13g2/swc_core
@@ -100,6 +149,9 @@ ROUND_INPUTS = flow/swc_core/config.mk flow/swc_core/eco.tcl flow/swc_core/eco_e
 # Files that only some rounds' edits read
 ROUND_SOURCES_eco18 = flow/swc_core/eco_leads.tcl
 ROUND_SOURCES_eco19 = flow/swc_core/eco_leads.tcl
+ROUND_SOURCES_eco20 = flow/swc_core/eco_leads.tcl flow/swc_core/eco_skew.tcl
+ROUND_SOURCES_eco21 = flow/swc_core/eco_leads.tcl flow/swc_core/eco_skew.tcl
+ROUND_SOURCES_eco22 = flow/swc_core/eco_leads.tcl flow/swc_core/eco_skew.tcl
 
 eco-top:
 	@gds=$(TOP_VARIANTS)/$(ECO_VARIANT)/6_final.gds; \
@@ -162,7 +214,7 @@ HANDOFF_DESIGN ?= swc_core
 HANDOFF_OUT = $(ROOT)/build/handoff/$(HANDOFF_DESIGN)
 ifeq ($(HANDOFF_DESIGN),swc_port)
 HANDOFF_FLOW = $(PORT_FLOW)
-HANDOFF_RESULTS = $(PORT_RESULTS)
+HANDOFF_RESULTS = $(PORT_FINAL)
 HANDOFF_PARTS =
 else
 HANDOFF_FLOW = $(TOP_FLOW)
@@ -177,7 +229,7 @@ handoff:
 	# Check that sign-off passed each level on its database and left its extraction
 	$(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/$(HANDOFF_DESIGN) \
 	  $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds
-	$(if $(HANDOFF_PARTS),$(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/swc_port $(PORT_RESULTS)/6_final.odb)
+	$(if $(HANDOFF_PARTS),$(PYTHON_EXE) scripts/handoff_check.py --signed-off $(SIGNOFF_OUT)/swc_port $(PORT_FINAL)/6_final.odb)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
 	# Write each corner's timing model in a session of its own, then the abstract and each mode's constraints at the slow corner
@@ -228,8 +280,8 @@ SIGNOFF_STEPS = signoff-port signoff-top clock-report utilization flat-timing ho
 
 signoff:
 	python3 scripts/restamp.py
-	$(MAKE) --no-print-directory gds-port
-	$(MAKE) --no-print-directory $(PORT_VIEWS)/swc_port.lef
+	$(MAKE) --no-print-directory final-port
+	$(MAKE) --no-print-directory $(PORT_VIEWS)/views.stamp
 	$(MAKE) --no-print-directory final-top
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -254,7 +306,7 @@ clock-report:
 	@failed=0; \
 	for entry in $(CORNER_NAMES); do \
 	  corner=$${entry%%:*}; name=$${entry#*:}; \
-	  LEVEL=swc_port ODB=$(PORT_RESULTS)/6_final.odb SDC=$(PORT_RESULTS)/6_final.sdc CORNER=$$corner \
+	  LEVEL=swc_port ODB=$(PORT_FINAL)/6_final.odb SDC=$(PORT_FINAL)/6_final.sdc CORNER=$$corner \
 	    SPEF=$(SIGNOFF_OUT)/swc_port/parasitics/$$name.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -exit -no_splash scripts/clock_report.tcl || failed=1; \
 	  LEVEL=swc_core ODB=$(TOP_FINAL)/6_final.odb SDC=$(TOP_FINAL)/6_final.sdc CORNER=$$corner \
@@ -264,7 +316,7 @@ clock-report:
 	test $$failed -eq 0
 
 utilization:
-	CORE_ODB=$(TOP_FINAL)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl
+	PORT_ODB=$(PORT_FINAL)/6_final.odb CORE_ODB=$(TOP_FINAL)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl
 
 flat-timing:
 	sta -no_splash -exit scripts/flat_timing.tcl
@@ -276,10 +328,10 @@ clock-flat:
 	sta -no_splash -exit scripts/clock_flat.tcl
 
 scan-shift:
-	python3 scripts/scan_shift.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_FINAL)/6_final.odb
+	python3 scripts/scan_shift.py --port $(PORT_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
 xprop:
-	python3 scripts/xprop.py --port $(PORT_RESULTS)/6_final.odb --top $(TOP_FINAL)/6_final.odb
+	python3 scripts/xprop.py --port $(PORT_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
 # NWell rules on the top's GDS with the SRAMs as drawn
 nwell-check:

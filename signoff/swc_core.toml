@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "hclk"]]
 # that make final-top and make signoff-top point at that round
 base = "build/flow/swc_core/results/ihp-sg13g2/swc_core/base"
 flow = "build/flow/swc_core/results/ihp-sg13g2/swc_core/final"
-port_flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
+port_flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/final"
 port_views = "build/flow/swc_port/views"
 
 [files]

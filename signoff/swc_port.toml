@@ -2,10 +2,14 @@ include = "signoff/swc_port.limits.toml"
 design = "designs/swc_port.json"
 
 [vars]
-flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
+# Synthesis in the flow's own variant, the layout from the last ECO round on
+# the routed partition (PORT_ROUNDS in the Makefile), through the link
+# "final" that make final-port points at that round
+base = "build/flow/swc_port/results/ihp-sg13g2/swc_port/base"
+flow = "build/flow/swc_port/results/ihp-sg13g2/swc_port/final"
 
 [files]
-synth = "$flow/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
