@@ -284,8 +284,9 @@ models.
        `+test=reset_core` sweep frames from the third and fifth `rx_clk`
        edge after the release, which the first handshake failed
      - Unit test and bench pass; run F2 signed off the first handshake at
-       both levels; run F3's partition carries the handshake inside the
-       reset and is signed off, and its top is not yet
+       both levels; run F3 carries the handshake inside the reset and
+       gives SIGNOFF PASS at both levels (its own checks still miss
+       utilization and two SRAM leads)
    * - V5
      - `TX_DISCARDS` missed a frame that a transmit reset removed after its
        last word had entered the transmit FIFO, from the FIFO or on the
@@ -303,5 +304,6 @@ models.
        underrun and then meet a transmit reset, each checked for one
        discard, which failed 12 times on the RTL of run F2
      - Bench passes; run F2 signed off the first count at both levels;
-       run F3's partition counts a frame that underran once and is signed
-       off, and its top is not yet
+       run F3 counts a frame that underran once and gives SIGNOFF PASS at
+       both levels (its own checks still miss utilization and two SRAM
+       leads)

@@ -521,8 +521,39 @@ extracted parasitics as they are:
    * - eco19
      - Fits the same again on eco18's extraction, by swaps alone, leaving
        ports with 5 ps of room as they are. No repair_design.
+   * - eco20
+     - Delays each partition's `core_clk` pin, by delay cells in front of
+       its driver, to where the partition's registers by its view sit
+       0.05 ns inside the 0.8 ns skew window that opens at the top's
+       earliest register. Moves each register-tree buffer whose loads are
+       all leaves, and whose leaves see over 0.3 ns of clock slew at the
+       slow corner, to the centre of its leaves (on run F3 one buffer 370
+       to 640 um from its five leaves). Steps down hold delay cells on
+       failing setup paths where 0.15 ns of hold is left. No
+       repair_design.
+   * - eco21
+     - On eco20's extraction, brings each SRAM read group later than
+       4.70 ns at the slow corner under it by its own clock cells, puts
+       the top's registers earlier than 0.77 ns before the latest behind
+       a clock cell for each net (none on run F3), and fits the leads at
+       both corners as eco19. No repair_design.
+   * - eco22
+     - Swaps the partitions' clock delay cells of eco20 to the same aim on
+       eco21's extraction, where two pins came out 0.12 and 0.14 ns late,
+       and fits the leads again by swaps. No repair_design.
+   * - eco23
+     - An 8x buffer at the pin of each partition output whose slew is over
+       2.3 ns at the slow corner (one net was 9 ps over sign-off's limit).
+       No repair_design.
+   * - eco24
+     - A delay cell in place of the port buffer of three scan outputs that
+       flat timing read short of hold at the fast corner. No
+       repair_design.
+   * - eco25
+     - A longer delay cell on one of them, still 10 ps short. No
+       repair_design.
 
-Rounds eco2 to eco19 also let setup repair change a cell's footprint.
+Rounds eco2 to eco25 also let setup repair change a cell's footprint.
 
 A round sees no wire on the nets that it adds, so the delay of a new
 clock cell is a guess until the next extraction. Round eco7 put its cells

@@ -337,9 +337,34 @@ After the clock tree is built the flow reads the constraints again, so that
 the port delays count from the registers' mean clock arrival, and then
 repairs setup and hold.
 
-`make views` runs the partition's flow through the clock tree and writes the
-views from that stage (`VIEW_STAGE=4_cts`) into `build/flow/swc_port/views`,
-where the top reads them. Their arcs therefore carry the partition's own
-clock latency. Each corner's view is written in a session of its own,
-because with several corners loaded the fast view gets the slow
-clock-to-output.
+`make views` writes the views into `build/flow/swc_port/views`, where the
+top reads them: by default from the partition's final database after
+routing and its ECO round (`VIEW_STAGE=6_final`), and in CI from the flow's
+database after the clock tree (`VIEW_STAGE=4_cts`). Their arcs therefore
+carry the partition's own clock latency. Each corner's view is written in
+a session of its own, because with several corners loaded the fast view
+gets the slow clock-to-output. A view whose content has not changed keeps
+its file and date. The views count the delay of the constraints' driving
+cell (`sg13g2_buf_2`) at the clock pins into the clock latency, since
+`set_drive 0` leaves a driving cell in place: on the partition of run F3
+its registers arrive 0.33 ns later at the slow corner than behind a
+`sg13g2_buf_16`, which the top's clock report reads as latency and flat
+timing does not.
+
+ECO round on the routed partition
+---------------------------------
+
+`make final-port` takes the routed partition through its ECO rounds
+(`PORT_ROUNDS` in the Makefile, `flow/swc_port/eco.tcl`), each a variant
+of its own on sign-off's extraction of the database before it, with the
+top's detailed-route and antenna scripts, and links the last as `final`,
+which sign-off and the own checks read. Round `eco1` clocks the
+descriptor queue's write-only port `A_CLK` with its read port `B_CLK`. The
+tree builder hangs `A_CLK` on its own net next to the root, about 1.1 ns
+before the registers at the slow corner, where it is the block's earliest
+`core_clk` sink. The round puts a `sg13g2_buf_4` and delay cells in front
+of the pin until it arrives within 0.1 ns of `B_CLK`. The SRAM's hold time
+at its write pins is up to 0.88 ns at the slow corner, so each write pin
+that then holds for under 0.2 ns gets delay cells of its own; their setup
+has over 5 ns to spare. The round stops if the write port then misses
+setup or that margin, and repairs nothing else.

@@ -354,12 +354,214 @@ typical and fast (tightest `u_free_ram`, 0.204 ns at fast) and the
 crossing to 0.205 ns, with one swap on `hclk`'s root chain. They run after
 round `eco17` on this layout.
 
-Not run
--------
+Partition round eco1 and top rounds eco20 to eco22
+--------------------------------------------------
 
-Sign-off's full run on round `eco19` (`signoff run signoff/swc_core.toml
---record`), flat timing, the flat hold report, the scan shift, the
-four-state run, the NWell check and `make handoff` have not run on run
-F3's top. `make reset-state` passed on the RTL with the bench of commit
-c09950e, and `make utilization` reads 59.9% for the partition and 45.1%
-for the top.
+The clock reports of round `eco19` left three misses at the top: its
+`core_clk` skew over registers and partitions (0.916 ns at slow), the flat
+`core_clk` skew (2.055 ns at slow, 1.312 typical, 0.946 fast) and two SRAM
+leads. Probes on that round's extraction, each in a session of its own,
+read where each sink sits:
+
+* The earliest flat sink is the descriptor queue's write-only port
+  `A_CLK` in each partition, which the tree builder hangs on its own net
+  beside the partition's clock root: 0.848 ns at slow in the partition
+  alone, against 1.585 ns for its read port `B_CLK` and 1.915 to 2.082 ns
+  for its registers. With it left out, the flat skew would still read
+  1.32 ns at slow and 0.85 ns at typical, since each partition's `B_CLK`
+  leads its registers by 0.45 ns and the partitions' registers sat at
+  3.93 to 4.21 ns flat, against 4.00 to 4.92 ns for the top's.
+* The partition's view puts its registers 1.92 ns after its clock pin;
+  flat timing puts them 1.35 to 1.52 ns after the partition's first clock
+  buffer. Timed alone, the
+  partition's registers arrive 0.33 ns later at slow behind the
+  `sg13g2_buf_2` that its constraints set as the clock pin's driving cell
+  than behind a `sg13g2_buf_16`, and `views.tcl` does not take that cell
+  off (`set_drive 0` leaves it). The top's tree therefore clocks the
+  partitions about 0.3 ns earlier than it balances them to. This is listed
+  in the README; mending the views changes the top's inputs.
+* The latest top sinks are read registers of `u_bank4` and `u_bank5`.
+  Twenty-one groups later than 4.70 ns sit behind delay cells of their
+  own (up to 0.54 ns), and five hang directly on the five leaves of
+  `clkbuf_7_62_0_core_clk_regs`,
+  which stood beside its parent at (1704, 1671) um, 370 to 640 um from
+  its leaves, drove 0.484 pF and gave them 0.75 ns of slew, so that each
+  leaf took 0.69 to 0.71 ns.
+* The write port cannot simply follow the read port: the SRAM's hold time
+  at its write pins is up to 0.88 ns at slow, and they had 0.44 ns of hold
+  to spare with the clock early.
+
+Round `eco1` of the partition (`flow/swc_port/eco.tcl`, `make
+final-port`) put a `sg13g2_buf_4` and a `sg13g2_dlygate4sd3_1` in front of
+`A_CLK` (0.848 to 1.574 ns at slow, 0.300 to 0.583 at fast, against
+`B_CLK` at 1.585 and 0.584) and 51 delay cells on 32 write pins, to 0.200
+ns of hold on the round's timing; setup at those pins stays over 5.7 ns.
+Two first tries stopped: one to a hold margin of 0.1 ns read -0.16 ns on
+global-route wires, and one that chose cells by the slow corner's lack
+left 0.194 ns after 82 cells, under its margin of 0.25. The round routed 53
+new cells in one chunk (363 violations to none) and one antenna round, in
+11.5 minutes at four threads. `signoff run signoff/swc_port.toml -j 4
+--record` gives SIGNOFF PASS with 28 checks (setup +0.101 ns, hold
++0.033 ns) in 28 minutes, and the partition's clock report passes at
+every corner (`B_CLK` leads 0.453 to 0.476 ns at slow and 0.212 to 0.227
+at fast). `make views` kept the LEF and wrote the three Liberty views
+again: their timing arcs moved by at most 2.5 ps, and the shortest clock
+tree path rose from 0.70 to 1.41 ns at slow.
+
+The top's rounds:
+
+* `eco20` delays each partition's clock pin by cells in front of its
+  driver to where the partition's registers, by the view, sit 0.05 ns
+  inside the 0.8 ns window from the top's earliest register (aim 2.833 ns
+  at slow, from 2.521 to 2.627), moves `clkbuf_7_62_0_core_clk_regs` to
+  the centre of its leaves at (1279, 1951) um, and steps down hold delay
+  cells on failing setup paths (none). Repair resized one cell for
+  `scan_out[18]` (-0.077 ns after the edits) and put in 14 hold buffers
+  for the partitions' inputs. A first start of this round, without the
+  move, was stopped after its route: a trial of the later edits on round
+  `eco19` had left the five groups on that buffer's leaves at 4.87 to
+  4.90 ns, with no cells of their own to move.
+* `eco21`, on `eco20`'s extraction, brought 19 read groups under 4.70 ns
+  on their own cells (8 left over it), found no register earlier than
+  0.77 ns before the latest, and fitted every read port's lead at both
+  corners (56 swaps, none outside on the round's timing). It put in 23
+  hold buffers.
+* On `eco21`'s extraction the partitions' pins `u_port0` and `u_port3`
+  came out at 2.949 and 2.974 ns, 0.12 and 0.14 ns later than aimed (the
+  new cells' wires were not in `eco20`'s timing), the top's skew over
+  registers and partitions read 0.892 ns at slow, the flat skew passed
+  (0.770, 0.497 and 0.398 ns), and `u_addr_table` and `u_bank5` led by
+  0.196 and 0.185 ns at fast. `eco22` swaps the partitions' delay cells
+  to the same aim (2.831 to 2.827 ns on its timing) and fits the leads
+  again by swaps (12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, hold at the start (ns)
+     - Setup, hold after repair (ns)
+     - Cells new, resized or moved
+     - Setup, hold in the flow's final report (ns)
+   * - `eco20`
+     - +0.130, +0.057
+     - +0.125, +0.054
+     - 22
+     - +0.181, -0.038
+   * - `eco21`
+     - +0.031, -0.013
+     - +0.031, +0.054
+     - 80
+     - +0.181, +0.031
+   * - `eco22`
+     - +0.031, +0.045
+     - +0.128, +0.060
+     - 16
+     - +0.278, +0.039
+
+Each round took 9 to 14 minutes at eight threads. The project's clock
+reports on sign-off's extraction of round `eco22`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Round `eco19`
+     - Round `eco22`
+   * - Top `core_clk` skew over registers and partitions, slow, typical, fast (limit 0.8 ns)
+     - 0.916, 0.670, 0.525
+     - 0.770, 0.559, 0.394
+   * - Flat `core_clk` skew over every sink, slow, typical, fast (limit 0.8 ns)
+     - 2.055, 1.312, 0.946
+     - 0.763, 0.490, 0.394
+   * - Earliest and latest flat sink at slow (ns)
+     - 2.865 (`u_port0/u_desc_queue.u_macro/A_CLK`), 4.920 (`u_xbar.bank_q[275]`)
+     - 3.914 (`u_port3/u_desc_queue.u_macro/B_CLK`), 4.677 (`u_xbar.bank_q[296]`)
+   * - Top SRAM read ports outside 0.2 to 0.5 ns
+     - slow 2 (by 0.006 and 0.026), fast 1 (by 0.011)
+     - slow 1 (`u_bank5` 0.311 to 0.502, by 0.002), fast 1 (`u_addr_table` 0.193 to 0.278, by 0.007), typical none
+   * - `hclk` to `core_clk` crossing at slow (limit 0.5 ns)
+     - -0.181 to 0.196
+     - -0.182 to 0.186
+
+On round `eco22`'s own timing `u_addr_table` had 2 ps of room and
+`u_bank5` missed by 7 ps; the routed wires of the swapped cells moved both
+by under 10 ps. The window holds at both corners only for a narrow band
+of slow leads on these two ports, which three fitting rounds (`eco18`,
+`eco19`, `eco21` with `eco22`) have not held on routed wires; they stay
+listed.
+
+Rounds eco23 to eco25
+---------------------
+
+`signoff run signoff/swc_core.toml -j 8 --record` on round `eco22` failed
+its electrical check: `fs_fcs[58]`, which `u_port1` drives to `u_port0`
+beside it and to a buffer 760 um away, read 2.516 ns of slew at slow
+against 2.507 (2.50 in the flow's own timing, before the partition's new
+views). The run was stopped there. Round `eco23` gives each partition
+output with a slew over 2.3 ns an 8x buffer at its pin (nine outputs).
+On its extraction sign-off's timing, electrical and clock checks passed,
+and the clock reports read as round `eco22`'s within 1 ps. Flat timing
+then missed hold at the fast corner on three scan outputs (`scan_out[0]`
+by 0.052 ns, `scan_out[7]` by 0.011, `scan_out[9]` by 0.004, in both
+modes), which the top's timing on the views read met: their hold budget
+counts from the mean arrival of the `core_clk` registers, which the later
+partition clocks moved. The full run on round `eco23` was stopped in its
+DRC. Round `eco24` puts a delay cell in place of each of those ports'
+buffers (`eco_delay_output_ports`, as round `eco12` did for
+`scan_out[8]`): `sg13g2_dlygate4sd2_1` for all three, with 1.7 to 2.4 ns
+of setup slack at slow. On its extraction sign-off's timing and electrical
+checks passed and flat timing read `scan_out[0]` at +0.020 ns and
+`scan_out[9]` met, but `scan_out[7]` still 0.010 ns short at fast, in both
+modes; the full run was stopped. Round `eco25` makes that port's cell a
+`sg13g2_dlygate4sd3_1`.
+
+Sign-off and the project's checks on round eco25
+------------------------------------------------
+
+`make final-link` pointed the top's link `final` at round `eco25`, and
+`signoff run signoff/swc_core.toml -j 8 --record` at commit ebe7210 gives
+SIGNOFF PASS with 30 checks in 33 minutes (DRC 1,991 s): setup +0.132 ns,
+hold +0.060 ns, static IR drop 0.79% (9.48 mV on VDD), cell area
+608,149 um2. The project's own checks on round `eco25`, on that run's
+extraction and the partition's of its round `eco1`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (`make flat-timing`)
+     - passes in both modes at every corner: setup +0.101 ns (func,
+       slow), hold +0.013 ns (fast)
+   * - Flat hold report (`make hold-report`)
+     - passes; hold buffers 0.25% of the partition's cell area and 0.97%
+       of the top's
+   * - Clock report (`make clock-report`)
+     - the partition passes at every corner; the top's `core_clk` skew
+       over registers and partitions passes (0.771 ns at slow, 0.560
+       typical, 0.394 fast); the top SRAMs' lead misses the window on
+       `u_bank5` at slow (0.311 to 0.502 ns) and on `u_addr_table` at fast
+       (0.193 to 0.278 ns)
+   * - Flat clock report (`make clock-flat`)
+     - `core_clk` sinks within 0.763 ns at slow, 0.490 typical and 0.394
+       fast (earliest `u_port3/u_desc_queue.u_macro/B_CLK` at 3.914 ns,
+       latest `u_xbar.bank_q[296]` at 4.677 ns at slow); the `hclk`
+       crossing within -0.182 to 0.187 ns at slow; the same two SRAM
+       leads miss
+   * - Utilization (`make utilization`)
+     - misses: partition 59.9%, top 45.1%, against 54% and 52% within 3
+       points
+   * - Scan shift, four-state run (`make scan-shift xprop`)
+     - the partition's 4 chains (4,477 flip-flops) and the block's 24
+       (21,459) shift whole; every control output is known after reset
+   * - NWell rules (`make nwell-check`)
+     - no marker (the deck ran 958 s)
+   * - Reset-state runs (`make reset-state`)
+     - pass, on the RTL with the bench of commit c09950e
+
+The top's rounds and checks ran at eight threads, the partition's at four.
+The top's full runs on rounds `eco22` to `eco24` were stopped as above
+and left no record; sign-off's run on round `eco19` (own folder, before
+the partition's round) gave SIGNOFF PASS with 31 checks and is not
+recorded either.

@@ -323,13 +323,13 @@ the tree. Area is the standard-cell area as placed or routed.
      - `F2-reset-handshake.rst`
    * - F3
      - both
-     - RTL with the handshake inside the reset and one discard count: partition to GDS twice (the second with the SRAM lead aimed at both corners) and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS and 19 ECO rounds (new rounds `eco18` and `eco19` for the SRAM leads at both corners and the `hclk` crossing); sign-off's timing, clock and electrical checks on round `eco19` pass; its full sign-off not yet run
-     - partition +0.097, top +0.130 (sign-off, slow, extracted)
+     - RTL with the handshake inside the reset and one discard count: partition to GDS twice (the second with the SRAM lead aimed at both corners), its ECO round `eco1` (the descriptor queue's write clock with its read clock) and its sign-off (SIGNOFF PASS, 28 checks); top base to GDS and 25 ECO rounds (new rounds `eco18` to `eco25` for the SRAM leads at both corners, the `hclk` crossing, the partitions' clock pins and a late tree buffer for the `core_clk` skew, one slew and three scan-output holds), sign-off on round `eco25` (SIGNOFF PASS, 30 checks), the project's own checks; both levels recorded
+     - partition +0.101, top +0.132 (sign-off, slow, extracted); flat +0.101
      - 0
-     - partition +0.034, top +0.032 (sign-off, fast, both modes)
+     - partition +0.033, top +0.060 (sign-off, fast, both modes); flat +0.013
      - 0
-     - partition 0 with the extra rules, LVS clean; top not yet checked
-     - partition 567,310 (sign-off's cell area)
+     - 0 at both levels (sign-off; the partition with the extra rules); LVS clean
+     - partition 568,147, top 608,149 (sign-off's cell area)
      - `F3-reset-windows.rst`
 
 Verification runs

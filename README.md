@@ -12,20 +12,24 @@ AHB-Lite subordinate. The core runs at 117.5 MHz.
 ![Top after its last ECO round](doc/figures/top_final.png)
 
 The picture, drawn by `scripts/layout_picture.py`, shows the routed top
-after its last ECO round (round `eco19` of run F3): the four partitions
+after its last ECO round (round `eco25` of run F3): the four partitions
 along the south edge, the eight banks, the address table, the link RAM and
 the free-list RAM turned with their pins facing west behind 70 um register
 columns, and the top's own logic in the band between them (crossbar red,
 lookup green, segment manager blue, registers and AHB purple). The routed
-partition of run F3 is in `doc/figures/port_final.png`, the routed base of
-run F3's top before its ECO rounds in `doc/figures/top_base_f3.png`, and
-that of run T16 in `doc/figures/top_base_t16.png`.
+partition of run F3 after its round `eco1` is in
+`doc/figures/port_final.png`, the routed base of run F3's top before its
+ECO rounds in `doc/figures/top_base_f3.png`, and that of run T16 in
+`doc/figures/top_base_t16.png`.
 
 ## Status
 
 The block is not signed off. The design is signed off when one run gives
-SIGNOFF PASS at both levels and the project's own checks pass, and no run
-has done both on the current RTL.
+SIGNOFF PASS at both levels and the project's own checks pass. Run F3
+gives SIGNOFF PASS at both levels on the current RTL, and three of the
+project's own checks still fail: utilization at both levels, and the top
+SRAMs' clock lead on two read ports in the clock report and the flat
+clock report (see Open and `signoff/pending`).
 
 * The current RTL (commit addaa74) runs each FIFO side's reset handshake
   during the reset, so the receive decoder takes a frame from the third
@@ -34,31 +38,21 @@ has done both on the current RTL.
   and counts a frame that underran once in `TX_DISCARDS`. The bench's
   twelve runs, with cases for both windows and the count that fail on the
   RTL before it, pass.
-* Run F3 lays both levels out on that RTL. The partition gives SIGNOFF
-  PASS with 28 checks (setup +0.097 ns, hold +0.034 ns) and its clock
-  report passes at every corner. The top has run all 19 ECO rounds, and
-  sign-off's timing, clock and electrical checks pass on round `eco19`
-  (setup +0.130 ns, hold +0.032 ns). Sign-off's full run, flat timing,
-  the scan shift and the hand-off have not run on it yet, so the top is
-  not signed off on this RTL. The `hclk` crossing is met again, and the
-  project's clock reports still miss the SRAM leads (2 read ports at slow,
-  1 at fast), the top's `core_clk` skew (0.916 ns at slow) and the flat
-  `core_clk` skew (2.055 ns at slow), see Open and run F3's record.
-* Run F2 laid out the RTL before it (commit 14b4783): SIGNOFF PASS at both
-  levels (top on round `eco17`: setup +0.261 ns, hold +0.047 ns, 30
-  checks), with flat timing, the flat hold report, the scan shift, the
-  four-state run, the NWell check and the reset-state runs passing. Its
-  top missed three of the project's own targets, which stand in
-  `signoff/pending`: the top SRAMs' clock lead, the flat clock report
-  (`core_clk` skew and the `hclk` crossing) and utilization (see Open).
-  The top figures in the table below are run F2's, on that older RTL.
-
-Rounds `eco18` and `eco19` are new with run F3. They fit each top SRAM's
-lead at the slow and the fast corner together and centre `hclk` on its
-crossing with `core_clk`, the two targets that run F2's layout lost. On
-run F3's top they brought the crossing to -0.181 to 0.196 ns at slow and
-the read ports outside the window from 3 at slow on round `eco17` to 2
-at slow and 1 at fast.
+* Run F3 lays both levels out on that RTL. The partition, after its ECO
+  round `eco1` (the descriptor queue's write clock), gives SIGNOFF PASS
+  with 28 checks (setup +0.101 ns, hold +0.033 ns), and its clock report
+  passes at every corner. The top, after 25 ECO rounds, gives SIGNOFF PASS
+  with 30 checks on round `eco25` (setup +0.132 ns, hold +0.060 ns).
+  Flat timing, the flat hold report, the scan shift, the four-state run
+  and the NWell check pass on it, and the reset-state runs pass on the
+  RTL. The top's `core_clk` skew over registers and partitions
+  (0.771 ns at slow) and the flat `core_clk` skew (0.763 ns at slow) meet
+  0.8 ns at every corner, and the `hclk` crossing is met. The top SRAMs'
+  lead misses the window of 0.2 to 0.5 ns on `u_bank5` at slow by
+  0.002 ns and on `u_addr_table` at fast by 0.007 ns, and utilization
+  misses at both levels.
+* Run F2 laid out the RTL before it (commit 14b4783) and gave SIGNOFF
+  PASS at both levels; its figures are in its record.
 
 RTL freeze is declared at commit 4602f1a. Every RTL change after it needs a
 reason from a report, a review or a failing test; the FIFO reset handshake
@@ -67,21 +61,18 @@ and V5 and their failing tests, and the handshake inside the reset and the
 single discard count (commit addaa74) follow the bench cases that the RTL
 before it fails.
 
-The figures below come from the runs named in the table: run F3 (the
-partition built and signed off at commit a445aaf; the top's base built
-at commit a445aaf, its rounds to `eco19` at commit 582538a, with
-sign-off's timing, clock and electrical checks and the project's clock
-reports and utilization on it), run F2 (the
-partition built at commit bbb3c45 and signed off at commit a32c9d1; the
-top's base built at commit bbb3c45, its rounds to `eco17` at commit
-14ea615, with sign-off's full run and the project's own checks on it), run
-T8 (top floorplan at commit cd68f50), run T2 (the top's synthesis) and the
-bench at commit c09950e.
+The figures below come from run F3 unless the table names another run:
+the partition built at commit a445aaf, its round `eco1` and its sign-off
+at commit ebe7210; the top's base built at commit a445aaf, its rounds to
+`eco19` at commit 582538a and rounds `eco20` to `eco25` with the top's
+sign-off and the project's own checks at commit ebe7210; run T8 (top
+floorplan at commit cd68f50), run T2 (the top's synthesis), run F2 and
+the bench at commit c09950e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | partition +0.097 ns setup (sign-off, extracted, slow corner, F3); top +0.261 ns at the slow corner (sign-off, extracted); flat +0.138 ns (slow) | F3, F2 |
-| Hold, every mode and corner | met | partition +0.034 ns, both modes, all three corners (F3); top +0.047 ns (sign-off, both modes, fast); flat +0.011 ns (both modes, fast) | F3, F2 |
+| Core clock | 8.51 ns (117.5 MHz) | partition +0.101 ns setup, top +0.132 ns (sign-off, extracted, slow corner); flat +0.101 ns (slow) | F3 |
+| Hold, every mode and corner | met | partition +0.033 ns, top +0.060 ns (sign-off, both modes, all three corners); flat +0.013 ns (both modes, fast) | F3 |
 | Line rate, sustained workload | 100% | 100% | bench `test=workload` |
 | Cut-through latency | at most 32 core cycles | 410 ns from the first data column at the receive pins to the Start column at the transmit pins, against the bound of 588 ns derived from it | bench `test=back_to_back` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | bench |
@@ -90,12 +81,12 @@ bench at commit c09950e.
 | Partition utilization | 54% | 59.9% routed | F3 |
 | Top utilization | 52% | 45.1% routed | F3 |
 | Outline | 1.5:1, partitions in a row along the south | 3,745 x 2,502 um, partitions 906 x 1,251 um | T8 |
-| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 2.05 ns mean, 0.17 ns at the slow corner, extracted | F3 |
-| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.92 ns at most (mean 4.28 ns), 0.916 ns over registers and partitions at the slow corner (0.670 typical, 0.525 fast); across every sink with the SRAM clock pins (flat) 2.055 ns at slow, 1.312 ns at typical, 0.946 ns at fast | F3 |
-| SRAM clock lead | 0.2 to 0.5 ns | partition 0.454 to 0.473 ns at slow, 0.212 to 0.226 ns at fast; top 0.280 to 0.526 ns at slow (2 of 11 read ports outside), typical inside, 0.189 to 0.422 ns at fast for `u_bank5` (1 under 0.2) | F3 |
-| Hold buffers | under 8% (partition), 10% (top) | 0.29% and 0.91% of each level's cell area (flat hold report) | F2 |
-| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.06% (0.67 mV, F3); top 0.76% (9.07 mV on VDD) | F3, F2 |
-| DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F2 |
+| Partition `core_clk` insertion, skew | at most 3.0 ns, 0.5 ns | 2.05 ns mean, 0.167 ns at the slow corner, extracted | F3 |
+| Top `core_clk` insertion, skew | 5.1 ns, 0.8 ns | 4.77 ns at most (mean 4.27 ns), 0.771 ns over registers and partitions at the slow corner (0.560 typical, 0.394 fast); across every sink with the SRAM clock pins (flat) 0.763 ns at slow, 0.490 ns at typical, 0.394 ns at fast | F3 |
+| SRAM clock lead | 0.2 to 0.5 ns | partition 0.453 to 0.476 ns at slow, 0.212 to 0.228 ns at fast; top 0.311 to 0.502 ns at slow (`u_bank5` outside), typical inside, 0.193 to 0.278 ns at fast for `u_addr_table` (under 0.2), the other read ports inside | F3 |
+| Hold buffers | under 8% (partition), 10% (top) | 0.25% and 0.97% of each level's cell area (flat hold report) | F3 |
+| Static IR drop | 1.0% (partition), 2.0% (top) | partition 0.07% (0.84 mV), top 0.79% (9.48 mV on VDD) | F3 |
+| DRC and LVS | clean | partition clean with the kit's extra rules, LVS clean; top clean with the kit's main rules, LVS clean; NWell rules clean on the drawn GDS with the SRAMs as drawn | F3 |
 
 Closed:
 
@@ -110,13 +101,15 @@ Closed:
   only on its own clock edges and reads no stale word.
 * Murphi models of the segment protocol and the count pipeline (`make
   model`, outside CI).
-* The partition on the current RTL, from RTL to GDS, with scan and its
-  clock tree: SIGNOFF PASS (run F3). Its clock report passes at every
-  corner, and it misses only utilization.
-* On the RTL before it, the top from RTL to GDS with 17 ECO rounds on its
-  routed database, SIGNOFF PASS on round `eco17` (run F2); flat timing of both levels
-  joined and the flat hold report in both modes at every corner; the
-  top's 24 scan chains (21,447 flip-flops) and the four-state run.
+* The partition on the current RTL, from RTL to GDS, with scan, its
+  clock tree and one ECO round: SIGNOFF PASS (run F3). Its clock report
+  passes at every corner, and it misses only utilization.
+* The top on the current RTL, from RTL to GDS with 25 ECO rounds on its
+  routed database: SIGNOFF PASS on round `eco25` (run F3); flat timing of
+  both levels joined and the flat hold report in both modes at every
+  corner; the top's 24 scan chains (21,459 flip-flops) and the
+  four-state run; the top's and the flat `core_clk` skew and the `hclk`
+  crossing at every corner.
 * `make handoff` writes the block's hand-off views from the signed-off
   layout and checks them (run F2 on the block, where the check misses one
   item, see Open; run H1 on the partition); chip integration notes in
@@ -133,11 +126,13 @@ Open:
 
 * The ECO rounds are written for the layouts they met. Rounds `eco1` to
   `eco15` were written on runs T8 to F1, rounds `eco16` and `eco17` on
-  run F2, and rounds `eco18` and `eco19` on a copy of run F2's last round;
+  run F2, rounds `eco18` and `eco19` on a copy of run F2's last round, and
+  rounds `eco20` to `eco25` and the partition's round `eco1` on run F3;
   each finds its cells by rule or by name and stops on a guard where it
   finds more than it was written for (round `eco17` goes on when there is
-  nothing to tune). Run F3's top is the first layout that all 19 meet, and
-  a round can still need mending on it.
+  nothing to tune). Rounds `eco23` to `eco25` name one limit and three
+  scan outputs that run F3's layout missed, and a rebuild can need
+  other ones.
 * The block's Liberty models (`make handoff`, run F2) carry no
   clock-tree path, and so no insertion delay, for `rx_clk0` to `rx_clk3`:
   each of these pins reaches only one partition's clock pin, with no cell
@@ -148,6 +143,16 @@ Open:
   ends at the partitions' clock pins (1.03 ns at slow), not at their
   registers (about 1.70 ns in the clock report). A chip tree balanced on
   these models would need the partitions' insertion added by hand.
+* The partition's views count the delay of the driving cell in their
+  constraints (`sg13g2_buf_2`) at the clock pins into the clock latency,
+  since `set_drive 0` in `flow/swc_port/views.tcl` leaves the driving
+  cell in place: a probe on run F3's partition read its registers 0.33 ns
+  later at the slow corner behind that cell than behind a `sg13g2_buf_16`.
+  The top's flow and its clock report therefore read the partitions'
+  registers about 0.3 ns later than flat timing does; round `eco20` sets
+  the partitions' clock pins by the view, and flat timing and the flat
+  clock report read the real tree. Writing the views without the driving
+  cell changes the top's inputs and so its layout; not done.
 * The partition's views that the top reads (`make views`) are timed with
   the flow's own extraction at every corner. Against sign-off's corner
   extractions their slow clock-to-output is 21 to 148 ps early and their
@@ -173,32 +178,17 @@ Open:
   granted. The testbench checks the empty-list case (`exhaust`) but not
   the wait.
 
-* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on 2 of
-  11 read ports at the slow corner (`u_addr_table` 0.395 to 0.506 ns,
-  `u_bank5` 0.312 to 0.526 ns) and on `u_bank5` at fast (0.189 to 0.422
-  ns), round `eco19` of run F3. Each read group's lead shrinks 1.7 to 2.6
-  times from slow to fast with its share of wire and cells, so the window
-  holds at both corners only for a narrow band of slow leads, and the 64
-  read registers of `u_bank5` span 0.214 ns at slow on their own. Rounds
-  `eco18` and `eco19` fit both corners by swaps and split delay cells,
-  and stop short of this band on `u_bank5`. Sign-off's timing passes on
-  these paths.
-* The top's `core_clk` skew over registers and partitions reads 0.916 ns
-  at the slow corner (limit 0.8; typical 0.670 and fast 0.525 pass) on
-  round `eco19` of run F3, and already 0.927 ns on round `eco17`. The
-  partitions' registers sit at 4.44 to 4.55 ns and the top's span 4.004
-  to 4.920 ns, the latest being read registers of the banks
-  (`u_xbar.bank_q[275]`). Run F2 read 0.716 ns. No round aims at it yet.
-* Flat clock timing reads the block's `core_clk` sinks within 2.055 ns at
-  the slow corner (limit 0.8; 1.312 typical, 0.946 fast). The earliest
-  sink is the write clock pin `A_CLK` of a partition's descriptor-queue
-  SRAM (`u_port0/u_desc_queue.u_macro/A_CLK`, 2.865 ns at slow), which
-  run F3's partition clocks 0.35 ns after its clock pin, where run F2's
-  did so 0.9 ns after it, against the latest register at 4.920 ns. The
-  partition's own clock report does not count SRAM pins in its skew.
-  Delaying that pin is a change to the partition and so a rebuild of both
-  levels. The `hclk` and `core_clk` register pairs that cross meet at
-  every corner (-0.181 to 0.196 ns at slow, limit 0.5).
+* The top SRAMs' clock lead misses the window of 0.2 to 0.5 ns on
+  `u_bank5` at the slow corner (0.311 to 0.502 ns) and on `u_addr_table`
+  at the fast corner (0.193 to 0.278 ns), round `eco25` of run F3; every
+  other read port and corner is inside. Each read group's lead shrinks
+  1.7 to 2.6 times from slow to fast with its share of wire and cells, so
+  the window holds at both corners only for a narrow band of slow leads,
+  and on these two ports the rounds' swaps land within 10 ps of its edge:
+  round `eco22` fitted them to 2 ps of room and -7 ps on its own timing,
+  and the routed wires of the swapped cells moved them by under 10 ps.
+  Rounds `eco18`, `eco19` and `eco21` with `eco22` each fitted both
+  corners. Sign-off's timing passes on these paths.
 * Utilization is above plan in the partition (59.9% in run F3, the fanout
   limit's buffers) and below it at the top (45.1%, set by the 1.5:1 outline).
 * The kit's extra DRC rules, the latch-up part among them, are not
@@ -219,11 +209,15 @@ Open:
 * The router's antenna repair puts more diodes on a net than the routed
   wires need (up to six a gate), and repair then buffers them for the
   fanout limit, which sign-off does not apply to diodes.
-* `duplicates` lists 191 pairs of places that share six or more lines,
-  168 of them in the frozen RTL (most in its port lists) and the rest in
-  the gate-level benches, scripts and models. The clock report keeps its
-  own search for each SRAM's read registers, the same as the clock
-  hook's, so that the check does not rest on the code that it checks.
+* `duplicates` lists 202 pairs of places that share six or more lines,
+  145 of them within the frozen RTL (most in its port lists) and the rest
+  in the gate-level benches, scripts, models and ECO scripts. The clock
+  report keeps its own search for each SRAM's read registers, the same as
+  the clock hook's, and its own reading of the partition view's latency,
+  the same as round `eco20`'s, so that the check does not rest on the
+  code that it checks. The partition's ECO round repeats the loading and
+  legalization of the top's (`flow/swc_port/eco.tcl`,
+  `flow/swc_core/eco.tcl`), which rounds `eco1` to `eco25` read as it is.
 * Mutants 7 and 10 survive sign-off's bench too. Neither can be seen at
   the pins, and sign-off allows no check inside the design in its bench.
   The reset-state runs (`scripts/reset_state.py`), which sign-off does not
@@ -257,10 +251,11 @@ top's synthesis and `signoff run --early` on the top's netlist. It prints
 one line per step and ends with a count of passed and failed steps.
 `.ci/run` calls it after checking the tools.
 
-`make signoff` builds the partition to GDS, writes its views from the routed
-database (one corner per session), builds the top to GDS and runs its ECO
-rounds (`make final-top`, one variant per round, each on sign-off's
-extraction of the one before), runs `signoff run`
+`make signoff` builds the partition to GDS and runs its ECO round (`make
+final-port`, on sign-off's extraction of the flow's result), writes its
+views from that routed database (one corner per session), builds the top
+to GDS and runs its ECO rounds (`make final-top`, one variant per round,
+each on sign-off's extraction of the one before), runs `signoff run`
 on both configurations and then the project's own checks (`make
 clock-report utilization flat-timing hold-report clock-flat scan-shift
 xprop nwell-check reset-state`), and counts the steps that failed. From an
@@ -273,9 +268,17 @@ linked as `build/`) is taken up again: `make final-top` and `make signoff`
 first run `make restamp`, which dates each tracked file that matches its
 last commit by that commit, so that the flow redoes only the stages whose
 inputs changed. The partition's views are written again only when its
-database is newer than them, and an ECO round whose GDS is newer than its
-inputs and the database and constraints of the round before is not run
-again. The flow's finish step merges each GDS again on every call, so a
+database is newer than them, and a view whose content has not changed
+keeps its file and date; an ECO round of either level whose GDS is newer
+than its inputs and the database and constraints of the round before is
+not run again. Run F3's top was built from synthesis to round `eco19` on
+the views of the partition's flow result, and its rounds `eco20` to
+`eco25` ran on those of the partition's round `eco1`, which differ in
+their timing arcs by at most 2.5 ps and in the earliest clock-tree path
+(`make views` wrote the three Liberty views and the GDS copy again and
+kept the LEF); the top's flow stages before the rounds do not depend on
+them in make. A rebuild from an empty folder runs the whole top on the
+later views. The flow's finish step merges each GDS again on every call, so a
 GDS's date says nothing of its round. The top's sign-off configuration reads
 the layout through the link `final` in the top's results, which `make
 final-top` and `make signoff-top` point at the last round (`make
