@@ -559,6 +559,10 @@ extraction and the partition's of its round `eco1`:
      - no marker (the deck ran 958 s)
    * - Reset-state runs (`make reset-state`)
      - pass, on the RTL with the bench of commit c09950e
+   * - Hand-off (`make handoff`)
+     - writes the set in 3 minutes; its check fails on the same 12 items
+       as run F2's (no insertion delay for `rx_clk0` to `rx_clk3` at each
+       corner, listed in the README) and passes the rest
 
 The top's rounds and checks ran at eight threads, the partition's at four.
 The top's full runs on rounds `eco22` to `eco24` were stopped as above

@@ -111,9 +111,9 @@ Closed:
   four-state run; the top's and the flat `core_clk` skew and the `hclk`
   crossing at every corner.
 * `make handoff` writes the block's hand-off views from the signed-off
-  layout and checks them (run F2 on the block, where the check misses one
-  item, see Open; run H1 on the partition); chip integration notes in
-  `doc/integration.rst`.
+  layout and checks them (run F3 on the block's round `eco25`, where the
+  check misses one item, see Open; run H1 on the partition); chip
+  integration notes in `doc/integration.rst`.
 * The project's own checks: `scripts/clock_report.tcl`,
   `scripts/utilization.tcl`, `scripts/flat_timing.tcl`,
   `scripts/hold_report.tcl`, `scripts/clock_flat.tcl`,
@@ -133,7 +133,7 @@ Open:
   nothing to tune). Rounds `eco23` to `eco25` name one limit and three
   scan outputs that run F3's layout missed, and a rebuild can need
   other ones.
-* The block's Liberty models (`make handoff`, run F2) carry no
+* The block's Liberty models (`make handoff`, run F3) carry no
   clock-tree path, and so no insertion delay, for `rx_clk0` to `rx_clk3`:
   each of these pins reaches only one partition's clock pin, with no cell
   of the top between, and OpenSTA's `write_timing_model` writes no such
@@ -279,10 +279,10 @@ their timing arcs by at most 2.5 ps and in the earliest clock-tree path
 kept the LEF); the top's flow stages before the rounds do not depend on
 them in make. A rebuild from an empty folder runs the whole top on the
 later views. The flow's finish step merges each GDS again on every call, so a
-GDS's date says nothing of its round. The top's sign-off configuration reads
-the layout through the link `final` in the top's results, which `make
-final-top` and `make signoff-top` point at the last round (`make
-final-link`).
+GDS's date says nothing of its round. Each level's sign-off configuration
+reads the layout through the link `final` in that level's results, which
+`make final-port` points at the partition's last round and `make
+final-top` and `make signoff-top` at the top's (`make final-link`).
 `make self-test` shows the FIFO unit test failing on a copy whose write
 pointers follow the read side's reset pin and on one whose side drops its
 reset request without the other side's answer, the scan and four-state
